@@ -1,0 +1,433 @@
+=====================================
+Caliper-IMG imaging engine: datasheet
+=====================================
+
+1. Function
+===========
+
+Caliper-IMG forms E-field images for one 50 kHz channel of a low-frequency
+array. Every time sample carries 256 complex antenna voltages. The engine adds
+each voltage into one of four w-layer grids of 32 x 32 cells, transforms every
+layer with a two-dimensional 32-point FFT, multiplies the three outer layers
+by their phase screens, sums the four layers, and adds the squared magnitude
+of the sum into a 32 x 32 image integrator. After a programmed number of good
+samples the image leaves on the output stream.
+
+The block is one flat level, ``caliper_img``, on ASAP7 with a 1.0 GHz core
+clock. The number of butterfly lanes is the parameter ``LANES`` (2 or 3).
+The interface, with its ports, registers and every case in which requests
+meet on one resource, is given in the interface description. This datasheet
+gives the arithmetic, the schedule, the memories, the clocks and resets, the
+floorplan and the power plan.
+
+2. Data formats
+===============
+
+The formats below are used throughout. Complex values hold the real part in
+the low half and the imaginary part in the high half. All signed values are
+two's complement.
+
+=================  =====  =========================================================
+item               bits   layout
+=================  =====  =========================================================
+antenna voltage    8      [3:0] real, [7:4] imaginary, each -8 to +7
+grid cell          32     [15:0] real, [31:16] imaginary, signed 16-bit
+screen value       32     as a grid cell, fixed point with 14 fraction bits (16384 = 1.0)
+layer sum          32     as a grid cell
+image pixel        32     unsigned
+table entry        32     [4:0] u, [9:5] v, [11:10] layer, [12] enable, [31:13] kept, not used
+=================  =====  =========================================================
+
+Antenna ``a`` of a sample is carried by beat ``a / 4`` of the input stream,
+in byte ``a % 4`` of ``s_axis_tdata``.
+
+3. Arithmetic
+=============
+
+3.1 Operators
+-------------
+
+Two operators are used by every stage. ``rnd(x, s)`` divides the integer
+``x`` by 2^s and rounds to the nearest integer, with ties to the even one.
+``sat16(x)`` limits ``x`` to -32768 to 32767, and ``satu32(x)`` limits it to
+0 to 4294967295. Complex operators act on the real and imaginary parts
+separately. A complex product ``p = x * w`` is exact:
+``p.re = x.re * w.re - x.im * w.im`` and ``p.im = x.re * w.im + x.im * w.re``.
+
+3.2 Gridding
+------------
+
+For each antenna whose table entry has ``enable`` set, the voltage is
+shifted left by 8 bits and added into the cell (u, v) of grid ``layer``::
+
+    cell.re = sat16(cell.re + (volt.re << 8))
+    cell.im = sat16(cell.im + (volt.im << 8))
+
+Antennas with ``enable`` clear leave the grids unchanged. The shift is derived
+from the dynamic range. The ten halvings of the two transforms divide by
+1,024, so a single full-scale antenna (7 + 7j, shifted to 1,792 + 1,792j)
+leaves 1.75 per pixel before rounding, which is still visible. A cell holds at
+most 32,767 / 1,792 = 18 coherent antennas of +7, or 16 of -8, before it
+saturates.
+
+3.3 Row and column transforms
+-----------------------------
+
+Each transform is a 32-point radix-2 FFT with the twiddles
+``W^k = exp(-2 pi i k / 32)``, in five stages, done in place in the register
+file. The input is in natural order and the output in bit-reversed order:
+after the transform, register entry ``r`` holds frequency ``bitrev5(r)``.
+
+Stage ``s`` (0 to 4) has the span ``h = 16 >> s``. It applies one butterfly
+to every pair of entries ``(i, i + h)`` whose bit ``h`` of ``i`` is clear.
+The twiddle index of that butterfly is ``k = bitrev_s(i / (2h)) * h``, where
+``bitrev_s`` reverses the low ``s`` bits (``k = 0`` in stage 0). The twiddle
+ROM holds ``W^k`` for ``k`` = 0 to 15 as screen values::
+
+    tw.re = round(16384 * cos(2 pi k / 32))
+    tw.im = round(-16384 * sin(2 pi k / 32))
+
+A butterfly with entries ``a`` (port A) and ``b`` (port B) computes, with
+``pa = a * 16384`` and ``pb = b * tw``::
+
+    a' = sat16(rnd(pa + pb, 15))
+    b' = sat16(rnd(pa - pb, 15))
+
+The result is halved at every stage, so a transform divides by 32 and the two
+passes by 1,024.
+
+3.4 Row pass, column pass and image
+-----------------------------------
+
+The row pass transforms every row ``v`` of every layer over ``u`` and writes
+the result back in register order: grid word ``{v, w}`` cell ``j`` receives
+entry ``4w + j``, which holds row frequency ``bitrev5(4w + j)``.
+
+The column pass produces image column ``l`` (0 to 31, the frequency
+conjugate to ``u``) from grid column ``c = bitrev5(l)``. It loads the 32 cells
+``(c, v)`` with ``v`` as the register entry, transforms over ``v``, and
+stores frequency ``m`` (0 to 31, conjugate to ``v``) from entry
+``bitrev5(m)``. Each stored value ``x`` is multiplied by its layer's screen
+value ``sc(l, m)``::
+
+    y = sat16(rnd(x * sc, 14))
+
+Layer 0 is the reference layer. Its screen is fixed at 1.0, so ``y = x``
+exactly. The four layers are then combined pixel by pixel::
+
+    layer 0:  sum = y0
+    layer 1:  sum = sat16(sum + y1)
+    layer 2:  sum = sat16(sum + y2)
+    layer 3:  t   = sat16(sum + y3)
+              pw  = t.re^2 + t.im^2                   (at most 2^31)
+              img = pw                  first sample of an integration
+              img = satu32(img + pw)    other samples
+
+The first sample of an integration overwrites the image. After the last
+sample the image ``img(l, m)`` is sent on the output stream instead of being
+written back. An integration of one sample sends ``pw``.
+
+The reference model computes every value above bit for bit. The bench
+compares every output beat with it.
+
+4. Memories
+===========
+
+All ten macros are single-ported, read and write whole words, have no write
+mask, and are clocked by ``clk``. Read data is valid only in the cycle after
+the read, and a write returns the old word.
+
+==============================  ================  =========================  ===================
+instance                        macro             contents                   word address
+==============================  ================  =========================  ===================
+``u_grid0`` to ``u_grid3``      fakeram_256x128   layer grids                ``{v[4:0], u[4:2]}``
+``u_screen1`` to ``u_screen3``  fakeram_256x128   screens of layers 1 to 3   ``{l[4:0], m[4:2]}``
+``u_sum``                       fakeram_256x128   layer sum                  ``{l[4:0], m[4:2]}``
+``u_image``                     fakeram_256x128   image integrator           ``{l[4:0], m[4:2]}``
+``u_table``                     fakeram7_256x32   antenna table              antenna number
+==============================  ================  =========================  ===================
+
+In the 128-bit macros, word bits ``[32j+31:32j]`` hold the entry with
+``u[1:0] = j`` or ``m[1:0] = j``. The grids are the only memories that are
+cleared by the engine. The table and the screens are written only through
+AXI4-Lite, and ``u_sum`` and ``u_image`` are always written before they are
+read within a sample or an integration.
+
+5. Units
+========
+
+Each unit is one module in its own file.
+
+=================  ===============================================================
+unit               function
+=================  ===============================================================
+``axis_in``        beat register, antenna split, beat count against TLAST, discard
+``gridder``        table look-up, grid read-modify-write, word forwarding
+``sequencer``      phase control, clears, transform schedule, twiddle ROM, counters
+``regfile``        32 x 32-bit flip-flop array, 2 read and 2 write ports a lane
+``fft_lane``       two complex multipliers, add and subtract, round, saturate
+``image_acc``      layer sum, squared magnitude, image integration, output beats
+``axis_out``       16-beat output buffer with registered outputs
+``axil_regs``      AXI4-Lite slave and registers, in ``lite_clk``
+``cfg_port``       table and screen accesses from ``lite_clk`` into ``clk``
+``clock_gate``     ICG cell wrapper
+``sram_256x128``   fakeram_256x128 wrapper
+``sram_256x32``    fakeram7_256x32 wrapper
+=================  ===============================================================
+
+6. Schedule
+===========
+
+6.1 Phases
+----------
+
+The sequencer runs one phase at a time. After ``rst_n`` it clears the four
+grids by writing zeros to all 256 words of every grid at once (256 cycles).
+It then repeats, for every sample, gridding, the row pass and the column
+pass. A dropped sample sends the sequencer back to the clear.
+
+======  =================================================================
+phase   work
+======  =================================================================
+clear   zero words 0 to 255 of the four grids, one word a cycle
+grid    one antenna every two cycles, until antenna 255 of a good sample has been written
+rows    for v = 0 to 31, for layer = 0 to 3: one row transform
+cols    for layer = 0 to 3, for l = 0 to 31: one column transform
+======  =================================================================
+
+6.2 Gridder pipeline
+--------------------
+
+An antenna is accepted in the cycle in which the gridder takes it from the
+beat register in ``axis_in``, and the table read is issued in that cycle
+(cycle ``t``). The grid read is issued in ``t + 2``, the sum is formed in
+``t + 3``, and the grid write is issued in ``t + 5``. Antennas are accepted
+no more often than every second cycle, so grid reads fall on one parity of
+cycle and grid writes on the other, and the single port never sees both.
+
+Antenna ``n + 1`` reads its word in ``t + 4``, before antenna ``n`` writes in
+``t + 5``. When both have the same layer and word address
+``{v, u[4:2]}``, the whole 128-bit result of antenna ``n`` replaces the read
+data of antenna ``n + 1``. Antenna ``n + 2`` reads after that write and needs
+no forwarding. Forwarding compares word addresses, not cells, because a write
+replaces all four cells of a word. Every accepted antenna reaches its grid
+write 5 cycles after acceptance, within the limit of six.
+
+6.3 Transform pipeline
+----------------------
+
+A lane reads two register entries in the issue cycle ``t`` through its two
+32-to-1 read multiplexers, multiplies both by a coefficient, adds and
+subtracts, rounds and saturates, and holds the results in its output
+registers in ``t + 5``. The register file takes them at the end of
+``t + 5``, so an entry written by an operation issued in ``t`` can be read by
+an operation issued in ``t + 6`` or later (depth ``D = 6``).
+
+================  =========================================================
+cycle             lane stage
+================  =========================================================
+t                 read multiplexers, operand registers
+t + 1             partial products
+t + 2             complex products
+t + 3             sum and difference
+t + 4             rounding and saturation into the output registers
+t + 5             write into the register file, or store data to its consumer
+================  =========================================================
+
+Port A is multiplied by 1.0 (16384) in a butterfly and port B by the
+twiddle. In a store, both ports multiply by the screen value, or by 1.0 for
+rows and for layer 0, and the result is ``sat16(rnd(p, 14))``.
+
+A load writes the register file through the lanes' write ports: load data
+enters a lane's output registers directly and is written one cycle later.
+
+6.4 Butterfly order
+-------------------
+
+A stage of 16 butterflies takes 8 issue cycles at two lanes. The order of the
+butterflies in each stage is chosen so that no butterfly reads an entry
+earlier than 6 cycles after the butterfly that wrote it was issued, with the
+five stages issued back to back in 40 cycles. At three lanes no such order
+exists for 6-cycle stages; each stage then takes 7 cycles (35 in all). The
+orders are generated by a search and kept as a table in the sequencer; the
+bench asserts the rule on every read.
+
+6.5 Loads and stores
+--------------------
+
+Row load: 8 cycles, grid word ``{v, w}`` in cycle ``w``, its four cells into
+entries ``4w`` to ``4w + 3``. Row store: entries ``4w`` to ``4w + 3`` are read
+in cycle ``w`` and written to grid word ``{v, w}``.
+
+Column load: 32 cycles, one cell a cycle. In cycle ``i`` the grid word
+``{bitrev5(i), c[4:2]}`` is read and its cell ``c[1:0]`` goes into entry
+``bitrev5(i)``. Column store: 8 words, one every two cycles. Word ``k``
+(``m = 4k`` to ``4k + 3``) reads entries ``bitrev5(4k + j)`` in cycle ``2k``.
+
+The store of a transform runs in the same cycles as the load of the next one.
+The load writes the entries in the order in which the store reads them, and
+never before the store has read an entry. The next transform's butterflies
+start when the load's last write has landed.
+
+Layers are innermost in the row pass, so a row store and the next row load
+use different grid macros. In the column pass, a column with
+``c[1:0] = 3`` is the last of the four that share its grid words. While its
+butterflies run, the sequencer writes zeros to those 32 grid words, which
+leaves every grid clear at the end of the column pass.
+
+A column store reads ``u_sum`` (layers 1 to 3) or ``u_image`` (layer 3)
+and writes it one word every two cycles. In the last sample of an
+integration the 16 output beats of a column go into the output buffer. A
+column store of that sample starts only when the buffer is empty, so the
+buffer never overflows, whatever ``m_axis_tready`` does.
+
+6.6 Cycle budget
+----------------
+
+The budget below is for two lanes. A row transform takes its 8-cycle load,
+2 cycles until the last loaded entry can be read, 40 issue cycles and the
+6-cycle depth. A column transform takes 32 + 2 + 40 + 6.
+
+=====================  =====  ===========  =======
+phase                  count  cycles each  cycles
+=====================  =====  ===========  =======
+grid                   256    2            512
+rows                   128    56           7,168
+cols                   128    80           10,240
+last store and phases                      about 50
+total                                      about 17,970
+=====================  =====  ===========  =======
+
+The limit is 19,500 cycles a sample. At three lanes a transform needs 35
+issue cycles in place of 40, for about 17,330 cycles.
+
+7. Clocks, resets and modes
+===========================
+
+``clk`` is the 1.0 GHz core clock. ``s_axil_aclk`` (clock ``lite_clk``) is
+divided from ``clk`` outside the block and rises with every second rising
+edge of ``clk``. The two are synchronous and every path between them is
+timed; the block has no synchronizer. The core side samples the AXI4-Lite
+side only from ``lite_clk`` flip-flops, and the reverse.
+
+Both resets are active low and synchronous to their own clock. Each is
+registered once at the port and then distributed. ``rst_n`` must be held for
+at least 4 ``clk`` cycles and ``s_axil_aresetn`` for at least 2 ``lite_clk``
+cycles, so that each domain sees the other's reset. No flip-flop has an
+asynchronous reset. Every clock gate is held open while its domain's reset is
+asserted, so that the synchronous reset reaches gated registers.
+
+A reset of one domain alone leaves the other domain running:
+
+======================  ==================================================================
+reset                   effect
+======================  ==================================================================
+``rst_n``               core state and the core side of ``cfg_port`` cleared; grids cleared
+                        in the 256 cycles after release; table, screens and AXI4-Lite
+                        registers kept; outstanding table or screen accesses end with SLVERR
+``s_axil_aresetn``      AXI4-Lite state and registers to reset values; the core side of
+                        ``cfg_port`` cleared; the engine keeps running, and the
+                        integration length in use is kept until the next integration
+======================  ==================================================================
+
+The two modes are functional and scan shift.
+
+======  =========  ==========  =========  ===========
+mode    clk        lite_clk    scan_en    test_mode
+======  =========  ==========  =========  ===========
+func    1.0 ns     2.0 ns      0          0
+shift   10 ns      10 ns       1          1
+======  =========  ==========  =========  ===========
+
+Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains
+0 to 6 hold ``clk`` flip-flops and chain 7 holds the ``lite_clk``
+flip-flops, so no chain mixes the clocks. The chains are stitched by
+location after placement. ASAP7 scan flip-flops have only an inverted
+output, so each flip-flop inverts the chain. Every clock gate has its test
+enable on ``test_mode``.
+
+8. Unit connections
+===================
+
+All units use the registered resets of their own domain (``core_rst`` or
+``lite_rst``, active high) and ``test_mode`` for their clock gates. Signals
+named ``*_q`` in the tables below are flip-flop outputs of the driving unit.
+Lane ports are given for lane ``n``; the register-file ports of lane ``n``
+are read ports and write ports ``2n`` (A) and ``2n + 1`` (B).
+
+8.1 Antenna path
+----------------
+
+=========================  ===========  ===================  ============================================
+signal                     bits         from, to             meaning
+=========================  ===========  ===================  ============================================
+``ant_valid``              1            axis_in, gridder     the beat register holds an antenna
+``ant_index``              8            axis_in, gridder     its number ``4b + k``
+``ant_volt``               8            axis_in, gridder     its voltage, as on the stream
+``ant_last``               1            axis_in, gridder     it is antenna 255 of a good sample
+``ant_take``               1            gridder, axis_in     taken this cycle; at most every second cycle
+``accept_en``              1            sequencer, axis_in   core ready: the beat register may fill
+``drop``                   1            axis_in, sequencer   one cycle: a malformed sample was found
+``grid_go``                1            sequencer, gridder   grid phase: antennas may be taken
+``grid_done``              1            gridder, sequencer   one cycle: antenna 255's write was issued
+``grid_idle``              1            gridder, sequencer   no antenna in the gridder pipeline
+=========================  ===========  ===================  ============================================
+
+8.2 Lane issue and results
+--------------------------
+
+The sequencer issues to every lane in cycle ``t``; the lane registers its
+operands at the end of ``t`` and presents results in ``t + 5``.
+
+=========================  ===========  =====================================================
+signal                     bits         meaning
+=========================  ===========  =====================================================
+``rd_addr``                2L x 5       sequencer to regfile, read addresses (flip-flops)
+``rd_data``                2L x 32      regfile to lanes, read data (combinational)
+``iss_valid``              L            sequencer to lane: an operation is issued
+``iss_store``              1            0 butterfly, 1 store (both coefficients multiply)
+``iss_coef_a``             L x 32       port A coefficient (1.0 or screen value)
+``iss_coef_b``             L x 32       port B coefficient (twiddle, 1.0 or screen value)
+``iss_dst_a``, ``_b``      L x 5        entries that a butterfly writes
+``iss_tag``                16           passed to the results unchanged (store target)
+``ld_we_a``, ``_b``        L            load: write ``ld_data`` into the lane output registers
+``ld_dst_a``, ``_b``       L x 5        load entries
+``ld_data_a``, ``_b``      L x 32       load data
+``wr_en``                  2L           lane to regfile write ports (flip-flops)
+``wr_addr``                2L x 5       lane to regfile
+``wr_data``                2L x 32      lane to regfile; also the store data of the lane
+``st_valid``               L            lane: store data valid in ``wr_data``
+``st_tag``                 L x 16       lane: the tag of that store
+=========================  ===========  =====================================================
+
+The sequencer takes the row store data from lanes 0 and 1 to the grid write
+data in the order lane 0 A, lane 0 B, lane 1 A, lane 1 B (cells 0 to 3), and
+``image_acc`` takes the column store data in the same order (``m[1:0]`` = 0
+to 3). The store tag holds ``{1'b0, first, last, layer[1:0], l[4:0], k[2:0],
+kind[2:0]}``, with ``kind`` 0 for a row store and 1 for a column store; for a
+row store ``l`` and ``k`` hold ``v`` and ``w`` and ``layer`` the grid.
+
+8.3 Macro ports
+---------------
+
+The grids are driven by the gridder in the grid phase and by the sequencer
+in the others; the top selects by ``seq_grid_own``. The table is requested
+by the gridder and the screens by the sequencer through ``cfg_port``, which
+gives the engine every cycle it asks for and takes the others for AXI4-Lite
+accesses. ``u_sum`` and ``u_image`` are driven by ``image_acc``.
+
+8.4 Configuration and status
+----------------------------
+
+=========================  ===========  ==========================================================
+signal                     bits         meaning
+=========================  ===========  ==========================================================
+``int_len``                16           axil_regs (lite_clk) to sequencer
+``core_ready``             1            sequencer to axil_regs, cfg_port, axis_in: out of reset and its clear
+``engine_busy``            1            sequencer: a sample is in its rows or columns
+``sample_count``           16           sequencer
+``drop_count``             16           sequencer
+``image_count``            16           sequencer
+``out_empty``              1            axis_out to sequencer: the output buffer is empty
+``acc_push``               1            image_acc to axis_out, with ``acc_data`` (64) and ``acc_last``
+=========================  ===========  ==========================================================
