@@ -1,0 +1,153 @@
+===========================================
+Caliper-IMG imaging engine: design review
+===========================================
+
+1. Findings
+===========
+
+The architecture plan was reviewed against the requirements before design
+work by reviewers who had no part in it, each working concrete cases through
+one kind of failure. A second review of the plan added R1 to R3. The table
+below keeps each finding with its failing case, its severity, the fix now in
+the datasheet or the reason for none, and the test or run that covers it.
+Run names are those of the testbench (``+test=NAME``) and of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - At 32,000 cells the 50% outline has a south arm 83.6 um high, below
+       the 84.0 um macro height, and no allowed orientation fits.
+     - serious
+     - The southeast row stays upright only when the arm is at least 88 um
+       high; otherwise the macros are placed upright in the full-height west
+       half (see R3).
+     - floorplan stage at the measured outline; floorplan check in CI
+       (macros inside the L, orientation, halos)
+   * - B2
+     - One lane needs about 29,200 cycles a sample, over the 19,500 limit;
+       the three-lane figure was also low.
+     - moderate
+     - ``LANES`` is 2 or 3, chosen nearest 50,000 cells from the counts of
+       both.
+     - workload run (``FIGURE cycles_per_sample``); both cell counts in the
+       run records
+   * - B3
+     - Four antennas of one beat on one layer need eight port slots, so six
+       cycles from the stream handshake cannot hold.
+     - moderate
+     - An antenna is accepted when the gridder takes it from the beat
+       register; the grid write is issued 5 cycles later.
+     - gridder pipeline assertion on every antenna; run ``grid_collide``
+   * - B4
+     - With the screen on port A only, two lanes store two pixels a cycle and
+       cannot fill a ``u_sum`` word.
+     - moderate
+     - In a store both ports of each lane multiply by the screen.
+     - workload run with screens other than 1.0 on layers 1 to 3
+   * - E1
+     - A core reset on beat 31 leaves the upstream sending beats 32 to 63,
+       which are gridded as a new sample with TLAST at count 31.
+     - moderate
+     - TLAST must come with beat 63, else the sample is dropped, beats up to
+       the next TLAST are discarded, the grids are cleared and
+       ``DROP_COUNT`` counts it.
+     - run ``malformed`` (TLAST early, late, core reset in mid-sample, each
+       followed by a checked sample)
+   * - E2
+     - A screen write waiting on the engine when ``rst_n`` falls never gets
+       its response; an AXI4-Lite reset during the wait gives a response for
+       a write the master no longer has.
+     - moderate
+     - Table and screen accesses complete with SLVERR while the core is in
+       reset or its clear; either reset clears the core side of
+       ``cfg_port``; a completion is taken only while an access is
+       outstanding; ``rst_n`` lasts at least 4 cycles.
+     - runs ``reset_cdc``, ``core_reset``, ``lite_reset``
+   * - E3
+     - An AXI4-Lite reset at sample 60 of 100 returns the length to its
+       reset value, so the image never ends or ends early.
+     - moderate
+     - The core copies ``INT_LEN`` at the first sample of each integration;
+       0 is taken as 1.
+     - runs ``int_len``, ``lite_reset``
+   * - E4
+     - A valid flip-flop behind a clock gate that is closed in reset keeps a
+       random 1, so ``m_axis_tvalid`` rises after reset.
+     - moderate
+     - Every clock gate is held open while its domain's reset is asserted.
+     - gate-level runs from random starts and from all ones; four-state
+       check of control outputs after reset
+   * - E5
+     - Antennas at u = 4 and u = 5 of one row and layer share a word; the
+       second reads the old word and its write erases the first.
+     - moderate
+     - Forwarding compares the word address and forwards the whole word.
+     - run ``grid_collide`` (same cell, same word, two apart)
+   * - O1
+     - An outer-layer column store at four pixels a cycle needs a read and
+       a write of ``u_sum`` in one cycle, and 16 output beats in 8 cycles.
+     - moderate
+     - A column store runs at one word every two cycles, under the 32-cycle
+       load of the next column; the output buffer holds a column's 16
+       beats.
+     - workload run over a whole integration; ``cycles_per_sample``
+   * - O2
+     - The overlapped row store loses results because the next load writes
+       entry 16 before the store reads it.
+     - moderate
+     - Rows are stored in register order and every overlapped load writes
+       entries in the order in which the store reads them.
+     - sequencer assertions (load before store read, read before write
+       lands) in every run
+   * - O3
+     - At three lanes no issue order runs five 6-cycle stages back to back
+       at a depth of 5; at two lanes none exists for a depth of 7.
+     - moderate
+     - The depth is 6; three lanes use 7-cycle stages.
+     - schedule generator check; sequencer hazard assertions
+   * - O4
+     - A voltage added at the least significant bit leaves a blank image
+       after ten halvings.
+     - moderate
+     - The voltage is shifted left by 8 before the grid add; a cell
+       saturates beyond 18 coherent full-scale antennas.
+     - model self-test; runs ``workload`` and ``saturate``
+   * - R1
+     - ``clk`` and ``s_axil_aclk`` enter on separate pins. A ``lite_clk`` to
+       ``clk`` path that signs off with 0 ps of hold slack misses by 32 ps if
+       the chip delivers ``s_axil_aclk`` 40 ps early, and no level checks it.
+     - moderate
+     - The integration notes allow at most 25 ps between the two clock
+       pins, and every path between the clocks carries 25 ps of uncertainty
+       above the limits in both checks.
+     - timing sign-off in mode ``func`` at SS and FF
+   * - R2
+     - A misplaced TLAST starts a grid clear, and a literal reading of the
+       SLVERR rule fails valid screen writes while the table and screens are
+       idle.
+     - moderate
+     - SLVERR applies only to ``rst_n`` and the clear after it; in the clear
+       after a dropped sample, accesses are served normally.
+     - run ``malformed`` with table and screen accesses during the clear
+   * - R3
+     - The fallback floorplan turned five macros by 90 degrees against the
+       R0/MY rule, and one stack leaves 3 um for all pin channels.
+     - moderate
+     - Macros keep R0 or MY in every case; if the arm is too low the row
+       moves upright into the west half.
+     - floorplan check in CI (orientation R0 or MY)
+
+2. Not changed
+==============
+
+The size limit of 100,000 cells is twice the estimate of 50,000 and was held
+to be easy. It stays, because the estimate is only an estimate and synthesis
+settings alone move the count by half. The measured count and the chosen
+``LANES`` are recorded in the run records.
