@@ -1,0 +1,104 @@
+# ============================================================================
+# Makefile : synthesis and physical flow through placement
+# ============================================================================
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD     ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+RTL       ?= $(sort $(wildcard rtl/*.sv))
+SDC       := constraints/caliper_img.sdc
+SCRIPTS   := flow/scripts
+LANES     ?=
+
+# Flip-flops must map to DFFHQN* so that scan can swap them for SDFH*. The
+# platform overwrites this list, so it goes on the command line.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/caliper_img/base
+ORFS_ARGS    := -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(abspath flow/config.mk) \
+                WORK_HOME=$(abspath $(BUILD)/orfs) \
+                VERILOG_FILES="$(abspath $(RTL))" \
+                DONT_USE_CELLS="$(DONT_USE)" \
+                NUM_CORES=$(THREADS) \
+                $(if $(LANES),VERILOG_TOP_PARAMS="LANES $(LANES)")
+
+STAGE_ENV = FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) SDC=$(SDC) THREADS=$(THREADS)
+OPENROAD  = /usr/bin/time -f "runtime %e s, peak %M kB" openroad -no_init -threads $(THREADS) -exit
+
+.PHONY: synth floorplan pdn scan place flow-ci check-floorplan picture clean-flow FORCE
+
+synth:      $(BUILD)/1_synth.odb
+floorplan:  $(BUILD)/2_floorplan.odb
+pdn:        $(BUILD)/3_pdn.odb
+scan:       $(BUILD)/4_scan.odb
+place:      $(BUILD)/6_placed.odb
+
+flow-ci: $(BUILD)/5_global_place.odb
+	python3 scripts/check_floorplan.py --global $<
+
+check-floorplan: $(BUILD)/6_placed.odb
+	python3 scripts/check_floorplan.py $<
+
+picture: $(BUILD)/placed.png
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on new content and never on a new date alone.
+define stamp
+$(BUILD)/stamps/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D) $(BUILD)/logs
+	@{ sha256sum $(2) | cut -c1-64; echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL) $(SDC) flow/config.mk,$(LANES) $(DONT_USE)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/floorplan.tcl $(SDC)))
+$(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/pdn.tcl))
+$(eval $(call stamp,scan,$(BUILD)/3_pdn.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/scan_swap.tcl))
+$(eval $(call stamp,global_place,$(BUILD)/4_scan.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl $(SDC)))
+$(eval $(call stamp,detail_place,$(BUILD)/5_global_place.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/detail_place.tcl $(SDC)))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(BUILD)/1_synth.odb: $(BUILD)/stamps/synth.hash
+	@mkdir -p $(BUILD)/logs
+	$(MAKE) $(ORFS_ARGS) clean_synth
+	/usr/bin/time -f "runtime %e s, peak %M kB" $(MAKE) $(ORFS_ARGS) synth 2>&1 | tee $(BUILD)/logs/1_synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# ----------------------------------------------------------------------------
+# Own stages
+# ----------------------------------------------------------------------------
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan.hash
+	$(STAGE_ENV) STAGE_IN=$(BUILD)/1_synth.odb STAGE_OUT=$@ \
+	  $(OPENROAD) $(SCRIPTS)/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+
+$(BUILD)/3_pdn.odb: $(BUILD)/stamps/pdn.hash
+	$(STAGE_ENV) STAGE_IN=$(BUILD)/2_floorplan.odb STAGE_OUT=$@ \
+	  $(OPENROAD) $(SCRIPTS)/pdn.tcl 2>&1 | tee $(BUILD)/logs/3_pdn.log
+
+$(BUILD)/4_scan.odb: $(BUILD)/stamps/scan.hash
+	$(STAGE_ENV) STAGE_IN=$(BUILD)/3_pdn.odb STAGE_OUT=$@ \
+	  $(OPENROAD) $(SCRIPTS)/scan_swap.tcl 2>&1 | tee $(BUILD)/logs/4_scan.log
+
+$(BUILD)/5_global_place.odb: $(BUILD)/stamps/global_place.hash
+	$(STAGE_ENV) STAGE_IN=$(BUILD)/4_scan.odb STAGE_OUT=$@ \
+	  $(OPENROAD) $(SCRIPTS)/place.tcl 2>&1 | tee $(BUILD)/logs/5_global_place.log
+
+$(BUILD)/6_placed.odb: $(BUILD)/stamps/detail_place.hash
+	$(STAGE_ENV) STAGE_IN=$(BUILD)/5_global_place.odb STAGE_OUT=$@ \
+	  $(OPENROAD) $(SCRIPTS)/detail_place.tcl 2>&1 | tee $(BUILD)/logs/6_placed.log
+
+$(BUILD)/placed.png: $(BUILD)/6_placed.odb $(SCRIPTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(STAGE_ENV) STAGE_IN=$< STAGE_OUT=$@ \
+	  openroad -no_init -exit $(SCRIPTS)/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+
+clean-flow:
+	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/*.odb $(BUILD)/*.v

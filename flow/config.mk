@@ -1,0 +1,34 @@
+# ============================================================================
+# config.mk : synthesis settings for OpenROAD-flow-scripts
+# ============================================================================
+export DESIGN_NAME        = caliper_img
+export DESIGN_NICKNAME    = caliper_img
+export PLATFORM           = asap7
+
+export VERILOG_FILES     ?= $(sort $(wildcard $(dir $(DESIGN_CONFIG))../rtl/*.sv))
+export SDC_FILE           = $(dir $(DESIGN_CONFIG))../constraints/caliper_img.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# Map at the slow corner. The first Vt also gives the flip-flops, ties and
+# clock buffers.
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                            $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# ----------------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------------
+# The stock adder map (FAx1, HAxp5) gives slow carry chains here, so adders
+# go through ABC with the rest of the logic.
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,55 @@
+# ============================================================================
+# common.tcl : libraries, database and parasitics for each stage
+# ============================================================================
+set_thread_count $::env(THREADS)
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+source $platform/liberty_suppressions.tcl
+
+# ----------------------------------------------------------------------------
+# Liberty, slow corner
+# ----------------------------------------------------------------------------
+# Standard cells go first, so that the session's units are ps and fF.
+foreach vt {L R SL} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+
+read_db $::env(STAGE_IN)
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+source $platform/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops the power
+# analysis. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ----------------------------------------------------------------------------
+# Shared helpers
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc dbu {value} {
+  return [expr {int(round($value * $::dbu))}]
+}
+
+proc save_stage {} {
+  write_db $::env(STAGE_OUT)
+  puts "saved $::env(STAGE_OUT)"
+}

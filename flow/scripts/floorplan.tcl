@@ -1,0 +1,205 @@
+# ============================================================================
+# floorplan.tcl : L-shaped outline, macros, taps, fence and pins
+# ============================================================================
+source [file join [file dirname [info script]] common.tcl]
+
+set db [ord::get_db]
+
+# Scan swaps every DFFHQN for the SDFH of the same drive, so the floorplan
+# is sized with the scan flip-flop already in place.
+proc scan_master {master} {
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    return [$::db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  return $master
+}
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Cell and macro area
+# ----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } else {
+    set cell_area [expr {$cell_area + [master_area [scan_master $master]]}]
+    incr cell_count
+  }
+}
+puts [format "cells          %8d" $cell_count]
+puts [format "cell area      %10.1f um2 (scan flip-flops counted)" $cell_area]
+puts [format "macro area     %10.1f um2" $macro_area]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The bounding box is 1.6 W by 1 H and the northeast quarter is cut away, so
+# the core is 0.75 W H. Half sizes snap to 2.16 um (8 rows, 60 M2 tracks).
+set utilisation 0.50
+set grid        2.16
+set outline_file [file join [file dirname [info script]] .. outline.tcl]
+if {[file exists $outline_file]} {
+  source $outline_file
+  puts "outline        frozen in [file normalize $outline_file]"
+} else {
+  set core_target   [expr {($cell_area + $macro_area) / $utilisation}]
+  set outline_height [expr {sqrt($core_target / 0.75 / 1.6)}]
+  set outline_width  [expr {1.6 * $outline_height}]
+  set outline_width  [expr {2 * $grid * round($outline_width / 2 / $grid)}]
+  set outline_height [expr {2 * $grid * round($outline_height / 2 / $grid)}]
+}
+set width  $outline_width
+set height $outline_height
+set half_x [expr {$width / 2}]
+set half_y [expr {$height / 2}]
+set core_area [expr {0.75 * $width * $height}]
+puts [format "outline        W %.2f um, H %.2f um, south arm %.2f um" $width $height $half_y]
+puts [format "core area      %10.1f um2, utilisation %.3f" $core_area \
+  [expr {($cell_area + $macro_area) / $core_area}]]
+
+set outline [list 0 0  $width 0  $width $half_y  $half_x $half_y  $half_x $height  0 $height]
+initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Notch keep-out
+# ----------------------------------------------------------------------------
+set notch [list $half_x $half_y $width $height]
+odb::dbBlockage_create $block {*}[lmap value $notch {dbu $value}]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}[lmap value $notch {dbu $value}]
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Every macro lies on the row grid and the M4 track grid (2.16 um in y) and
+# on the site grid in x. Pins face east in MY and west in R0.
+set site_width  0.054
+set ram_width   16.72
+set ram_height  84.0
+set table_width  8.36
+set table_height 42.0
+set halo        2.0
+
+proc find_macro {name} {
+  foreach inst [$::block getInsts] {
+    if {[$inst getName] eq "$name.u_ram" && [[$inst getMaster] isBlock]} {
+      return $inst
+    }
+  }
+  error "macro $name not found"
+}
+
+proc place_ram {name x y orient} {
+  set x [expr {$::site_width * floor($x / $::site_width + 1e-6)}]
+  set y [expr {$::grid * floor($y / $::grid + 1e-6)}]
+  set inst [find_macro $name]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  puts [format "  %-10s %-3s at %8.3f %8.3f" $name $orient $x $y]
+}
+
+# North row in the northwest quarter: the table at the west edge, then two
+# facing pairs of grids with a pin channel each. The pairs meet back to back
+# and the last grid ends at the notch.
+set north_y     [expr {$height - $ram_height}]
+set table_space 18.0
+set back_gap    1.08
+set free_x [expr {$half_x - $table_width - $table_space - 4 * $ram_width - $back_gap}]
+set grid_channel [expr {$site_width * floor($free_x / 2 / $site_width)}]
+if {$grid_channel < 18.0} {
+  error "grid pin channels of $grid_channel um are too narrow"
+}
+puts "north row, grid pin channels $grid_channel um"
+set x [expr {$table_width + $table_space}]
+place_ram u_table 0 [expr {$height - $table_height}] MY
+place_ram u_grid0 $x $north_y MY
+set x [expr {$x + $ram_width + $grid_channel}]
+place_ram u_grid1 $x $north_y R0
+set x [expr {$x + $ram_width + $back_gap}]
+place_ram u_grid2 $x $north_y MY
+set x [expr {$half_x - $ram_width}]
+place_ram u_grid3 $x $north_y R0
+
+# South row: five upright macros with their pins to the west, the last one
+# at the east edge. A south arm under 88 um cannot hold them, and a 7 nm SRAM
+# cannot be turned, so the row then moves into the west half.
+set south_names {u_screen1 u_screen2 u_screen3 u_sum u_image}
+if {$half_y >= 88.0} {
+  puts "south row in the southeast arm"
+  set row_end $width
+  set row_start $half_x
+} else {
+  puts "south row in the west half (south arm of $half_y um)"
+  set row_end $half_x
+  set row_start 0.0
+}
+set south_channel [expr {$site_width * floor(($row_end - $row_start - 5 * $ram_width) / 5 / $site_width)}]
+puts "south row, pin channels $south_channel um"
+set x [expr {$row_end - $ram_width}]
+foreach name [lreverse $south_names] {
+  place_ram $name $x 0.0 R0
+  set x [expr {$x - $ram_width - $south_channel}]
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+# Row pieces under 14 um beside a macro would be left without a tap, so
+# they are removed.
+tapcell \
+  -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo \
+  -halo_width_y $halo \
+  -row_min_width 14
+
+# ----------------------------------------------------------------------------
+# Register-file fence
+# ----------------------------------------------------------------------------
+set fence_density 0.65
+set fence_flops {}
+set fence_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match u_regfile* [$inst getName]] && [string match DFF* [$master getName]]} {
+    lappend fence_flops $inst
+    set fence_area [expr {$fence_area + [master_area [scan_master $master]]}]
+  }
+}
+set fence_side [expr {sqrt($fence_area / $fence_density)}]
+set fence_side [expr {$grid * ceil($fence_side / $grid)}]
+set fence_limit [expr {0.12 * $core_area}]
+if {$fence_side * $fence_side > $fence_limit} {
+  set fence_side [expr {$grid * floor(sqrt($fence_limit) / $grid)}]
+}
+set centre_x [expr {$grid * round($half_x / 2 / $grid)}]
+set centre_y [expr {$grid * round($half_y / 2 / $grid)}]
+set fence [list \
+  [expr {$centre_x - $fence_side / 2}] [expr {$centre_y - $fence_side / 2}] \
+  [expr {$centre_x + $fence_side / 2}] [expr {$centre_y + $fence_side / 2}]]
+puts [format "fence          %d flip-flops, %.1f um2, box %.2f um square, %.1f%% of the core, density %.2f" \
+  [llength $fence_flops] $fence_area $fence_side \
+  [expr {100 * $fence_side * $fence_side / $core_area}] \
+  [expr {$fence_area / $fence_side / $fence_side}]]
+
+set region [odb::dbRegion_create $block regfile_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}[lmap value $fence {dbu $value}]
+set group [odb::dbGroup_create $region regfile_fence]
+foreach inst $fence_flops {
+  $group addInst $inst
+}
+
+save_stage

@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : L outline, macros, pins, fence and layers
+# ============================================================================
+"""Checks a Caliper-IMG floorplan or placement database.
+
+Usage: check_floorplan.py [--global] [--selftest] DATABASE.odb
+
+Exits 1 when a rule fails. With --global, standard cells are taken as not
+yet legalised, so their positions against the notch and the fence are not
+judged. With --selftest, faults are planted in the loaded database (a macro
+turned R90, a cell moved into the notch, a pin on the east edge), and the run
+passes only if every one of them is caught.
+"""
+
+import os
+import sys
+
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
+
+# ----------------------------------------------------------------------------
+# Rules
+# ----------------------------------------------------------------------------
+FENCE_LIMIT = 0.12
+ROW_MIN_UM = 14.0
+SOUTH_ARM_MIN_UM = 88.0
+MACRO_ORIENTS = {"R0", "MY"}
+NORTH_ROW = {"u_table": "MY", "u_grid0": "MY", "u_grid1": "R0", "u_grid2": "MY", "u_grid3": "R0"}
+SOUTH_ROW = {"u_screen1": "R0", "u_screen2": "R0", "u_screen3": "R0", "u_sum": "R0", "u_image": "R0"}
+SIGNAL_LAYERS = ("M1", "M7")
+
+
+class Outline:
+    """The L: its bounding box, quarters and notch, in database units."""
+
+    def __init__(self, block):
+        die = block.getDieArea()
+        self.x0, self.y0 = die.xMin(), die.yMin()
+        self.x1, self.y1 = die.xMax(), die.yMax()
+        self.mid_x = (self.x0 + self.x1) // 2
+        self.mid_y = (self.y0 + self.y1) // 2
+        self.notch = (self.mid_x, self.mid_y, self.x1, self.y1)
+
+    def in_notch(self, box):
+        """True when the box reaches into the open notch (touching is allowed)."""
+        x0, y0, x1, y1 = box
+        nx0, ny0, nx1, ny1 = self.notch
+        return x1 > nx0 and x0 < nx1 and y1 > ny0 and y0 < ny1
+
+    def quarter(self, box):
+        cx = (box[0] + box[2]) / 2
+        cy = (box[1] + box[3]) / 2
+        return ("N" if cy >= self.mid_y else "S") + ("E" if cx >= self.mid_x else "W")
+
+
+def rect(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def corners(polygon):
+    """The polygon's corners, without repeated or collinear points."""
+    points = [(point.getX(), point.getY()) for point in polygon.getPoints()]
+    points = [point for index, point in enumerate(points) if point != points[index - 1]]
+    kept = []
+    for index, point in enumerate(points):
+        before = points[index - 1]
+        after = points[(index + 1) % len(points)]
+        cross = (point[0] - before[0]) * (after[1] - point[1]) - (point[1] - before[1]) * (after[0] - point[0])
+        if cross:
+            kept.append(point)
+    return kept
+
+
+def polygon_area(points):
+    area = 0
+    for index, point in enumerate(points):
+        following = points[(index + 1) % len(points)]
+        area += point[0] * following[1] - following[0] * point[1]
+    return abs(area) / 2
+
+
+class Checker:
+    def __init__(self, block, legal=True):
+        self.block = block
+        self.legal = legal
+        self.dbu = block.getDbUnitsPerMicron()
+        self.outline = Outline(block)
+        self.failures = []
+        self.notes = []
+
+    def um(self, value):
+        return value / self.dbu
+
+    def fail(self, rule, text):
+        self.failures.append((rule, text))
+
+    # ------------------------------------------------------------------------
+    # Area
+    # ------------------------------------------------------------------------
+    def check_area(self):
+        die_points = corners(self.block.getDieAreaPolygon())
+        core_points = corners(self.block.getCoreAreaPolygon())
+        self.notes.append(f"die and core     {len(die_points)} and {len(core_points)} corners")
+        if len(die_points) != 6 or len(core_points) != 6:
+            self.fail("outline", "die or core is not the L (6 corners)")
+        core_area = polygon_area(core_points) / self.dbu ** 2
+        full = self.um(self.outline.x1 - self.outline.x0) * self.um(self.outline.y1 - self.outline.y0)
+        if abs(core_area - 0.75 * full) > 1.0:
+            self.fail("outline", f"core area {core_area:.1f} um2 is not three quarters of the box")
+        cell_area = 0.0
+        macro_area = 0.0
+        for inst in self.block.getInsts():
+            master = inst.getMaster()
+            area = self.um(master.getWidth()) * self.um(master.getHeight())
+            if master.isBlock():
+                macro_area += area
+            elif not master.isFiller():
+                cell_area += area
+        self.core_area = core_area
+        width = self.um(self.outline.x1 - self.outline.x0)
+        height = self.um(self.outline.y1 - self.outline.y0)
+        self.notes.append(f"outline          W {width:.2f} um, H {height:.2f} um")
+        self.notes.append(f"core area        {core_area:.1f} um2")
+        self.notes.append(f"cell area        {cell_area:.1f} um2 (taps included)")
+        self.notes.append(f"macro area       {macro_area:.1f} um2")
+        self.notes.append(f"utilisation      {(cell_area + macro_area) / core_area:.3f}")
+
+    # ------------------------------------------------------------------------
+    # Notch
+    # ------------------------------------------------------------------------
+    def check_notch(self):
+        outline = self.outline
+        for inst in self.block.getInsts():
+            if not self.legal and not inst.getMaster().isBlock():
+                continue
+            if inst.isPlaced() and outline.in_notch(rect(inst.getBBox())):
+                self.fail("notch", f"instance {inst.getName()} in the notch")
+        for row in self.block.getRows():
+            if outline.in_notch(rect(row.getBBox())):
+                self.fail("notch", f"row {row.getName()} in the notch")
+        for bterm in self.block.getBTerms():
+            for bpin in bterm.getBPins():
+                for box in bpin.getBoxes():
+                    if outline.in_notch(rect(box)):
+                        self.fail("notch", f"pin {bterm.getName()} in the notch")
+        for net in self.block.getNets():
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    if outline.in_notch(rect(box)):
+                        self.fail("notch", f"supply wire of {net.getName()} in the notch")
+                        break
+            wire = net.getWire()
+            if wire is not None:
+                for shape in odb.getWireShapes(wire) if hasattr(odb, "getWireShapes") else []:
+                    if outline.in_notch(rect(shape.getBox())):
+                        self.fail("notch", f"wire of {net.getName()} in the notch")
+                        break
+
+    # ------------------------------------------------------------------------
+    # Rows
+    # ------------------------------------------------------------------------
+    def check_rows(self):
+        short = [row for row in self.block.getRows() if self.um(row.getBBox().dx()) < ROW_MIN_UM]
+        for row in short:
+            self.fail("rows", f"row {row.getName()} is {self.um(row.getBBox().dx()):.2f} um long")
+
+    # ------------------------------------------------------------------------
+    # Pins
+    # ------------------------------------------------------------------------
+    def check_pins(self):
+        outline = self.outline
+        for bterm in self.block.getBTerms():
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            name = bterm.getName()
+            for bpin in bterm.getBPins():
+                for box in bpin.getBoxes():
+                    x0, y0, x1, y1 = rect(box)
+                    on_west = x0 == outline.x0
+                    on_south = y0 == outline.y0 and x1 <= outline.mid_x
+                    if name.startswith("m_axis_"):
+                        if not on_south:
+                            self.fail("pins", f"{name} is not on the south edge under the southwest quarter")
+                    elif not on_west:
+                        self.fail("pins", f"{name} is not on the west edge")
+
+    # ------------------------------------------------------------------------
+    # Macros
+    # ------------------------------------------------------------------------
+    def check_macros(self):
+        outline = self.outline
+        site = None
+        row_height = None
+        for row in self.block.getRows():
+            site = row.getSite().getWidth()
+            row_height = row.getSite().getHeight()
+            break
+        south_arm = self.um(outline.mid_y - outline.y0)
+        south_quarter = "SE" if south_arm >= SOUTH_ARM_MIN_UM else "SW"
+        self.notes.append(f"south arm        {south_arm:.2f} um, south row in the {south_quarter} quarter")
+        found = set()
+        for inst in self.block.getInsts():
+            if not inst.getMaster().isBlock():
+                continue
+            name = inst.getName().split(".")[0]
+            orient = inst.getOrient()
+            box = rect(inst.getBBox())
+            found.add(name)
+            if orient not in MACRO_ORIENTS:
+                self.fail("macros", f"{name} is {orient}")
+            if site and ((box[0] - outline.x0) % site or (box[1] - outline.y0) % row_height):
+                self.fail("macros", f"{name} is off the placement grid")
+            if name in NORTH_ROW:
+                if orient != NORTH_ROW[name]:
+                    self.fail("macros", f"{name} is {orient}, planned {NORTH_ROW[name]}")
+                if outline.quarter(box) != "NW" or box[3] < outline.y1 - self.dbu * 2.16:
+                    self.fail("macros", f"{name} is not against the north edge of the northwest quarter")
+            elif name in SOUTH_ROW:
+                if orient != SOUTH_ROW[name]:
+                    self.fail("macros", f"{name} is {orient}, planned {SOUTH_ROW[name]}")
+                if outline.quarter(box) != south_quarter or box[1] != outline.y0:
+                    self.fail("macros", f"{name} is not against the south edge of the {south_quarter} quarter")
+            else:
+                self.fail("macros", f"{name} is not in the plan")
+        for name in set(NORTH_ROW) | set(SOUTH_ROW):
+            if name not in found:
+                self.fail("macros", f"{name} is missing")
+        table = [inst for inst in self.block.getInsts() if inst.getName().startswith("u_table")]
+        grids = [inst for inst in self.block.getInsts() if inst.getName().startswith("u_grid") and inst.getMaster().isBlock()]
+        if table and grids:
+            if table[0].getBBox().xMin() > min(grid.getBBox().xMin() for grid in grids):
+                self.fail("macros", "u_table is not at the west end of the north row")
+
+    # ------------------------------------------------------------------------
+    # Routing layers
+    # ------------------------------------------------------------------------
+    def check_layers(self):
+        tech = self.block.getTech()
+        lowest = tech.findLayer(SIGNAL_LAYERS[0]).getRoutingLevel()
+        highest = tech.findLayer(SIGNAL_LAYERS[1]).getRoutingLevel()
+        low = self.block.getMinRoutingLayer()
+        high = self.block.getMaxRoutingLayer()
+        self.notes.append(f"signal layers    levels {low} to {high}")
+        if low < lowest or high > highest or high < low:
+            self.fail("layers", f"signal routing levels {low} to {high} leave M1 to M7")
+
+    # ------------------------------------------------------------------------
+    # Register-file fence
+    # ------------------------------------------------------------------------
+    def check_fence(self):
+        region = self.block.findRegion("regfile_fence")
+        if region is None:
+            self.fail("fence", "region regfile_fence is missing")
+            return
+        if region.getRegionType() != "EXCLUSIVE":
+            self.fail("fence", "regfile_fence is not exclusive")
+        boxes = [rect(box) for box in region.getBoundaries()]
+        x0 = min(box[0] for box in boxes)
+        y0 = min(box[1] for box in boxes)
+        x1 = max(box[2] for box in boxes)
+        y1 = max(box[3] for box in boxes)
+        area = self.um(x1 - x0) * self.um(y1 - y0)
+        share = area / self.core_area
+        self.notes.append(f"fence            {self.um(x1 - x0):.2f} x {self.um(y1 - y0):.2f} um, {100 * share:.1f}% of the core")
+        if share > FENCE_LIMIT:
+            self.fail("fence", f"fence box is {100 * share:.1f}% of the core, over {100 * FENCE_LIMIT:.0f}%")
+        if self.outline.quarter((x0, y0, x1, y1)) != "SW":
+            self.fail("fence", "fence is not in the southwest quarter")
+        members = set()
+        for group in self.block.getGroups():
+            if group.getRegion() is not None and group.getRegion().getName() == "regfile_fence":
+                members.update(inst.getName() for inst in group.getInsts())
+        flops = [inst for inst in self.block.getInsts()
+                 if inst.getName().startswith("u_regfile") and inst.getMaster().getName().startswith(("DFF", "SDF"))]
+        self.notes.append(f"fence members    {len(members)} of {len(flops)} register-file flip-flops")
+        for inst in flops:
+            if inst.getName() not in members:
+                self.fail("fence", f"{inst.getName()} is not in the fence group")
+            elif inst.isPlaced() and self.legal:
+                ix0, iy0, ix1, iy1 = rect(inst.getBBox())
+                if ix0 < x0 or iy0 < y0 or ix1 > x1 or iy1 > y1:
+                    self.fail("fence", f"{inst.getName()} is placed outside the fence")
+
+    def run(self):
+        self.check_area()
+        self.check_notch()
+        self.check_rows()
+        self.check_pins()
+        self.check_macros()
+        self.check_layers()
+        self.check_fence()
+        return self.failures
+
+
+def report(checker):
+    for note in checker.notes:
+        print(note)
+    by_rule = {}
+    for rule, text in checker.failures:
+        by_rule.setdefault(rule, []).append(text)
+    for rule in ("outline", "notch", "rows", "pins", "macros", "layers", "fence"):
+        texts = by_rule.get(rule, [])
+        print(f"{rule:8s} {'FAIL' if texts else 'pass'}" + (f" ({len(texts)})" if texts else ""))
+        for text in texts[:10]:
+            print(f"    {text}")
+
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+def selftest(block):
+    outline = Outline(block)
+    planted = {}
+    macro = next(inst for inst in block.getInsts() if inst.getName().startswith("u_grid1"))
+    macro.setPlacementStatus("PLACED")
+    macro.setOrient("R90")
+    planted["macros"] = "u_grid1 turned R90"
+    cell = next(inst for inst in block.getInsts()
+                if not inst.getMaster().isBlock() and inst.getPlacementStatus() == "PLACED")
+    cell.setLocation(outline.notch[0] + 1000, outline.notch[1] + 1000)
+    cell.setPlacementStatus("PLACED")
+    planted["notch"] = f"{cell.getName()} moved into the notch"
+    bterm = next(term for term in block.getBTerms() if term.getName().startswith("s_axil_rdata"))
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            shift_x = outline.x1 - box.xMax()
+            odb.dbBox_create(bpin, box.getTechLayer(), box.xMin() + shift_x, outline.mid_y // 2,
+                             box.xMax() + shift_x, outline.mid_y // 2 + box.getDY())
+    planted["pins"] = f"{bterm.getName()} given a shape on the east edge"
+    failures = Checker(block).run()
+    caught = {rule for rule, _ in failures}
+    missed = [f"{rule}: {text}" for rule, text in planted.items() if rule not in caught]
+    for rule, text in planted.items():
+        print(f"planted  {rule:8s} {text:45s} {'caught' if rule in caught else 'MISSED'}")
+    return not missed
+
+
+def main(argv):
+    args = [arg for arg in argv if not arg.startswith("--")]
+    if len(args) != 1:
+        print(__doc__)
+        return 2
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args[0])
+    block = db.getChip().getBlock()
+    checker = Checker(block, legal="--global" not in argv)
+    failures = checker.run()
+    report(checker)
+    if "--selftest" in argv:
+        if failures:
+            print("selftest needs a clean database to start from")
+            return 1
+        ok = selftest(block)
+        print("selftest " + ("pass" if ok else "FAIL"))
+        return 0 if ok else 1
+    print("floorplan " + ("FAIL" if failures else "pass"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    # openroad -python turns every SystemExit into status 1, so leave directly.
+    status = main(sys.argv[1:])
+    sys.stdout.flush()
+    os._exit(status)
