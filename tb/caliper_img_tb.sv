@@ -290,6 +290,7 @@ module caliper_img_tb;
   int    out_jump_to;
   logic  out_held;
   logic [64:0] out_last_beat;
+  int    out_run;
 
   always @(posedge clk) begin
     automatic bit take = m_axis_tvalid && m_axis_tready;
@@ -339,6 +340,17 @@ module caliper_img_tb;
     end
     out_held      <= m_axis_tvalid && !m_axis_tready && rst_n;
     out_last_beat <= beat;
+
+    // A column store starts only once the buffer and its output register are
+    // both empty, so m_axis_tvalid must fall within every 16 beats taken
+    if (!started || !m_axis_tvalid) begin
+      out_run <= 0;
+    end else if (take) begin
+      if (out_run == 16) begin
+        fail($sformatf("output beat %0d is the 17th taken without m_axis_tvalid falling", out_next));
+      end
+      out_run <= out_run + 1;
+    end
   end
 
   // --------------------------------------------------------------------------

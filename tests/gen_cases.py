@@ -427,6 +427,19 @@ def backpressure():
         case.sample(wait=False)
     case.wait_out()
     case.op(OP_OUT_MODE, arg=0)
+
+    # Last beat of a column held in the output register while the next
+    # layer-3 column store is due
+    case.write(INT_LEN, 1)
+    start = len(case.outputs)
+    case.sample(wait=False)
+    for column in (0, 9, 22):
+        held = start + 16 * column + 15
+        case.op(OP_OUT_HOLD, arg=held)
+        case.op(OP_WAIT_OUT, arg=held)
+        case.clk(400)
+    case.op(OP_OUT_HOLD, arg=NO_LIMIT)
+    case.wait_out()
     case.check_counters()
     return case
 
@@ -530,6 +543,23 @@ def saturation():
         case.wait_out()
         case.write(INT_LEN, 1)
         case.sample([(7, 7)] * 256)
+        case.wait_out()
+
+        # Row 5 of layer 0 takes the stage-2 butterfly (17, 21) with W^4 past
+        # -32768 in the imaginary part of port B. Stages 0 and 1 only round to
+        # -32768 and never beyond, and this butterfly is issued on lane 0.
+        cells = ((1, 16, (-8, -8)), (17, 19, (7, 7)), (9, 19, (7, 7)), (25, 16, (-8, -8)),
+                 (5, 19, (-8, 7)), (21, 19, (7, -8)), (13, 16, (-8, -8)), (29, 19, (7, 7)))
+        table = []
+        voltages = []
+        for u, count, volt in cells:
+            table += [table_entry(u, 5, 0)] * count
+            voltages += [volt] * count
+        unused = 256 - len(table)
+        table += [table_entry(case.rng.randrange(32), case.rng.randrange(32), 0, 0) for _ in range(unused)]
+        voltages += case.voltages()[:unused]
+        case.load_table(table)
+        case.sample(voltages)
         case.wait_out()
     finally:
         ref.sat16, ref.satu32 = sat16, satu32
