@@ -31,11 +31,31 @@ module axis_out (
   logic       load;
   logic       valid_d;
   logic [4:0] count_d;
+  logic [3:0] read_ptr_d;
+  logic       empty_d;
+
+  // m_axis_tready arrives 550 ps into the cycle, so both outcomes are formed
+  // from flip-flops and the port only selects between them.
+  logic       load_taken;
+  logic       load_held;
+  logic [4:0] count_base;
+  logic [4:0] count_taken;
+  logic [4:0] count_held;
+  logic       valid_held;
+
+  assign load_taken  = (count_q != 5'd0);
+  assign load_held   = (count_q != 5'd0) & !valid_q;
+  assign count_base  = count_q + {4'd0, acc_push};
+  assign count_taken = count_base - {4'd0, load_taken};
+  assign count_held  = count_base - {4'd0, load_held};
+  assign valid_held  = load_held | valid_q;
 
   // Refill the output register whenever it is empty or being taken
-  assign load    = (count_q != 5'd0) & (!valid_q | m_axis_tready);
-  assign valid_d = load | (valid_q & !m_axis_tready);
-  assign count_d = count_q + {4'd0, acc_push} - {4'd0, load};
+  assign load       = m_axis_tready ? load_taken : load_held;
+  assign valid_d    = m_axis_tready ? load_taken : valid_held;
+  assign count_d    = m_axis_tready ? count_taken : count_held;
+  assign read_ptr_d = m_axis_tready ? read_ptr_q + {3'd0, load_taken} : read_ptr_q + {3'd0, load_held};
+  assign empty_d    = m_axis_tready ? (count_taken == 5'd0) & !load_taken : (count_held == 5'd0) & !valid_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -48,12 +68,10 @@ module axis_out (
       if (acc_push) begin
         write_ptr_q <= write_ptr_q + 4'd1;
       end
-      if (load) begin
-        read_ptr_q <= read_ptr_q + 4'd1;
-      end
-      count_q <= count_d;
-      valid_q <= valid_d;
-      empty_q <= (count_d == 5'd0) & !valid_d;
+      read_ptr_q <= read_ptr_d;
+      count_q    <= count_d;
+      valid_q    <= valid_d;
+      empty_q    <= empty_d;
     end
   end
 
