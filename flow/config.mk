@@ -13,9 +13,10 @@ export SYNTH_HDL_FRONTEND = slang
 # Libraries
 # ----------------------------------------------------------------------------
 # Map at the slow corner. The first Vt also gives the flip-flops, ties and
-# clock buffers.
+# clock buffers. Mapping leaves SLVT out, so that SLVT cells come only from
+# timing repair and stay well under the 35% share.
 export CORNER             = WC
-export ASAP7_USE_VT       = LVT RVT SLVT
+export ASAP7_USE_VT       = LVT RVT
 
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                             $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -30,5 +31,10 @@ export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# The platform's area script maps for delay here. With the default script the
+# 16 x 8 partial products and the 33-bit image add came out as ripple chains
+# and missed by 121 and 202 ps after placement.
+export ABC_AREA           = 1
 
 export SKIP_REPORT_METRICS = 1
