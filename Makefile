@@ -28,7 +28,8 @@ ORFS_ARGS    := -C $(FLOW_HOME) \
 STAGE_ENV = FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) SDC=$(SDC) THREADS=$(THREADS)
 OPENROAD  = /usr/bin/time -f "runtime %e s, peak %M kB" openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: synth floorplan pdn scan place flow-ci check-floorplan picture clean-flow FORCE
+.PHONY: synth floorplan pdn scan place flow-ci check-floorplan picture clean-flow FORCE \
+        model bench function early floorplan-selftest ci
 
 synth:      $(BUILD)/1_synth.odb
 floorplan:  $(BUILD)/2_floorplan.odb
@@ -102,3 +103,40 @@ $(BUILD)/placed.png: $(BUILD)/6_placed.odb $(SCRIPTS)/picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/*.odb $(BUILD)/*.v
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+CONFIG  := signoff/caliper_img.toml
+SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
+
+model:
+	python3 model/caliper_img.py
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early: $(BUILD)/5_global_place.odb
+	$(SIGNOFF) --early $< --out build/signoff/early
+
+# Each step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS := model function flow-ci early floorplan-selftest
+
+floorplan-selftest: $(BUILD)/5_global_place.odb
+	python3 scripts/check_floorplan.py --global --selftest $<
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

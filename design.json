@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/caliper_img.sdc"
     ]
   },
   "goal": {

@@ -3,9 +3,9 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/1_synth.v"
-odb   = "build/flow/final/final.odb"
-gds   = "build/flow/final/final.gds"
+synth = "build/flow/synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -15,11 +15,11 @@ name = "fakeram7_256x32"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/caliper_img.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/caliper_img.sdc"]
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
