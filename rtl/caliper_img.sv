@@ -55,6 +55,23 @@ module caliper_img #(
     core_rst <= !rst_n;
   end
 
+  // One reset register a unit, each placed near its loads, so that no single
+  // flip-flop drives the whole core. Synthesis would merge the copies, which
+  // are equal, without the keep attribute.
+  logic core_rst_axis_in;
+  logic core_rst_gridder;
+  logic core_rst_sequencer;
+  logic core_rst_regfile;
+  logic core_rst_image_acc;
+  logic core_rst_axis_out;
+
+  (* keep *) always_ff @(posedge clk) core_rst_axis_in   <= !rst_n;
+  (* keep *) always_ff @(posedge clk) core_rst_gridder   <= !rst_n;
+  (* keep *) always_ff @(posedge clk) core_rst_sequencer <= !rst_n;
+  (* keep *) always_ff @(posedge clk) core_rst_regfile   <= !rst_n;
+  (* keep *) always_ff @(posedge clk) core_rst_image_acc <= !rst_n;
+  (* keep *) always_ff @(posedge clk) core_rst_axis_out  <= !rst_n;
+
   always_ff @(posedge s_axil_aclk) begin
     lite_rst <= !s_axil_aresetn;
   end
@@ -167,7 +184,7 @@ module caliper_img #(
   // --------------------------------------------------------------------------
   axis_in u_axis_in (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (core_rst_axis_in),
     .test_mode     (test_mode),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -184,7 +201,7 @@ module caliper_img #(
 
   gridder u_gridder (
     .clk        (clk),
-    .rst        (core_rst),
+    .rst        (core_rst_gridder),
     .test_mode  (test_mode),
     .grid_go    (grid_go),
     .ant_valid  (ant_valid),
@@ -211,7 +228,7 @@ module caliper_img #(
     .LANES (LANES)
   ) u_sequencer (
     .clk            (clk),
-    .rst            (core_rst),
+    .rst            (core_rst_sequencer),
     .test_mode      (test_mode),
     .accept_en      (accept_en),
     .drop           (drop),
@@ -257,7 +274,7 @@ module caliper_img #(
     .LANES (LANES)
   ) u_regfile (
     .clk       (clk),
-    .rst       (core_rst),
+    .rst       (core_rst_regfile),
     .test_mode (test_mode),
     .rd_addr   (rd_addr),
     .rd_data   (rd_data),
@@ -267,9 +284,13 @@ module caliper_img #(
   );
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
+    logic core_rst_lane;
+
+    (* keep *) always_ff @(posedge clk) core_rst_lane <= !rst_n;
+
     fft_lane u_lane (
       .clk        (clk),
-      .rst        (core_rst),
+      .rst        (core_rst_lane),
       .test_mode  (test_mode),
       .rd_a       (rd_data[2*n]),
       .rd_b       (rd_data[2*n+1]),
@@ -302,7 +323,7 @@ module caliper_img #(
   // --------------------------------------------------------------------------
   image_acc u_image_acc (
     .clk       (clk),
-    .rst       (core_rst),
+    .rst       (core_rst_image_acc),
     .test_mode (test_mode),
     .st_valid  (st_valid[0]),
     .st_tag    (st_tag[0]),
@@ -324,7 +345,7 @@ module caliper_img #(
 
   axis_out u_axis_out (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (core_rst_axis_out),
     .test_mode     (test_mode),
     .acc_push      (acc_push),
     .acc_data      (acc_data),

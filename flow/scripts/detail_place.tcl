@@ -27,9 +27,9 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 # ----------------------------------------------------------------------------
 detailed_placement
 estimate_parasitics -placement
-# Repair before the tree is bounded to the worst paths; the rest waits for
-# propagated clocks.
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 20
+# Repair every failing endpoint with 20 ps to spare, because wires and the
+# clock tree still take slack after this stage.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
