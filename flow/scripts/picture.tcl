@@ -2,4 +2,4 @@
 # picture.tcl : image of the placed layout
 # ============================================================================
 read_db $::env(STAGE_IN)
-save_image -width 2400 $::env(STAGE_OUT)
+save_image -width 1000 $::env(STAGE_OUT)
