@@ -31,11 +31,15 @@ module image_acc (
   // Store pipeline
   // --------------------------------------------------------------------------
   // A column store enters in cycle r. u_sum is read in r and written in
-  // r + 3, u_image is read in r + 4 and written in r + 7. Stores come two
-  // cycles apart, so every read falls between the writes of the store before
-  // and the store after it, and only that earlier write needs forwarding.
-  // Read data is registered before any arithmetic because the macro output
-  // arrives late in the cycle.
+  // r + 3, so every read falls between the writes of the store before and
+  // the store after it, and only that earlier write needs forwarding.
+  // u_image is read in r + 3 and written in r + 8, which leaves the image add
+  // and its saturation a cycle each, because the write data must travel to
+  // the macro. Two stores are still pending when a u_image word is read, so
+  // the sequencer must not store one image word twice within 8 cycles (it
+  // never does, since a sample stores every word once); an assertion holds
+  // it. Read data is registered before any arithmetic because the macro
+  // output arrives late in the cycle.
   logic       take;
 
   // All column stores
@@ -49,6 +53,7 @@ module image_acc (
   logic       v6;
   logic       v7;
   logic       v8;
+  logic       v9;
 
   logic [1:0] layer1;
   logic [1:0] layer2;
@@ -68,6 +73,7 @@ module image_acc (
   logic       last5;
   logic       last6;
   logic       last7;
+  logic       last8;
 
   logic [7:0] addr1;
   logic [7:0] addr2;
@@ -76,26 +82,24 @@ module image_acc (
   logic [7:0] addr5;
   logic [7:0] addr6;
   logic [7:0] addr7;
-  logic       image_end8;
+  logic [7:0] addr8;
+  logic       image_end9;
 
   logic       sum_read;
   logic       sum_write;
   logic       img_read;
   logic       img_write;
   logic       sum_forward;
-  logic       img_forward;
-  logic       img_forward_q;
 
   assign take      = st_valid & (st_tag[2:0] == 3'd1);
 
   assign sum_read  = take & (st_tag[12:11] != 2'd0);
   assign sum_write = v3 & (layer3 != 2'd3);
-  assign img_read  = v4 & !first4;
-  assign img_write = v7 & !last7;
+  assign img_read  = v3 & (layer3 == 2'd3) & !first3;
+  assign img_write = v8 & !last8;
 
   // Forward from the store two cycles ahead, whose write is still pending
   assign sum_forward = v1 & (layer1 != 2'd0) & sum_write & (addr1 == addr3);
-  assign img_forward = img_read & v6 & !last6 & (addr4 == addr6);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -107,6 +111,7 @@ module image_acc (
       v6            <= 1'b0;
       v7            <= 1'b0;
       v8            <= 1'b0;
+      v9            <= 1'b0;
       layer1        <= '0;
       layer2        <= '0;
       layer3        <= '0;
@@ -130,8 +135,9 @@ module image_acc (
       addr5         <= '0;
       addr6         <= '0;
       addr7         <= '0;
-      image_end8    <= 1'b0;
-      img_forward_q <= 1'b0;
+      last8         <= 1'b0;
+      addr8         <= '0;
+      image_end9    <= 1'b0;
     end else begin
       // Tag {0, first, last, layer, l, k, kind}
       v1            <= take;
@@ -161,7 +167,6 @@ module image_acc (
       first5        <= first4;
       last5         <= last4;
       addr5         <= addr4;
-      img_forward_q <= img_forward;
 
       v6            <= v5;
       first6        <= first5;
@@ -172,8 +177,11 @@ module image_acc (
       last7         <= last6;
       addr7         <= addr6;
 
-      v8            <= v7 & last7;
-      image_end8    <= addr7 == 8'hFF;
+      v8            <= v7;
+      last8         <= last7;
+      addr8         <= addr7;
+      v9            <= v8 & last8;
+      image_end9    <= addr8 == 8'hFF;
     end
   end
 
@@ -381,7 +389,7 @@ module image_acc (
 
   clock_gate u_old_gate (
     .clk     (clk),
-    .en      ((v5 & !first5) | rst),
+    .en      ((v4 & !first4) | rst),
     .test_en (test_mode),
     .gclk    (old_gclk)
   );
@@ -390,25 +398,43 @@ module image_acc (
     if (rst) begin
       old_q <= '0;
     end else begin
-      old_q <= img_forward_q ? img_q : img_rdata;
+      old_q <= img_rdata;
+    end
+  end
+
+  logic [3:0][32:0] total_q;
+  logic             total_gclk;
+
+  clock_gate u_total_gate (
+    .clk     (clk),
+    .en      (v6 | rst),
+    .test_en (test_mode),
+    .gclk    (total_gclk)
+  );
+
+  always_ff @(posedge total_gclk) begin
+    if (rst) begin
+      total_q <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        if (first6) begin
+          total_q[j] <= {1'b0, power_q[j]};
+        end else begin
+          total_q[j] <= {1'b0, old_q[32*j +: 32]} + {1'b0, power_q[j]};
+        end
+      end
     end
   end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [32:0] total;
-      total = {1'b0, old_q[32*j +: 32]} + {1'b0, power_q[j]};
-      if (first6) begin
-        img_d[32*j +: 32] = power_q[j];
-      end else begin
-        img_d[32*j +: 32] = total[32] ? 32'hFFFF_FFFF : total[31:0];
-      end
+      img_d[32*j +: 32] = total_q[j][32] ? 32'hFFFF_FFFF : total_q[j][31:0];
     end
   end
 
   clock_gate u_img_gate (
     .clk     (clk),
-    .en      (v6 | rst),
+    .en      (v7 | rst),
     .test_en (test_mode),
     .gclk    (img_gclk)
   );
@@ -431,15 +457,15 @@ module image_acc (
 
   assign img_ce    = img_read | img_write;
   assign img_we    = img_write;
-  assign img_addr  = img_write ? addr7 : addr4;
+  assign img_addr  = img_write ? addr8 : addr3;
   assign img_wdata = img_q;
 
   // --------------------------------------------------------------------------
   // Output beats
   // --------------------------------------------------------------------------
-  assign acc_push  = (v7 & last7) | v8;
-  assign acc_data  = v8 ? img_q[127:64] : img_q[63:0];
-  assign acc_last  = v8 & image_end8;
+  assign acc_push  = (v8 & last8) | v9;
+  assign acc_data  = v9 ? img_q[127:64] : img_q[63:0];
+  assign acc_last  = v9 & image_end9;
 
   // --------------------------------------------------------------------------
   // Checks
@@ -452,6 +478,8 @@ module image_acc (
         else $error("image_acc: u_image read and write in one cycle");
       assert (!(take && v1))
         else $error("image_acc: column stores in consecutive cycles");
+      assert (!(img_read && ((v5 && !last5 && addr5 == addr3) || (v7 && !last7 && addr7 == addr3))))
+        else $error("image_acc: u_image word read while its write is pending");
     end
   end
 
