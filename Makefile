@@ -29,7 +29,7 @@ STAGE_ENV = FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) SDC=$(SDC) THREADS=$(THREADS)
 OPENROAD  = /usr/bin/time -f "runtime %e s, peak %M kB" openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: synth floorplan pdn scan place flow-ci check-floorplan picture clean-flow FORCE \
-        model bench function early floorplan-selftest ci
+        model bench function early floorplan-selftest fourstate ci
 
 synth:      $(BUILD)/1_synth.odb
 floorplan:  $(BUILD)/2_floorplan.odb
@@ -123,7 +123,11 @@ early: $(BUILD)/5_global_place.odb
 	$(SIGNOFF) --early $< --out build/signoff/early
 
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := model function flow-ci early floorplan-selftest
+CI_STEPS := model function flow-ci early floorplan-selftest fourstate
+
+# Control outputs known after both resets, on the synthesized netlist
+fourstate: $(BUILD)/1_synth.odb
+	OUT=$(BUILD)/fourstate bash scripts/fourstate_check.sh $(BUILD)/synth.v
 
 floorplan-selftest: $(BUILD)/5_global_place.odb
 	python3 scripts/check_floorplan.py --global --selftest $<
