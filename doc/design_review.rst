@@ -127,7 +127,9 @@ Run names are those of the testbench (``+test=NAME``) and of the flow.
      - The integration notes allow at most 25 ps between the two clock
        pins, and every path between the clocks carries 25 ps of uncertainty
        above the limits in both checks.
-     - timing sign-off in mode ``func`` at SS and FF
+     - SDC (inter-clock uncertainty of 55 ps setup, 33 ps hold), held to
+       the limits by the early sign-off run in CI; slack at SS and FF by
+       the timing sign-off once the block is routed
    * - R2
      - A misplaced TLAST starts a grid clear, and a literal reading of the
        SLVERR rule fails valid screen writes while the table and screens are

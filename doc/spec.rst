@@ -195,6 +195,14 @@ rows    for v = 0 to 31, for layer = 0 to 3: one row transform
 cols    for layer = 0 to 3, for l = 0 to 31: one column transform
 ======  =================================================================
 
+A drop is counted in the cycle in which ``axis_in`` finds it. A malformed
+sample can also be found while the engine transforms the previous one, since
+the beat register may take the first beat of the next sample then (TLAST on
+beat 0, for example). The sequencer then keeps the drop pending and clears
+the grids once before its next grid phase. After antenna 255 of a good
+sample the gridder takes no more antennas until the grid phase ends, because
+the beat register may already hold the next sample's first beat.
+
 6.2 Gridder pipeline
 --------------------
 
@@ -281,6 +289,14 @@ and writes it one word every two cycles. In the last sample of an
 integration the 16 output beats of a column go into the output buffer. A
 column store of that sample starts only when the buffer is empty, so the
 buffer never overflows, whatever ``m_axis_tready`` does.
+
+``image_acc`` reads ``u_sum`` in the cycle ``r`` in which a store result
+arrives and writes it in ``r + 3``. It reads ``u_image`` in ``r + 3`` and
+writes it in ``r + 8``, with the image add and its saturation in cycles of
+their own. Reads fall on one parity of cycle and writes on the other. A
+``u_image`` word is read while the two stores before it are still pending,
+so no word may be stored twice within 8 cycles; the schedule stores every
+word once a sample, and ``image_acc`` asserts the rule.
 
 6.6 Cycle budget
 ----------------
