@@ -481,14 +481,17 @@ measured figures at ``LANES`` = 2 are given in the table below.
 =======================  ====================
 item                     value
 =======================  ====================
-standard cells           69,661
-cell area, scan counted  9,016 um2
+standard cells           96,722
+cell area, scan counted  11,492 um2
 macro area               12,991 um2
-W x H                    306.72 x 190.08 um
-south arm (H/2)          95.04 um
-core area                43,726 um2
-utilisation              0.503
+W x H                    324.00 x 203.04 um
+south arm (H/2)          101.52 um
+core area                49,339 um2
+utilisation              0.496
 =======================  ====================
+
+The figures are those of the placement run place-d in the run records. The
+outline is not frozen yet.
 
 9.2 Macros
 ----------
@@ -522,9 +525,8 @@ south          u_image      R0           east edge
 =============  ===========  ===========  ==========================================
 
 The two grid pin channels share what is left of W/2 after the table, its
-18 um gap, four grids and the 1.08 um back gap: 29.48 um each at the
-outline above. The south channels split the arm width less five macros in
-five, 13.93 um each. They carry no rows, and their pins reach the logic on
+18 um gap, four grids and the 1.08 um back gap. The south channels split the
+arm width less five macros in five. They carry no rows, and their pins reach the logic on
 M5 to M7 over the SRAMs, whose obstructions end at M4.
 
 9.3 Register-file fence
@@ -543,7 +545,7 @@ item                     value
 flip-flops               1,024
 their area               373 um2
 box                      25.92 x 25.92 um
-share of the core        1.5%
+share of the core        1.4%
 density                  0.56
 =======================  ==============
 

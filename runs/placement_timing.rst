@@ -73,3 +73,29 @@ utilisation (L core)       0.527       0.507
 
 The image add still needs a pipeline cut or a faster adder structure; it is
 open. Hold, the clock tree and routing were not run.
+
+5. Fourth placement
+===================
+
+At synthesis the image add met by 365 ps, and after placement it missed by
+150 ps, so the cycle was lost to wires and buffers between the power
+register, the add and the write data that runs to ``u_image``. The add and
+its saturation now take a cycle each. ``u_image`` is read one cycle earlier
+(r + 3) and written two later (r + 8), which keeps reads and writes on
+opposite parities; every testbench run passed on the change.
+
+=========================  ==========  ==========
+item                       place-c     place-d
+=========================  ==========  ==========
+worst setup slack          -150 ps     +22 ps
+TNS                        -1.6 ns     0
+register-file read slack   +442 ps     +408 ps
+register-file write slack  +60 ps      +87 ps
+SLVT share of cells        0%          0%
+utilisation (L core)       0.507       0.507
+=========================  ==========  ==========
+
+The early sign-off run on this database passes ``lock``, ``placement``
+(taps), ``constrained``, ``exceptions`` and ``sdc`` in both modes. Slack
+here has ideal clocks and placement parasitics; hold, the clock tree and
+routing were not run.

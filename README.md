@@ -21,14 +21,14 @@ check that has not run is listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, slack >= 0 | -150 ps worst setup slack (TNS -1.6 ns, 15 endpoints, all in the image add), ideal clocks, placement parasitics | place-c, commit 4cb4c5e |
+| core clock at SS, setup | 1.0 ns, slack >= 0 | +22 ps worst setup slack, TNS 0, ideal clocks, placement parasitics | place-d, commit 4647137 |
 | cycles per sample | at most 19,500 | 18,604 | bench workload, `signoff --only bench`, commit 3d7826e |
-| cells | 100,000 planned | 95,415 at synthesis (LANES = 2) | synth-b, commit b8e3892 |
+| cells | 100,000 planned | 96,722 at synthesis (LANES = 2) | place-d |
 | LANES | 1 to 3 accepted | 2 (70,385 cells against 86,427 at 3) | synth-l2-a, synth-l3-a |
-| starting utilisation | 50% | 0.497 at the floorplan, 0.507 after placement, over the L core | place-c |
-| SLVT share | at most 35% of cells | 0% of cells after placement (LVT 43.7%, RVT 56.3%) | place-c |
-| register-file region | at most 12% of the core | 1.4% (25.92 um square, all 1,024 flip-flops) | place-c |
-| register-file read / write slack | >= 0, no exception | read +442 ps, write +60 ps, placed | place-c |
+| starting utilisation | 50% | 0.496 at the floorplan, 0.507 after placement, over the L core | place-d |
+| SLVT share | at most 35% of cells | 0% of cells after placement (LVT 43.9%, RVT 56.1%) | place-d |
+| register-file region | at most 12% of the core | 1.4% (25.92 um square, all 1,024 flip-flops) | place-d |
+| register-file read / write slack | >= 0, no exception | read +408 ps, write +87 ps, placed | place-d |
 | hold at FF, IR drop, DRC, LVS | see limits | not run | no routed database |
 | coverage | 90% lines and branches | passes | `signoff --only mutants,coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
