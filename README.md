@@ -13,9 +13,19 @@ outline.
 
 The picture is the placed design (`make picture`, copied to `doc/placed.png`).
 
-**The block is not signed off.** The flow ends at detailed placement; clock
-tree, routing, GDS and the full sign-off run are still to come, and every
-check that has not run is listed in `signoff/pending`.
+**The block is not signed off.** The flow ends at detailed placement, where
+setup timing at SS is met with ideal clocks. Scan stitching, the clock trees,
+routing, GDS and the full sign-off run are still to come, and every check
+that has not run is listed in `signoff/pending`. RTL freeze has not been
+declared, so the outline still follows the measured cell area.
+
+Closed so far: the datasheet, interface and review table; the reference
+model; the RTL at full size with `LANES` = 2; the testbench, whose twelve
+runs pass with coverage and mutants above their bars; the constraints by
+mode; and the flow through placement on the L-shaped floorplan, with the
+floorplan check and the early sign-off run passing. Open: everything after
+placement, the scan shift simulation, and the three mutants that no port can
+show (listed with their reasons in the verification notes).
 
 ## Targets and measured results
 
