@@ -80,3 +80,19 @@ number  mutant                                                 why no port shows
                                                                phase is gated by a reset enable, and the phase is
                                                                entered only with ``step_q`` set to 0
 ======  =====================================================  =================================================
+
+4. Own checks
+=============
+
+The project's own checks are listed below with the bad input on which each
+was seen to fail.
+
+=========================  ==================================================  ==========================================
+check                      what it holds                                       seen to fail on
+=========================  ==================================================  ==========================================
+``make fourstate``         no control output unknown after both resets at      ``+no_reset`` (resets never asserted):
+                           their minimum lengths, Icarus, synthesized netlist  398 unknown cycles, FOURSTATE FAIL
+``check_floorplan.py``     L outline, notch empty, pins on the west and        ``--selftest``: a macro turned R90, a cell
+                           south edges, macro rows and orientations, layers,   in the notch and a pin on the east edge,
+                           fence against 12% of the core                       each caught
+=========================  ==================================================  ==========================================
