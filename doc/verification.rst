@@ -61,9 +61,9 @@ the datasheet requires every accumulator to saturate.
 3. Mutants
 ==========
 
-The sign-off mutant run catches 28 of 30 mutants over all modules and 19 of
-20 in control logic (bars 26 and 14). The three survivors below cannot be
-seen at any port. Each argument was worked from the RTL and supported by
+The sign-off mutant run in CI catches 28 of 30 mutants over all modules and
+18 of 20 in control logic (bars 26 and 14), with 99.3% of lines and 97.5% of
+branches covered. The four survivors below cannot be seen at any port. Each argument was worked from the RTL and supported by
 simulation, not by a formal proof.
 
 ======  =====================================================  =================================================
@@ -79,6 +79,9 @@ number  mutant                                                 why no port shows
 93      the sequencer's ``step_q`` loses its reset             every use of ``step_q`` outside the transform
                                                                phase is gated by a reset enable, and the phase is
                                                                entered only with ``step_q`` set to 0
+104     the register file's reset copy stuck at 0              the reset only opens the entries' clock gates,
+                                                               and every entry is written by a load before any
+                                                               butterfly or store reads it
 ======  =====================================================  =================================================
 
 4. Own checks

@@ -24,7 +24,7 @@ model; the RTL at full size with `LANES` = 2; the testbench, whose twelve
 runs pass with coverage and mutants above their bars; the constraints by
 mode; and the flow through placement on the L-shaped floorplan, with the
 floorplan check and the early sign-off run passing. Open: everything after
-placement, the scan shift simulation, and the three mutants that no port can
+placement, the scan shift simulation, and the four mutants that no port can
 show (listed with their reasons in the verification notes).
 
 ## Targets and measured results
@@ -40,8 +40,8 @@ show (listed with their reasons in the verification notes).
 | register-file region | at most 12% of the core | 1.4% (25.92 um square, all 1,024 flip-flops) | place-d |
 | register-file read / write slack | >= 0, no exception | read +408 ps, write +87 ps, placed | place-d |
 | hold at FF, IR drop, DRC, LVS | see limits | not run | no routed database |
-| coverage | 90% lines and branches | passes | `signoff --only mutants,coverage` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| coverage | 90% lines and branches | 99.3% lines, 97.5% branches | `make function` in CI |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make function` in CI |
 
 Run names refer to `runs/runs.csv`; the records in `runs/` give the causes
 and fixes.
