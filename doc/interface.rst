@@ -203,9 +203,15 @@ first rising edge at which the reset input is seen high.
 
 After ``rst_n`` the core clears the grids for 256 cycles and then raises
 ``STATUS[0]`` and ``s_axis_tready``. No beat is taken and no table or screen
-access is made before then. ``m_axis_tvalid`` is low from the first edge of
-the reset until the first beat of the next image.
+access is made before then. The block registers each reset input once, so
+``m_axis_tvalid`` is low from the second rising edge at which ``rst_n`` is
+seen low until the first beat of the next image. A beat can still be taken
+at the first of those edges.
 
 After ``s_axil_aresetn`` the AXI4-Lite ready and valid outputs are low from
-the first edge of the reset, and a transfer is taken from the first cycle
-after it ends.
+the second rising edge at which the reset is seen low, and a transfer is
+taken from the first cycle after it ends.
+
+Until the first reset of each domain has reached its registers, after two
+rising edges of its clock, the block's outputs are undefined and no
+transfer may be taken from them.

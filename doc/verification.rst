@@ -46,6 +46,15 @@ gridder, ``image_acc``, ``axis_out``, ``regfile``, ``fft_lane`` and
 ``cfg_port`` assert their own port and resource rules. Every run executes
 them.
 
+From a random start the block's state is undefined until the first reset
+has reached its registers, two rising edges after the reset input falls. The
+output sink therefore takes no beat before a case has started. In run
+signoff-b every case failed on both netlists from the third random start,
+because the sink took a beat of random data at the second edge of the
+power-up reset, before the registered reset had cleared ``axis_out``. The
+interface description now gives the edge from which each output is defined,
+and the bench follows it.
+
 2. Reachable ranges
 ===================
 

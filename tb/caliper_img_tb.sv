@@ -191,7 +191,7 @@ module caliper_img_tb;
   int  core_low;
   int  core_high;
   int  lite_low;
-  bit  started;
+  bit  started = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -293,7 +293,9 @@ module caliper_img_tb;
   int    out_run;
 
   always @(posedge clk) begin
-    automatic bit take = m_axis_tvalid && m_axis_tready;
+    // Before the first reset has reached the block its state is random, so
+    // the sink counts no beat until the case has started.
+    automatic bit take = started && m_axis_tvalid && m_axis_tready;
     automatic int next = out_next;
     automatic logic [64:0] beat = {m_axis_tlast, m_axis_tdata};
 
