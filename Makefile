@@ -8,8 +8,8 @@ BUILD     ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
 # Detailed routing and the ECO round repeat exactly only at a fixed thread
-# count; 10 threads keep the router under 40 GB.
-ROUTE_THREADS ?= 10
+# count. The router held 31 to 38 GB at 10 and at 14 threads.
+ROUTE_THREADS ?= 14
 RTL       ?= $(sort $(wildcard rtl/*.sv))
 SDC       := constraints/caliper_img.sdc
 SCRIPTS   := flow/scripts

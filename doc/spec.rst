@@ -489,6 +489,10 @@ quarter (x of W/2 and more, y of H/2 and more) is left out, so the core is
 cells, pins or supply wires, and a hard placement blockage and routing
 obstructions on M1 to M9 cover it.
 
+No row has an edge on the outline. A cell rail on the outline cannot be
+joined to the straps, so the rows on the south and north die edges are
+removed, and the row under the notch ends at the notch corner (x = W/2).
+
 The outline is sized for 50% utilisation. The cell area is measured on the
 synthesized netlist with every flip-flop counted as its scan flip-flop, and
 the macro area is 9 x 16.72 x 84.0 + 8.36 x 42.0 = 12,991 um2. Then
@@ -588,7 +592,9 @@ density                  0.41
 
 Input stream, AXI4-Lite, clocks, resets and scan pins are on the west edge
 on M4, from 4 um above the south-west corner to 4 um below the table. The
-output stream is on the south edge on M5, under the southwest quarter.
+output stream is on the south edge on M5, under the southwest quarter. Each
+pin keeps one M5 track clear of the core grid's M5 straps, which reach the
+south edge, and moves east along the edge until it does.
 Signals route on M2 to M7 (clocks on M4 to M7). M8 and M9 carry supply only.
 
 10. Power

@@ -47,6 +47,7 @@ proc read_constraints {} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
   set_false_path -setup -to [get_pins */SI]
   set_false_path -setup -to [get_ports scan_out*]
+  flow_design_rules
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
@@ -60,4 +61,55 @@ proc report_stage {} {
   report_tns -min
   report_checks -path_delay max -fields {slew capacitance fanout}
   report_checks -path_delay min -corner FF -fields {slew capacitance fanout}
+}
+
+# Clock leaf nets with far sinks
+# Sinks more than the given distance from their leaf buffer get a buffer of
+# their own at their centre. In run signoff-a one leaf of u_image_acc's old
+# word clock reached flops 134 um away, whose clock edge took 108 ps at TT
+# against the 60 ps limit.
+proc split_far_leaves {limit_um} {
+  set limit  [dbu $limit_um]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set split  0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+    if {!$leaf} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far   {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $far] == 0} continue
+    set name   "[$net getName]_far"
+    set buffer [odb::dbInst_create $::block $master $name]
+    set output [odb::dbNet_create $::block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+  puts "clock leaves split: $split"
 }

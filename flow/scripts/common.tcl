@@ -65,3 +65,12 @@ proc save_stage {} {
   write_db $::env(STAGE_OUT)
   puts "saved $::env(STAGE_OUT)"
 }
+
+# Repair limits of the flow alone
+# The write-enable and write-data nets of the register file reach 100 or more
+# mux inputs spread over the fence. Without a fanout limit, repair built a
+# chain of four buffers of 37 to 119 loads on one of them (0.59 ns, the worst
+# setup path of run signoff-a), so repair splits every net above 24 loads.
+proc flow_design_rules {} {
+  set_max_fanout 24 [current_design]
+}

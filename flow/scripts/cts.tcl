@@ -172,6 +172,9 @@ while {[mean_arrival clk] - [mean_arrival s_axil_aclk] > 10.0 && $delays < 40} {
 puts [format "lite_clk root delayed by %d buffers: mean arrival %.1f ps, clk %.1f ps" \
   $delays [mean_arrival s_axil_aclk] [mean_arrival clk]]
 
+# Sinks far from their leaf buffer get one of their own.
+split_far_leaves 45
+
 write_db [file rootname $::env(STAGE_OUT)]_tree.odb
 
 # ----------------------------------------------------------------------------
@@ -188,7 +191,7 @@ report_clock_skew
 # ----------------------------------------------------------------------------
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
 detailed_placement

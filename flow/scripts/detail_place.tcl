@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_sdc $::env(SDC)
+flow_design_rules
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -18,7 +19,9 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-repair_design
+# Estimated wires read light. On the extracted block of run signoff-a, 1,676
+# pins broke the 320 ps slew limit at SS, so repair leaves a fifth in hand.
+repair_design -slew_margin 20 -cap_margin 10
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 

@@ -52,7 +52,8 @@ set pins_before [net_pins]
 # Repair
 # ----------------------------------------------------------------------------
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
+split_far_leaves 45
+repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
 
@@ -99,7 +100,15 @@ dict for {name net} $nets {
   }
 }
 puts [format "ECO: %d new or changed cells, %d nets rerouted" [llength $changed] [dict size $nets]]
-global_route -end_incremental
+# Guides for every net, with the adjustments of the global routing stage.
+# The incremental router, started on this loaded database, was still in its
+# maze passes after 35 minutes, with or without a congestion allowance, so
+# the whole block is routed globally again (about 15 minutes). Detailed
+# routing keeps the wires of the unchanged nets.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $reports/eco_congestion.rpt
 
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antenna.rpt

@@ -68,6 +68,32 @@ set outline [list 0 0  $width 0  $width $half_y  $half_x $half_y  $half_x $heigh
 initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
+# Rows on the die and notch edges
+# A rail on the outline has no via to the straps, or no rail at all. Run
+# signoff-a found the bottom row's VSS rail and its 1,002 cells cut off from
+# the grid, and the row under the notch had no VSS rail east of the notch
+# corner, where its cells reached the grid only through their own M1 pins.
+# Rows on the die's bottom and top edges are removed, and the row under the
+# notch ends at the notch corner.
+set die_top [[$block getDieArea] yMax]
+set notch_x [dbu $half_x]
+set notch_y [dbu $half_y]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == $die_top} {
+    puts "row [$row getName] on the die edge removed"
+    odb::dbRow_destroy $row
+  } elseif {[$box yMax] == $notch_y && [$box xMax] > $notch_x} {
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set sites  [expr {($notch_x - [$box xMin]) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
+    puts "row $name under the notch cut to $sites sites"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Notch keep-out
 # ----------------------------------------------------------------------------

@@ -74,8 +74,34 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# M5 strap spans of the core grid at the south edge, widened by a track so
+# that no pin lands on or beside a strap.
+set strap_spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      if {[[$sbox getTechLayer] getName] ne "M5" || [$sbox yMin] > [dbu 1.0]} continue
+      lappend strap_spans [list [expr {[microns [$sbox xMin]] - 0.048}] [expr {[microns [$sbox xMax]] + 0.048}]]
+    }
+  }
+}
+puts "[llength $strap_spans] M5 straps reach the south edge"
+
+proc on_strap {along half_width} {
+  foreach span $::strap_spans {
+    lassign $span low high
+    if {$along + $half_width > $low && $along - $half_width < $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The pin placer stops with a vector range error on this outline, so pins go
-# on evenly spaced tracks in name order (M4 on the west edge, M5 on the south).
+# on evenly spaced tracks in name order (M4 on the west edge, M5 on the
+# south, stepped along the edge off the M5 straps).
 proc spread_pins {names layer pitch offset edge start end} {
   set names [lsort -dictionary $names]
   set step [expr {($end - $start) / [llength $names]}]
@@ -86,6 +112,9 @@ proc spread_pins {names layer pitch offset edge start end} {
     if {$edge eq "west"} {
       place_pin -pin_name $name -layer $layer -location [list 0 $along] -pin_size {0.192 0.024} -force_to_die_boundary
     } else {
+      while {[on_strap $along 0.016]} {
+        set along [expr {$along + $pitch}]
+      }
       place_pin -pin_name $name -layer $layer -location [list $along 0] -pin_size {0.032 0.192} -force_to_die_boundary
     }
     incr index

@@ -84,6 +84,23 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 }
 dict set chains $lite_chain [serpentine [dict get $flops lite_clk]]
 
+# Chain heads on the ungated clock
+# The first flop of a chain takes SI from a scan_in port, so its clock
+# arrival counts in the port skew. In run signoff-a a register-file entry,
+# behind its clock gate, headed a chain at 54.5 ps from the mean of the port
+# registers, so each clk chain starts at its first flop on the ungated clock.
+dict for {chain members} $chains {
+  if {$chain == $lite_chain} continue
+  foreach flop $members {
+    set driver [driver_of [[$flop findITerm CLK] getNet]]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set index [lsearch -exact $members $flop]
+      dict set chains $chain [list $flop {*}[lreplace $members $index $index]]
+      break
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------

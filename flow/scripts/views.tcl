@@ -17,8 +17,12 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
+# Extraction does not annotate the timer, so the SPEF is read back. Without
+# that, the register-file report of run signoff-a saw no wire load and read
+# +329 ps on the write paths where sign-off read -99 ps.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/caliper_img_$corner.spef
+read_spef $views/caliper_img_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Register-file paths
