@@ -366,6 +366,14 @@ func    1.0 ns     2.0 ns      0          0
 shift   10 ns      10 ns       1          1
 ======  =========  ==========  =========  ===========
 
+Both clock trees are built after placement, with clusters of 16 sinks
+within 40 um. The SRAM clock pins are taken off the net while the tree is
+built, and each then hangs, through a buffer beside its pin, on the register
+tree net that brings it nearest the mean flip-flop arrival. The ``lite_clk``
+root is delayed by buffers until its mean arrival is within 10 ps of that of
+``clk``. Sinks more than 45 um from their leaf buffer get a buffer of their
+own at their centre, which holds the clock slew at the far sinks.
+
 Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains
 0 to 6 hold ``clk`` flip-flops and chain 7 holds the ``lite_clk``
 flip-flops, so no chain mixes the clocks. The chains are stitched after
@@ -373,7 +381,8 @@ placement. The flip-flops of each clock net (a clock gate's output, or the
 ungated tree) follow each other in serpentine order, and the groups follow
 in serpentine order of their centres, so that neighbours in a chain share a
 clock branch. The ``clk`` flip-flops are then cut into seven chains of equal
-length. ASAP7 scan flip-flops have only an inverted output, so each
+length, and each chain starts at its first flip-flop on the ungated tree,
+because a chain head takes ``scan_in`` and counts as a port register. ASAP7 scan flip-flops have only an inverted output, so each
 flip-flop inverts the chain. The last flip-flop of each chain reaches
 ``scan_out`` through an AND gate with ``scan_en``, so the port stays low in
 functional mode, as the RTL drives it. Every clock gate has its test enable

@@ -20,3 +20,7 @@ grt-c,eecb5e4,global route and repair,2,,,-46,-0.34,+10,0,,0.437 of rows,19 bins
 route-d,eecb5e4,detailed route,2,102512,12413,,,,0,0 after iteration 20,0.518,10 threads; 3 h 44 min; peak 38 GB; 32372 after iteration 0; report_stage on placement estimates +5 ps setup -1 ps hold
 signoff-a,6891e6b,full sign-off run (func and shift at SS TT FF),2,102512,12413,-99,-7.96,-10,0,0 router markers; 4 pin shorts; 4 DRC markers,0.518,SIGNOFF FAIL; after stale pending rows are removed the open checks are routing drc lvs grid ir slack electrical clocks gatesim; power 74.6 mW; VDD drop 0.81%
 signoff-b,f5a18a1,full sign-off run again with the open rows of signoff-a,2,102512,12413,-99,-7.96,-10,0,as signoff-a,0.518,SIGNOFF OPEN: 20 passed (record within 2% of runs/signoff.csv); open gatesim grid routing ir drc lvs slack clocks electrical
+place-f,678899c (work tree),detailed placement,2,,,+19,0,not run,not run,not run,,pins off the M5 straps; die-edge rows removed; fanout limit 24; slew margin 20%; the clock tree step was stopped when the row under the notch was found without its VSS rail
+place-g,678899c (work tree),detailed placement,2,,,+21,0,not run,not run,not run,0.505 stitched,as place-f with the row under the notch cut at the notch corner
+cts-e,678899c (work tree),clock tree and repair,2,,,-1,0,-27,,,,18 clock leaves split at 45 um; chain heads on the ungated clock; 201 hold buffers; one scan input left at -27 ps
+grt-d,db33845,global route and repair,2,,,-42,-0.43,+2,0 before repair; 1 gcell over by one after,,,repair estimate -10.9 ps before the reroute; 188 buffers for slew and fanout

@@ -51,7 +51,13 @@ set pins_before [net_pins]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# The router reroutes only the nets that the repair touches, and on this
+# loaded database its congestion report counts only their demand. With the
+# global routing stage's capacity adjustments it stayed in its maze passes
+# for 35 minutes (run eco-a); without them, 2,497 nets took 7 seconds.
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.0
+global_route -start_incremental -allow_congestion
 split_far_leaves 45
 repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -100,14 +106,7 @@ dict for {name net} $nets {
   }
 }
 puts [format "ECO: %d new or changed cells, %d nets rerouted" [llength $changed] [dict size $nets]]
-# Guides for every net, with the adjustments of the global routing stage.
-# The incremental router, started on this loaded database, was still in its
-# maze passes after 35 minutes, with or without a congestion allowance, so
-# the whole block is routed globally again (about 15 minutes). Detailed
-# routing keeps the wires of the unchanged nets.
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.10
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $reports/eco_congestion.rpt
 
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1

@@ -1,0 +1,120 @@
+=====================================
+Closure round on the open checks
+=====================================
+
+Runs place-f, place-g, cts-e, grt-d and route-e rebuilt the block from the
+floorplan after the causes of the nine open checks of run signoff-b were
+traced. An ECO round was tried on the route-d database (run eco-a) to test
+the stage before the rebuilt block reaches it.
+
+Causes and fixes
+================
+
+Pins on the straps (routing, drc, lvs). The south pins were placed by name
+order on M5 tracks, and four landed on the core grid's M5 straps, which run
+down to the die edge. The pin placement now reads the M5 strap spans at the
+south edge from the database and steps each pin east until a track clears
+every strap by one track. On the placed database of place-g no signal pin
+lies on or within one track of a supply shape.
+
+Bottom-row VSS rail (grid, ir). The lowest row starts at y = 0, so its VSS
+rail lies on the die edge, where pdngen places no via to the M5 straps::
+
+    [WARNING PSM-0038] Unconnected shape on net VSS at (0.000um, -0.009um)
+    - (175.662um, 0.009um), layer: M1.
+
+A check of the grid on the first rebuilt placement (place-f) showed the
+same fault on the row under the notch: ROW_375 spans the whole width, but
+pdngen draws no rail along the notch edge east of the notch corner, so its
+cells east of x = 162 um reached VSS only through the abutting M1 pins of
+their neighbours. The floorplan now removes the rows on the die's bottom and
+top edges and cuts ROW_375 at the notch corner (3,000 sites). Run place-f
+was stopped in its clock tree step for this.
+
+Register-file write enable (slack). Sign-off's worst setup path ran from
+``g_lane[1].u_lane.wr_en_b`` through a NOR2 and a chain of four BUFx5 with
+119, 37, 116 and 118 loads (0.59 ns) into the register-file entries. The
+flow had no fanout limit, so repair built a chain instead of a tree. The
+flow's own repair now works to a fanout of 24, with 20% slew and 10%
+capacitance margin. Placement repair inserted 3,005 buffers in 1,095 nets.
+
+Clock slew (clocks). The 38 pins over the slew limit at TT were flops of
+``u_image_acc.old_q`` on one leaf of the gated old-word clock, 134 um from
+their leaf buffer (108 ps at the pin). After the tree, every leaf net whose
+sinks lie more than 45 um from its buffer gives those sinks a buffer of
+their own at their centre: 18 leaves in run cts-e.
+
+Port skew (clocks). A chain head takes SI from a ``scan_in`` port, so its
+clock arrival counts in the port skew, and in signoff-a a register-file
+entry behind its clock gate headed a chain 54.5 ps from the mean. Each clk
+chain now starts at its first flop on the ungated clock.
+
+Own register-file slack check. ``extract_parasitics`` does not annotate the
+timer, and views.tcl timed the register-file paths and wrote the timing
+models with no wire load: it read +329 ps on the write paths, where the
+same path search on sign-off's SPEF finds sign-off's -98.98 ps path. The
+views stage now reads its SPEF back. The timing models of signoff-a were
+therefore without wire load as well.
+
+Random start (gatesim). Fixed in the testbench and the interface
+description; ``signoff run --only gatesim`` on the route-d netlists passed
+24 of 24 items.
+
+Stages
+======
+
+The table below gives each stage's figures on placement or global-routing
+estimates.
+
+=======  ===============  ==========  ========  ============================
+run      setup WNS        TNS         hold      note
+=======  ===============  ==========  ========  ============================
+place-e  +11.8 ps         0           not run   before (record "Placement
+                                                spread for routing")
+place-g  +21.1 ps         0           not run   0.505 utilisation stitched
+cts-d    +2.5 ps          0           +11.2 ps  before, 1,409 hold buffers
+cts-e    -0.8 ps          -0.8 ps     -26.9 ps  201 hold buffers, one scan
+                                                input left
+grt-c    -45.8 ps         -0.34 ns    +10.1 ps  before
+grt-d    -42.1 ps         -0.43 ns    +1.5 ps   -10.9 ps at the end of repair,
+                                                before the reroute
+=======  ===============  ==========  ========  ============================
+
+Global routing ended without overflow before repair. The reroute after
+repair left one gcell in the register-file fence over by one track, and
+stopped the stage (GRT-0116) until the end of the incremental reroute was
+allowed to leave congestion for detailed routing.
+
+ECO round on route-d (eco-a)
+============================
+
+The ECO stage ran on the route-d database with sign-off's SS SPEF of run
+signoff-b, at 6 threads. Its repair on those parasitics, with the fanout
+limit new to the flow, inserted 1,294 buffers for slew and fanout, split 23
+clock leaves, and estimated:
+
+============  ==========  ==========
+item          before      after
+============  ==========  ==========
+setup at SS   -98.98 ps   -2.15 ps
+TNS           -7.96 ns    -2.1 ps
+hold at FF    -10.45 ps   +5.19 ps
+============  ==========  ==========
+
+The router then failed to finish. ``global_route -end_incremental`` on the
+loaded database stayed in ``FastRouteCore::mazeRouteMSMD`` for 35 minutes
+in two attempts, with and without ``-allow_congestion`` and with
+``-congestion_iterations 5``. A third attempt routed the whole block
+globally after the edits instead, which took about 2 minutes. Detailed
+routing then began its first iteration over the whole block. At 30% after 9
+minutes it counted 8,714 violations and held 33 GB, close to route-e's
+10,468 at 30% of its first iteration, which suggests that new guides for
+every net made it route every net again. It was stopped to leave the memory
+to route-e.
+
+A probe on the same database (repair_design alone, 1,294 buffers) then ran
+the incremental router with every layer's capacity adjustment at 0: it
+rerouted 2,497 nets in 7 seconds without overflow, and its congestion
+report counted only the demand of those nets. The stage now does that.
+Its detailed routing step on the loaded database has not run yet, so
+whether the round converges, and how long it takes, is not known.
