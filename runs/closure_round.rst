@@ -118,3 +118,53 @@ rerouted 2,497 nets in 7 seconds without overflow, and its congestion
 report counted only the demand of those nets. The stage now does that.
 Its detailed routing step on the loaded database has not run yet, so
 whether the round converges, and how long it takes, is not known.
+
+Detailed routing of the rebuilt block (route-e)
+===============================================
+
+Route-e routes the database of grt-d at 14 threads (commit db33845). Unlike
+route-d, it does not converge within this session. The router's counts:
+
+=========  ==========  ==========  =========  ========
+iteration  route-d     route-e     elapsed    memory
+=========  ==========  ==========  =========  ========
+0          32,372      29,808      15.5 min   33 GB
+1          7,991       11,134      21.4 min   39 GB
+2          6,670       9,849       16.9 min   39 GB
+3          1,400       4,201       24.6 min   38 GB
+4          695         3,060       21.0 min   38 GB
+5          506         2,683       19.5 min   38 GB
+=========  ==========  ==========  =========  ========
+
+The router's report after iteration 4 places 2,876 of the 3,060
+violations in six 10 um squares along the west and south edges of the
+register-file fence, which spans x = 67 to 97 um and y = 37 to 67 um. The
+count of each square and its lower-left corner in um::
+
+    1188 at (70, 30)    611 at (60, 50)    478 at (80, 30)
+     334 at (60, 40)    148 at (60, 30)    117 at (50, 50)
+
+Most are end-of-line keep-out (1,443), shorts (738) and spacing (334) on
+M2 to M4. Within 10 um of the fence, route-e's database holds 1,485
+buffers (233 um2) against route-d's 877 (183 um2), at 0.49 against 0.47
+cell density: the fanout limit of 24 split the write-data and select nets
+of the register file, whose muxes and buffers all stand outside the
+exclusive fence, which holds only the flip-flops. The one gcell over by one
+after the repair reroute of grt-d lies in the same place (67.3, 42.8).
+
+The fanout limit therefore moves the problem from timing to routing. The
+next attempt should keep the register file's own write and read logic
+beside its flip-flops, for example by putting every cell of ``u_regfile``
+into the fence and sizing it for their area, so that the buffers of the
+split nets are not stacked along the fence edges. That needs a new
+placement and has not been tried.
+
+What was not run
+================
+
+The GDS, the views and a full sign-off run of the rebuilt block, since it
+is not routed. The fixes to the pins, the rows, the chain heads and the
+clock leaves are therefore measured only on the placed database (own
+floorplan check and pin check, early sign-off) and not by sign-off's
+routing, drc, lvs, grid, ir and clocks checks. The ECO stage's detailed
+routing step has not run on any database.

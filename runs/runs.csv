@@ -24,3 +24,5 @@ place-f,678899c (work tree),detailed placement,2,,,+19,0,not run,not run,not run
 place-g,678899c (work tree),detailed placement,2,,,+21,0,not run,not run,not run,0.505 stitched,as place-f with the row under the notch cut at the notch corner
 cts-e,678899c (work tree),clock tree and repair,2,,,-1,0,-27,,,,18 clock leaves split at 45 um; chain heads on the ungated clock; 201 hold buffers; one scan input left at -27 ps
 grt-d,db33845,global route and repair,2,,,-42,-0.43,+2,0 before repair; 1 gcell over by one after,,,repair estimate -10.9 ps before the reroute; 188 buffers for slew and fanout
+eco-a,db33845 (work tree),ECO on route-d,2,,,-2 (estimate),-0.002 (estimate),+5 (estimate),,not run,,repair on signoff-b SPEF: 1294 buffers; incremental global routing did not finish in 35 min; full global routing then detailed routing stopped at 30% of its first iteration
+route-e,db33845,detailed route (not finished),2,,,,,,,2683 after iteration 5,,14 threads; 29808 11134 9849 4201 3060 2683; violations along the west and south edges of the register-file fence

@@ -17,14 +17,19 @@ The picture is the routed design (`make picture`, copied to
 **The block is not signed off.** The flow runs from synthesis through scan
 stitching, both clock trees, global and detailed routing (0 router
 violations, run route-d), fill, the GDS and the hand-off views. The first
-full `signoff run` in both modes at SS, TT and FF (run signoff-a, commit
-6891e6b, `runs/signoff_first.rst`) ended SIGNOFF FAIL. Apart from open rows
-that no longer had a miss under them, now removed, nine checks miss:
-routing, drc and lvs (four south-edge output pins on the M5 supply straps),
-grid and ir (the bottom row's VSS rail cut off), slack, electrical, clocks
-and gatesim. Each has a row in `signoff/pending` with its figure and cause;
-with those rows the same run ends SIGNOFF OPEN, 20 checks passed (run
-signoff-b, commit f5a18a1).
+full `signoff run` in both modes at SS, TT and FF on that database (run
+signoff-a, commit 6891e6b, `runs/signoff_first.rst`) ended SIGNOFF OPEN
+with 20 checks passed once stale open rows were removed (run signoff-b,
+commit f5a18a1). Nine checks missed there. Gate-level simulation now passes
+from every start after a testbench fix (`signoff run --only gatesim` on the
+route-d netlists, commit 678899c). The causes of the other eight are traced
+and fixed in the flow (`runs/closure_round.rst`): pins off the M5 straps,
+no cell rail on the outline, a fanout limit and slew margin in repair,
+chain heads on the ungated clock and buffers for far clock sinks. The block
+rebuilt with those fixes does not yet route cleanly: its detailed routing
+(run route-e) stood at 2,683 violations after six iterations, along the
+edges of the register-file fence, so those fixes are not yet measured by
+sign-off. The open rows in `signoff/pending` keep the figures of signoff-a.
 
 RTL freeze: the RTL is frozen at commit 4647137. The outline is an L in a
 324.00 x 203.04 um box (65,785 um2), and the L die and core are 49,339 um2,
@@ -47,14 +52,14 @@ assume that the chip feeds every M9 strap of `VDD` and `VSS`.
 | power | reported | 74.6 mW on the workload, SRAMs at their stated power | signoff-a |
 | electrical | Liberty and SDC limits | 1,676 pins over 0.32 ns slew at SS; 1 over capacitance | signoff-a |
 | clocks | port skew 50 ps, clock slew 60 ps | 54.5 ps skew at SS; 110 ps slew at TT on 38 pins | signoff-a |
-| gate-level simulation | every test, every start | all tests fail from the third random start | signoff-a |
+| gate-level simulation | every test, every start | passes, 24 of 24 items, synthesized and routed netlists (all tests failed from the third random start in signoff-a) | `--only gatesim` on route-d, commit 678899c |
 | equivalence, RTL, structure, crossings, size | pass | pass | signoff-a |
 | cycles per sample | at most 19,500 | 18,604 | signoff-a |
 | cells | 100,000 planned | 96,722 at synthesis; 102,512 routed | signoff-a |
 | starting utilisation | 50% | 0.501 stitched, 0.518 routed, over the L core | place-e, route-d (own floorplan check) |
 | SLVT share | at most 35% of cells | 0% (the flow loads no SLVT views) | route-d (own check) |
 | register-file region | at most 12% of the core | 1.9% (30.24 um square, all 1,024 flip-flops) | route-d (own check) |
-| register-file read / write slack | >= 0, no exception | own check: read +535 ps, write +329 ps; not trusted, since sign-off's worst setup path is a write path at -99 ps | signoff-a views |
+| register-file read / write slack | >= 0, no exception | own check: read +535 ps, write +329 ps, read without wire load (the views stage now reads its SPEF back; not rerun); sign-off's worst setup path is a write path at -99 ps | signoff-a views |
 | scan chains | 8, no clock mixed | 7 on clk (911 or 912 flops), 1 on lite_clk (125); shift simulation passes on the routed netlist | `make checks` after route-d |
 | four-state reset check | no unknown control output | passes on the routed netlist | `make checks` after route-d |
 | coverage | 90% lines and branches | passes (3 of 3 items) | signoff-a, and `make function` in CI |
@@ -71,9 +76,15 @@ placement was spread (`runs/placement_spread.rst`,
 `runs/detailed_route.rst`); the floorplan, chain and SLVT check, the scan
 shift simulation and the four-state check on the routed block.
 
-Open: the nine sign-off checks above; the ECO round (`make eco ECO=1`),
-which is written but has not run; the register-file slack check's path
-search; and the four mutants that no port can show (listed with their
+Open: eight sign-off checks (routing, drc, lvs, grid, ir, slack,
+electrical, clocks), fixed in the flow but not yet measured, because the
+rebuilt block does not yet route cleanly (run route-e); the routing
+congestion along the register-file fence that the fanout limit brought;
+the ECO round (`make eco ECO=1`), whose repair and global routing ran on
+the route-d database (run eco-a) but whose detailed routing has not run;
+the register-file slack check and the SS and FF timing models, which for
+route-d were written without wire load and are to be written again; and
+the four mutants that no port can show (listed with their
 reasons in the verification notes).
 
 ## Building
@@ -105,9 +116,11 @@ synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `cts`,
 `function`, `early`, `picture`. Outputs go to `build/`, and a stage is
 rerun only when the content of its inputs changes. Stages up to global
 routing run on `THREADS` (8); detailed routing and the ECO round on
-`ROUTE_THREADS` (10), since the router repeats exactly only at a fixed
-count. Detailed routing alone took 3 h 44 min and 38 GB (run route-d);
-`ECO=0`, the default, takes the routed database as the final one.
+`ROUTE_THREADS` (14), since the router repeats exactly only at a fixed
+count. Detailed routing alone took 3 h 44 min and 38 GB at 10 threads (run
+route-d), and an iteration 15 to 25 minutes and up to 39 GB at 14 (run
+route-e); `ECO=0`, the default, takes the routed database as the final
+one.
 
 ## Layout of the repository
 
