@@ -116,8 +116,16 @@ A probe on the same database (repair_design alone, 1,294 buffers) then ran
 the incremental router with every layer's capacity adjustment at 0: it
 rerouted 2,497 nets in 7 seconds without overflow, and its congestion
 report counted only the demand of those nets. The stage now does that.
-Its detailed routing step on the loaded database has not run yet, so
-whether the round converges, and how long it takes, is not known.
+
+A fourth attempt (eco-b, 8 threads) ran the whole stage so on route-d. The
+repair gave the same estimates as above, and the incremental router
+rerouted 2,179 nets in under a minute, leaving 469 gcells of overflow
+(allowed). Detailed routing again behaved as a full route: its first
+iteration counted 16,238 violations at 70% after 19.5 minutes and held 37
+GB, so it was stopped. In a session that loads the database, the router
+does not keep the existing wires. The ECO round therefore has to run its
+repair and its second detailed routing in the same session as the first
+routing, or take a full routing's time; neither has been tried.
 
 Detailed routing of the rebuilt block (route-e)
 ===============================================
