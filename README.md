@@ -80,8 +80,10 @@ Open: eight sign-off checks (routing, drc, lvs, grid, ir, slack,
 electrical, clocks), fixed in the flow but not yet measured, because the
 rebuilt block does not yet route cleanly (run route-e); the routing
 congestion along the register-file fence that the fanout limit brought;
-the ECO round (`make eco ECO=1`), whose repair and global routing ran on
-the route-d database (run eco-a) but whose detailed routing has not run;
+the ECO round (`make eco ECO=1`), whose repair and incremental global
+routing work on the route-d database but whose detailed routing, in a
+session of its own, routes the whole block again (runs eco-a and eco-b),
+so the round has to move into the routing session;
 the register-file slack check and the SS and FF timing models, which for
 route-d were written without wire load and are to be written again; and
 the four mutants that no port can show (listed with their
