@@ -167,6 +167,12 @@ into the fence and sizing it for their area, so that the buffers of the
 split nets are not stacked along the fence edges. That needs a new
 placement and has not been tried.
 
+A probe (place-h, in a scratch copy) made the fence region INCLUSIVE
+instead of EXCLUSIVE. Placement was identical: the same 7,427 cells (779
+um2) within 10 um of the fence, no other cell inside it, and the same
++21.07 ps after placement repair. The placer keeps other cells out of
+either type, so the region type is not the way to let them in.
+
 What was not run
 ================
 
