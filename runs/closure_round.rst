@@ -182,3 +182,12 @@ clock leaves are therefore measured only on the placed database (own
 floorplan check and pin check, early sign-off) and not by sign-off's
 routing, drc, lvs, grid, ir and clocks checks. The ECO stage's detailed
 routing step has not run on any database.
+
+A second probe (place-i, in a scratch copy) added to the fence group the
+single-fanout cone of two levels in front of each register-file flip-flop's
+D pin, the 2,048 cells of the write multiplexers, and sized the fence for
+45% of their area with the flip-flops (38.88 um square, 3.1% of the core).
+In 5.4 um bins within 15 um of the fence, 7 bins are over 0.7 cell density
+with a maximum of 0.79, against 9 bins and a maximum of 1.00 in place-g.
+Setup after placement repair is +19.8 ps (place-g: +21.1 ps). It has not
+been taken to global or detailed routing.

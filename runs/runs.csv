@@ -28,3 +28,4 @@ eco-a,db33845 (work tree),ECO on route-d,2,,,-2 (estimate),-0.002 (estimate),+5 
 route-e,db33845,detailed route (not finished),2,,,,,,,2683 after iteration 5,,14 threads; 29808 11134 9849 4201 3060 2683; violations along the west and south edges of the register-file fence
 eco-b,80a9abc,ECO on route-d,2,,,-2 (estimate),-0.002 (estimate),+5 (estimate),469 gcells (allowed),16238 at 70% of iteration 0,,incremental global routing with no adjustment: 2179 nets in under a minute; detailed routing routed the whole block again and was stopped
 place-h,ffce0f8 (scratch copy),detailed placement (probe),2,,,+21,0,not run,not run,not run,,register-file region INCLUSIVE instead of EXCLUSIVE: placement identical to place-g; stopped in the clock tree step
+place-i,7bf0929 (scratch copy),detailed placement (probe),2,,,+20,0,not run,not run,not run,,write-multiplexer cone (2048 cells) in the fence group; fence 38.88 um (3.1% of the core); 7 bins over 0.7 near the fence (max 0.79) against 9 (max 1.00) in place-g
