@@ -578,22 +578,39 @@ M5 to M7 over the SRAMs, whose obstructions end at M4.
 
 The register-file flip-flops sit in one exclusive region at the centre of
 the southwest quarter, below the grid pin channels. The lane logic is
-placed east of it by the placer. The fence is a square sized for 45%
-density of the flip-flops as scan flip-flops, rounded up to 2.16 um, and it
-must not exceed 12% of the core. Other cells, clock gates included, stay
-outside it. A fence sized for 65% (25.92 um) left the read and write logic
-piled along its edges at up to 0.97 local density; on that placement
-detailed routing kept 14,369 violations after three iterations (run record
-"Placement spread for routing").
+placed east of it by the placer. The region's group holds the flip-flops
+and the logic ahead of their D inputs that drives nothing else (the write
+multiplexers, two levels of cells whose every load is already a member).
+The fence is a square sized for 45% density of its members, with the
+flip-flops counted as scan flip-flops, rounded up to 2.16 um, and it must
+not exceed 12% of the core. Before each legalisation, every buffer or
+inverter that repair has added and whose loads are all members (other than
+clock pins) joins the group, so that the buffers of the split write nets
+stand inside the fence beside their loads. Other cells, clock gates and
+clock buffers included, stay outside it.
+
+A fence sized for 65% of the flip-flops alone (25.92 um) left the read and
+write logic piled along its edges at up to 0.97 local density; on that
+placement detailed routing kept 14,369 violations after three iterations
+(run record "Placement spread for routing"). At 45% of the flip-flops
+alone (30.24 um), once repair split every net of more than 24 loads, 1,485
+buffers stood within 10 um of the fence and detailed routing kept 2,683
+violations along its west and south edges after six iterations (run
+route-e, run record "Closure round").
+
+The detailed placer's row grid must start on the core's lower edge (see
+section 9.1, where the die-edge rows are removed): a blocked 14.04 um row,
+DPL_ANCHOR, stands there from detailed placement until detailed routing,
+and holds no cell.
 
 =======================  ==============
 item                     value
 =======================  ==============
-flip-flops               1,024
-their area               373 um2
-box                      30.24 x 30.24 um
-share of the core        1.9%
-density                  0.41
+flip-flops               1,024 (373 um2)
+write logic ahead        2,425 cells (297 um2)
+box                      38.88 x 38.88 um
+share of the core        3.1%
+density of the members   0.44 at the floorplan
 =======================  ==============
 
 9.4 Pins and layers

@@ -74,3 +74,99 @@ proc save_stage {} {
 proc flow_design_rules {} {
   set_max_fanout 24 [current_design]
 }
+
+# Register-file fence: repair buffers
+# Repair buffers join no group, and the exclusive fence keeps them out, so
+# the buffers that repair hangs on the fence's split write nets stood along
+# its west and south edges (1,485 within 10 um in run route-e, where the
+# router kept 2,683 violations). A buffer or inverter whose every load is a
+# fence member, other than a clock pin, joins the fence group before each
+# legalisation, so that it is placed inside the fence beside its loads.
+proc fence_adopt_buffers {} {
+  set group [$::block findGroup regfile_fence]
+  if {$group eq "NULL"} {
+    error "fence_adopt_buffers: no group regfile_fence"
+  }
+  set members {}
+  foreach inst [$group getInsts] { dict set members $inst 1 }
+  set adopted 0
+  set area 0.0
+  while 1 {
+    set added 0
+    foreach inst [$::block getInsts] {
+      if {[$inst getGroup] ne "NULL"} continue
+      set master [$inst getMaster]
+      if {![regexp {^(BUF|INV)} [$master getName]]} continue
+      if {[$inst isFixed]} continue
+      set outputs 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+          set inside 0
+          break
+        }
+        foreach load [$net getITerms] {
+          if {$load eq $iterm} continue
+          if {[[$load getMTerm] getName] eq "CLK" || ![dict exists $members [$load getInst]]} {
+            set inside 0
+            break
+          }
+          incr outputs
+        }
+      }
+      if {!$inside || $outputs == 0} continue
+      $group addInst $inst
+      dict set members $inst 1
+      incr added
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    incr adopted $added
+    if {$added == 0} break
+  }
+  puts [format "fence_adopt_buffers: %d buffers (%.1f um2) joined the fence group, now %d cells" \
+    $adopted $area [llength [$group getInsts]]]
+}
+
+# Detailed placer's row grid
+# The detailed placer's check (check_placement) and its blockage map index a
+# row by its height above the core's lower edge, while its row grid starts at
+# the lowest row, which since the die-edge rows went lies one row up. The
+# check then read every fence member in the fence's top row as outside the
+# fence (DPL-0008: 44 cells), although the legaliser had placed them inside,
+# and a blockage there moved the legaliser's keep-out one row up. A row on
+# the core's lower edge puts the grid back on the core: it is 14.04 um long
+# (the floorplan's shortest row), holds no cell under a placement blockage,
+# and is added before the first legalisation and removed before routing.
+proc dpl_anchor_row {} {
+  foreach row [$::block getRows] {
+    if {[$row getName] eq "DPL_ANCHOR"} { return $row }
+  }
+  return NULL
+}
+
+proc dpl_anchor_add {} {
+  if {[dpl_anchor_row] ne "NULL"} return
+  set core  [$::block getCoreArea]
+  set site  [[lindex [$::block getRows] 0] getSite]
+  set sites 260
+  odb::dbRow_create $::block DPL_ANCHOR $site [$core xMin] [$core yMin] R0 HORIZONTAL $sites [$site getWidth]
+  odb::dbBlockage_create $::block [$core xMin] [$core yMin] \
+    [expr {[$core xMin] + $sites * [$site getWidth]}] [expr {[$core yMin] + [$site getHeight]}]
+  puts "DPL_ANCHOR row added on the core's lower edge"
+}
+
+proc dpl_anchor_remove {} {
+  set row [dpl_anchor_row]
+  if {$row eq "NULL"} return
+  set box [$row getBBox]
+  foreach blockage [$::block getBlockages] {
+    set b [$blockage getBBox]
+    if {[$b xMin] == [$box xMin] && [$b yMin] == [$box yMin] && [$b xMax] == [$box xMax] && [$b yMax] == [$box yMax]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  odb::dbRow_destroy $row
+  puts "DPL_ANCHOR row removed"
+}

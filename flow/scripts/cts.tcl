@@ -194,6 +194,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
+fence_adopt_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

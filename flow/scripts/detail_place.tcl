@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_sdc $::env(SDC)
 flow_design_rules
+dpl_anchor_add
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -24,6 +25,7 @@ foreach port {scan_en test_mode} {
 repair_design -slew_margin 20 -cap_margin 10
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+fence_adopt_buffers
 
 # ----------------------------------------------------------------------------
 # Legalisation and setup repair
@@ -33,6 +35,7 @@ estimate_parasitics -placement
 # Repair every failing endpoint with 20 ps to spare, because wires and the
 # clock tree still take slack after this stage.
 repair_timing -setup -setup_margin 20 -repair_tns 100
+fence_adopt_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

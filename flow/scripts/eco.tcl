@@ -27,6 +27,7 @@ report_tns -max
 # Cells before the change
 # ----------------------------------------------------------------------------
 remove_fillers
+dpl_anchor_add
 set before {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -76,7 +77,9 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+fence_adopt_buffers
 detailed_placement
+dpl_anchor_remove
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -118,7 +121,10 @@ foreach vt {L R} {
 }
 filler_placement $fill
 global_connect
+# The anchor row stands in for the check only (see common.tcl).
+dpl_anchor_add
 check_placement -verbose
+dpl_anchor_remove
 
 save_stage
 write_def $::env(STAGE_DEF)

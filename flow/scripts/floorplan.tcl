@@ -194,9 +194,13 @@ tapcell \
 # ----------------------------------------------------------------------------
 # Register-file fence
 # ----------------------------------------------------------------------------
-# The fence is sized for 45% flip-flop density. At 65% (a 25.92 um box) the
-# read and write logic, kept outside the exclusive fence, piled up along
+# The fence is sized for 45% density of its members. At 65% (a 25.92 um box)
+# the read and write logic, kept outside the exclusive fence, piled up along
 # its edges at 0.9 to 0.97 local density, which the router could not clear.
+# The members are the flip-flops and the single-load logic ahead of their D
+# pins (the write multiplexers, two levels), so that this logic stands inside
+# the fence beside its flip-flop rather than along the fence edges (run
+# route-e; probe place-i).
 set fence_density 0.45
 set fence_flops {}
 set fence_area 0.0
@@ -207,6 +211,59 @@ foreach inst [$block getInsts] {
     set fence_area [expr {$fence_area + [master_area [scan_master $master]]}]
   }
 }
+set fence_flop_count [llength $fence_flops]
+set fence_flop_area  $fence_area
+
+# A cell joins when it is a plain logic cell and every load of each of its
+# outputs is already a member.
+proc fence_cone_driver {iterm members} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    return NULL
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} break
+    set driver NULL
+  }
+  if {$driver eq "NULL"} { return NULL }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [dict exists $members $inst]} {
+    return NULL
+  }
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+    foreach load [[$out getNet] getITerms] {
+      if {$load eq $out} continue
+      if {![dict exists $members [$load getInst]]} { return NULL }
+    }
+    if {[llength [[$out getNet] getBTerms]] > 0} { return NULL }
+  }
+  return $inst
+}
+
+set fence_members {}
+foreach inst $fence_flops { dict set fence_members $inst 1 }
+set frontier {}
+foreach inst $fence_flops { lappend frontier [$inst findITerm D] }
+set fence_cone {}
+for {set level 1} {$level <= 2} {incr level} {
+  set next {}
+  foreach iterm $frontier {
+    set inst [fence_cone_driver $iterm $fence_members]
+    if {$inst eq "NULL"} continue
+    dict set fence_members $inst 1
+    lappend fence_cone $inst
+    set fence_area [expr {$fence_area + [master_area [$inst getMaster]]}]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} { lappend next $input }
+    }
+  }
+  set frontier $next
+}
+puts [format "fence cone     %d cells, %.1f um2, ahead of %d flip-flops (%.1f um2)" \
+  [llength $fence_cone] [expr {$fence_area - $fence_flop_area}] $fence_flop_count $fence_flop_area]
+
 set fence_side [expr {sqrt($fence_area / $fence_density)}]
 set fence_side [expr {$grid * ceil($fence_side / $grid)}]
 set fence_limit [expr {0.12 * $core_area}]
@@ -218,8 +275,8 @@ set centre_y [expr {$grid * round($half_y / 2 / $grid)}]
 set fence [list \
   [expr {$centre_x - $fence_side / 2}] [expr {$centre_y - $fence_side / 2}] \
   [expr {$centre_x + $fence_side / 2}] [expr {$centre_y + $fence_side / 2}]]
-puts [format "fence          %d flip-flops, %.1f um2, box %.2f um square, %.1f%% of the core, density %.2f" \
-  [llength $fence_flops] $fence_area $fence_side \
+puts [format "fence          %d cells, %.1f um2, box %.2f um square, %.1f%% of the core, density %.2f" \
+  [expr {[llength $fence_flops] + [llength $fence_cone]}] $fence_area $fence_side \
   [expr {100 * $fence_side * $fence_side / $core_area}] \
   [expr {$fence_area / $fence_side / $fence_side}]]
 
@@ -227,7 +284,7 @@ set region [odb::dbRegion_create $block regfile_fence]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region {*}[lmap value $fence {dbu $value}]
 set group [odb::dbGroup_create $region regfile_fence]
-foreach inst $fence_flops {
+foreach inst [concat $fence_flops $fence_cone] {
   $group addInst $inst
 }
 

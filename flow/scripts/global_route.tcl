@@ -38,10 +38,14 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Buffer removal is left out of setup repair: with it, the router's
+# incremental update stopped on an edge whose usage had wrapped below zero
+# (GRT-0229, usage=65535, run grt-e).
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
+fence_adopt_buffers
 detailed_placement
 
 # The rerouted nets of the repair can leave a gcell or two over by one track
