@@ -10,8 +10,9 @@ Exits 1 when a rule fails. With --global, standard cells are taken as not
 yet legalised, so their positions against the notch and the fence are not
 judged. Scan chains are judged once SI is no longer tied. With --selftest,
 faults are planted in the loaded database (a macro turned R90, a cell moved
-into the notch, a pin on the east edge, and on a stitched database a chain
-cut and a chain joined across the clocks), and the run passes only if every
+into the notch, a pin on the east edge, every RVT cell swapped to SLVT, a
+cell that is not a fence member moved into the fence, and on a stitched
+database a chain cut and a chain joined across the clocks), and the run passes only if every
 one of them is caught.
 """
 
@@ -280,14 +281,26 @@ class Checker:
                 members.update(inst.getName() for inst in group.getInsts())
         flops = [inst for inst in self.block.getInsts()
                  if inst.getName().startswith("u_regfile") and inst.getMaster().getName().startswith(("DFF", "SDF"))]
-        self.notes.append(f"fence members    {len(members)} of {len(flops)} register-file flip-flops")
+        in_group = sum(1 for inst in flops if inst.getName() in members)
+        self.notes.append(f"fence members    {len(members)} cells, {in_group} of {len(flops)} register-file flip-flops")
         for inst in flops:
             if inst.getName() not in members:
                 self.fail("fence", f"{inst.getName()} is not in the fence group")
-            elif inst.isPlaced() and self.legal:
-                ix0, iy0, ix1, iy1 = rect(inst.getBBox())
+        if not self.legal:
+            return
+        # Every member lies inside the box, and no other movable cell reaches
+        # into it (the taps, placed before the fence, are fixed).
+        for inst in self.block.getInsts():
+            master = inst.getMaster()
+            if master.isBlock() or not inst.isPlaced():
+                continue
+            ix0, iy0, ix1, iy1 = rect(inst.getBBox())
+            if inst.getName() in members:
                 if ix0 < x0 or iy0 < y0 or ix1 > x1 or iy1 > y1:
                     self.fail("fence", f"{inst.getName()} is placed outside the fence")
+            elif inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER") and not master.isFiller() \
+                    and ix1 > x0 and ix0 < x1 and iy1 > y0 and iy0 < y1:
+                self.fail("fence", f"{inst.getName()} is not a member but stands in the fence")
 
     # ------------------------------------------------------------------------
     # Threshold voltages
@@ -457,6 +470,14 @@ def selftest(block):
             if swapped is not None:
                 inst.swapMaster(swapped)
     planted["vt"] = "every regular-Vt cell swapped to SLVT"
+    region = block.findRegion("regfile_fence")
+    if region is not None:
+        fx0, fy0, fx1, fy1 = rect(region.getBoundaries()[0])
+        intruder = next(inst for inst in block.getInsts()
+                        if not inst.getMaster().isBlock() and inst.getGroup() is None
+                        and inst.getPlacementStatus() == "PLACED" and inst.getName() != cell.getName())
+        intruder.setLocation((fx0 + fx1) // 2, (fy0 + fy1) // 2)
+        planted["fence"] = f"{intruder.getName()} moved into the fence"
     lite = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")
             and inst.getName().startswith("u_axil_regs")]
     core = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")
