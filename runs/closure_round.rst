@@ -191,3 +191,74 @@ In 5.4 um bins within 15 um of the fence, 7 bins are over 0.7 cell density
 with a maximum of 0.79, against 9 bins and a maximum of 1.00 in place-g.
 Setup after placement repair is +19.8 ps (place-g: +21.1 ps). It has not
 been taken to global or detailed routing.
+
+Fence with its write logic (place-j, cts-f, grt-e)
+==================================================
+
+The block was rebuilt from synthesis at commit 49e60d2, on a new machine
+(every stage from synthesis on; synthesis gives the same 96,722 cells).
+
+Fence group. The floorplan puts into the fence group, besides the 1,024
+flip-flops, every cell ahead of their D pins, to two levels, whose every
+load is already a member: 2,425 cells (297 um2), the write multiplexers.
+The fence is sized for 45% of the members' area, 38.88 um square, 3.1% of
+the core. Before each legalisation, ``fence_adopt_buffers`` adds every
+buffer or inverter whose loads are all members (clock pins excepted): 474
+after the placement repair, 290 after the clock tree's repair (mostly hold
+buffers on the flip-flops' D pins) and 54 after the global-route repair.
+
+The placer's check. The first detailed placement with this fence stopped
+in ``check_placement``::
+
+    [WARNING DPL-0008] Region placement check failed (44).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+All 44 cells were members in the fence's top row (y = 71.01 to 71.28 um),
+inside the fence box, which ends at 71.28 um. The lowest row now starts at
+0.27 um, since the rows on the die edges were removed, and the check maps
+a cell to a row by its height above the core's edge but reads the row's
+place from a grid that starts at the lowest row, so it sees each cell one
+row higher than it is. A placement blockage over the fence's top row did
+not help: the legaliser still placed 45 members and one other cell in the
+blocked row, and the check failed them as not in a row as well. With a 1-site row added at y = 0 under a blockage, the same
+placement passed the check, before and after a new legalisation. The flow
+now adds a blocked 14.04 um row ``DPL_ANCHOR`` on the core's lower edge
+before the first legalisation, and removes it before detailed routing and
+filling (``common.tcl``). Since the placer's region check was wrong here,
+the project's floorplan check now tests itself that every member lies in
+the fence and that no other movable cell reaches into it; its self-test
+plants a cell in the fence and catches it.
+
+Placement (place-j). Setup +16.1 ps after the placement repair (place-g:
++21.1). Within 10 um outside the fence stand 9,763 cells (971 um2) and
+1,486 buffers or inverters; none of these drives members only (1,395 drive
+no member, 91 drive members and other cells). Their loads are the read
+side of the register file and the lanes, which stay outside the fence.
+In 5.4 um bins over the fence and that band, 15 bins are over 0.7 cell
+density, all of them inside the fence along its edges (worst 1.01 at the
+south-east corner): the placer draws the members towards their loads
+outside. This count is not the one of place-i, which looked only outside
+the fence.
+
+Clock tree (cts-f). 18 leaves split, setup +0.7 ps, hold -34.7 ps with a
+hold TNS of -44.6 ns at FF: repair found 2,101 hold endpoints and inserted
+106 buffers before stopping (RSZ-0064). The worst are paths from input
+ports, m_axis_tready to u_axis_out.m_axis_tvalid first.
+
+Global routing (grt-e). No overflow. Before repair, setup -113.9 ps: a
+select from u_sequencer.iss_dst_a[0] fans out through eight buffers
+(wire, place and fanout buffers of the earlier repairs) to the lanes'
+multiplier operand registers. The first run of the stage stopped in setup
+repair::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (227, 187) usage=65535 limit=3400
+
+A usage of 65,535 is a count that has wrapped below zero in the router's
+incremental update. Setup repair now runs without buffer removal
+(``-skip_buffer_removal``), and the stage then ran through: setup -42.4 ps
+after setup repair with 45 endpoints left, 1 hold buffer, and after the
+reroute -39.6 ps, TNS -1.29 ns, hold -4.2 ps (m_axis_tready to
+u_axis_out.read_ptr_q[3]), with no overflow reported. The worst setup path
+is now inside a lane's multiplier (x_re[1] to re_re_high_q[20]). A probe
+of the stage without the explicit incremental mode was stopped once this
+run had passed its setup repair.

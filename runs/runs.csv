@@ -29,3 +29,6 @@ route-e,db33845,detailed route (not finished),2,,,,,,,2683 after iteration 5,,14
 eco-b,80a9abc,ECO on route-d,2,,,-2 (estimate),-0.002 (estimate),+5 (estimate),469 gcells (allowed),16238 at 70% of iteration 0,,incremental global routing with no adjustment: 2179 nets in under a minute; detailed routing routed the whole block again and was stopped
 place-h,ffce0f8 (scratch copy),detailed placement (probe),2,,,+21,0,not run,not run,not run,,register-file region INCLUSIVE instead of EXCLUSIVE: placement identical to place-g; stopped in the clock tree step
 place-i,7bf0929 (scratch copy),detailed placement (probe),2,,,+20,0,not run,not run,not run,,write-multiplexer cone (2048 cells) in the fence group; fence 38.88 um (3.1% of the core); 7 bins over 0.7 near the fence (max 0.79) against 9 (max 1.00) in place-g
+place-j,49e60d2,detailed placement,2,108605,12085,+16,0,not run,not run,not run,0.503 stitched,fence group of the flip-flops and 2425 write-logic cells (38.88 um; 3.1% of the core); 474 repair buffers joined it; anchor row for the placer's check (a first try without it stopped on DPL-0008 for 44 fence cells in the fence's top row)
+cts-f,49e60d2,clock tree and repair,2,,,+1,0,-35,,,,18 clock leaves split; 290 buffers joined the fence; 2101 hold endpoints and 106 hold buffers (RSZ-0064); hold TNS -44.6 ns; worst hold m_axis_tready to u_axis_out.m_axis_tvalid
+grt-e,49e60d2,global route and repair,2,,,-40,-1.29,-4,0,,,-113.9 ps before repair (sequencer select tree to the multiplier operands); a first try stopped in setup repair on GRT-0229 (usage 65535); setup repair without buffer removal: 45 endpoints left; 1 hold buffer (RSZ-0064)
