@@ -581,7 +581,7 @@ the southwest quarter, below the grid pin channels. The lane logic is
 placed east of it by the placer. The region's group holds the flip-flops
 and the logic ahead of their D inputs that drives nothing else (the write
 multiplexers, two levels of cells whose every load is already a member).
-The fence is a square sized for 45% density of its members, with the
+The fence is a square sized for 30% density of its members, with the
 flip-flops counted as scan flip-flops, rounded up to 2.16 um, and it must
 not exceed 12% of the core. Before each legalisation, every buffer or
 inverter that repair has added and whose loads are all members (other than
@@ -596,7 +596,12 @@ placement detailed routing kept 14,369 violations after three iterations
 alone (30.24 um), once repair split every net of more than 24 loads, 1,485
 buffers stood within 10 um of the fence and detailed routing kept 2,683
 violations along its west and south edges after six iterations (run
-route-e, run record "Closure round").
+route-e, run record "Closure round"). With the write logic in the group and
+the fence at 45% of the members (38.88 um), the placer drew the members
+against the fence edges (12 bins of 5.4 um over 0.85 density) and detailed
+routing kept 27,480 violations after two iterations, most along those
+edges (run route-f); at 30% (47.52 um) no bin over the fence and 10 um
+round it exceeds 0.70 (probe place-k).
 
 The detailed placer's row grid must start on the core's lower edge (see
 section 9.1, where the die-edge rows are removed): a blocked 14.04 um row,
@@ -608,9 +613,9 @@ item                     value
 =======================  ==============
 flip-flops               1,024 (373 um2)
 write logic ahead        2,425 cells (297 um2)
-box                      38.88 x 38.88 um
-share of the core        3.1%
-density of the members   0.44 at the floorplan
+box                      47.52 x 47.52 um
+share of the core        4.6%
+density of the members   0.30 at the floorplan
 =======================  ==============
 
 9.4 Pins and layers

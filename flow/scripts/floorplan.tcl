@@ -194,14 +194,19 @@ tapcell \
 # ----------------------------------------------------------------------------
 # Register-file fence
 # ----------------------------------------------------------------------------
-# The fence is sized for 45% density of its members. At 65% (a 25.92 um box)
-# the read and write logic, kept outside the exclusive fence, piled up along
-# its edges at 0.9 to 0.97 local density, which the router could not clear.
-# The members are the flip-flops and the single-load logic ahead of their D
-# pins (the write multiplexers, two levels), so that this logic stands inside
-# the fence beside its flip-flop rather than along the fence edges (run
-# route-e; probe place-i).
-set fence_density 0.45
+# The fence is sized for 30% density of its members. At 65% of the
+# flip-flops alone (a 25.92 um box) the read and write logic, kept outside
+# the exclusive fence, piled up along its edges at 0.9 to 0.97 local density,
+# which the router could not clear. The members are the flip-flops and the
+# single-load logic ahead of their D pins (the write multiplexers, two
+# levels), so that this logic stands inside the fence beside its flip-flop
+# rather than along the fence edges (run route-e; probe place-i). At 45% of
+# the members (38.88 um) the placer drew them against the fence edges, 12
+# bins of 5.4 um there were over 0.85 cell density, and detailed routing
+# counted 27,480 violations after its second iteration, most along the
+# edges (run route-f). At 30% (47.52 um, probe place-k) no bin over the
+# fence and 10 um round it is over 0.70.
+set fence_density 0.30
 set fence_flops {}
 set fence_area 0.0
 foreach inst [$block getInsts] {
