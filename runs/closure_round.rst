@@ -262,3 +262,55 @@ u_axis_out.read_ptr_q[3]), with no overflow reported. The worst setup path
 is now inside a lane's multiplier (x_re[1] to re_re_high_q[20]). A probe
 of the stage without the explicit incremental mode was stopped once this
 run had passed its setup repair.
+
+Detailed routing with the 38.88 um fence (route-f)
+--------------------------------------------------
+
+Route-f routed grt-e at 14 threads (commit 49e60d2) and was stopped in
+its third iteration, since it converged more slowly than route-e:
+
+=========  ==========  ==========  ==========  =========
+iteration  route-d     route-e     route-f     elapsed
+=========  ==========  ==========  ==========  =========
+0          32,372      29,808      50,738      17.5 min
+1          7,991       11,134      27,480      23.3 min
+=========  ==========  ==========  ==========  =========
+
+The router's report after iteration 1 lists 24,419 violations, 22,550 of
+them in the 10 um squares over the fence and 10 um round it (x = 50 to
+110 um, y = 20 to 80 um), with 4,289 in the square at (60, 60), on the
+fence's west edge. Most are end-of-line keep-out (10,000), shorts (6,155),
+end-of-line spacing (2,901) and metal spacing (2,863), on M2 to M4.
+
+Fence probes at placement (place-k, place-l, place-m)
+-----------------------------------------------------
+
+Three placements, each in a scratch copy at 5 threads from the same
+synthesized netlist, were measured with one script over the fence and a
+10 um band round it: 5.4 um bins over 0.70 and 0.85 cell density, and the
+signal nets with pins both inside and outside the fence box.
+
+=========  ========  =====  =====  ====  ========  ======
+placement  fence um  >0.70  >0.85  max   crossing  setup
+=========  ========  =====  =====  ====  ========  ======
+place-j    38.88     16     12     1.01  2,458     +16.1
+place-l    30.24     8      1      0.88  3,105     +13.6
+place-m    49.68     34     16     1.00  3,836     +18.0
+place-k    47.52     0      0      0.68  2,457     +5.5
+=========  ========  =====  =====  ====  ========  ======
+
+Place-j is the placement of route-f (write logic in the group, 45%).
+Place-l has the flip-flops alone in a fence at 45% and no fanout limit,
+as route-d, which routed. Place-m is place-j with the 3,862 cells that
+the flip-flops drive also in the group. Place-k is place-j with the fence
+at 30% of its members. Setup is in ps after the placement repair.
+
+The read side of the register file is a chain of AO21 cells for each read
+port and bit, each taking one flip-flop's output, so each flip-flop drives
+four of them (860 of 1,024). Putting those cells into the fence (place-m)
+brought the select lines and chains in and made the edges denser. The
+flip-flops-only fence of route-d, which routed, has one bin over 0.85;
+place-k has none over 0.70 and the fewest crossing nets per um of edge
+(12.9, against 15.8 for place-j and 25.7 for place-l). The flow now sizes
+the fence for 30% of its members (commit e861fdc). Setup after placement
+repair is 10 ps lower than with the 38.88 um fence.

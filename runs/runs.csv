@@ -32,3 +32,7 @@ place-i,7bf0929 (scratch copy),detailed placement (probe),2,,,+20,0,not run,not 
 place-j,49e60d2,detailed placement,2,108605,12085,+16,0,not run,not run,not run,0.503 stitched,fence group of the flip-flops and 2425 write-logic cells (38.88 um; 3.1% of the core); 474 repair buffers joined it; anchor row for the placer's check (a first try without it stopped on DPL-0008 for 44 fence cells in the fence's top row)
 cts-f,49e60d2,clock tree and repair,2,,,+1,0,-35,,,,18 clock leaves split; 290 buffers joined the fence; 2101 hold endpoints and 106 hold buffers (RSZ-0064); hold TNS -44.6 ns; worst hold m_axis_tready to u_axis_out.m_axis_tvalid
 grt-e,49e60d2,global route and repair,2,,,-40,-1.29,-4,0,,,-113.9 ps before repair (sequencer select tree to the multiplier operands); a first try stopped in setup repair on GRT-0229 (usage 65535); setup repair without buffer removal: 45 endpoints left; 1 hold buffer (RSZ-0064)
+route-f,49e60d2,detailed route (stopped),2,,,,,,0,27480 after iteration 1,,14 threads; 50738 then 27480; 22550 of the 24419 listed violations over the fence and 10 um round it; stopped in iteration 2
+place-k,e861fdc (scratch copy),detailed placement (probe),2,,,+6,0,not run,not run,not run,,5 threads; fence at 30% of its members (47.52 um); no 5.4 um bin over 0.70 over the fence and 10 um round it; 2457 nets cross the fence edge
+place-l,49e60d2 (scratch copy),detailed placement (probe),2,,,+14,0,not run,not run,not run,,5 threads; flip-flops alone in a 30.24 um fence and no fanout limit (as route-d); 8 bins over 0.70 and 1 over 0.85; 3105 crossing nets
+place-m,49e60d2 (scratch copy),detailed placement (probe),2,,,+18,0,not run,not run,not run,,5 threads; place-j with the 3862 read-side cells that the flip-flops drive in the group (49.68 um); 34 bins over 0.70 and 16 over 0.85; 3836 crossing nets
