@@ -314,3 +314,19 @@ place-k has none over 0.70 and the fewest crossing nets per um of edge
 (12.9, against 15.8 for place-j and 25.7 for place-l). The flow now sizes
 the fence for 30% of its members (commit e861fdc). Setup after placement
 repair is 10 ps lower than with the 38.88 um fence.
+
+The 47.52 um fence (cts-g, grt-f, route-g)
+------------------------------------------
+
+The flow rebuilt the block from the floorplan at 8 threads with the fence
+at 30% (commit e861fdc). Detailed placement gave the same figures as the
+probe place-k at 5 threads (+5.53 ps, the same bin and crossing counts),
+108,830 cells and 12,135 um2 of standard cells.
+
+Clock tree (cts-g): 22 leaves split; hold repair found 1,802 endpoints and
+inserted 1,834 buffers, and left none (cts-f had stopped at -34.7 ps);
+setup -0.45 ps on one endpoint. Global routing (grt-f): no overflow;
+-70.7 ps before repair (place-j: -113.9), and after repair -28.2 ps, TNS
+-0.24 ns, hold +10.2 ps. The worst path runs from a lane's coefficient
+register to a multiplier register (g_lane[1] coef_q[38] to
+re_re_low_q[21]).

@@ -36,3 +36,5 @@ route-f,49e60d2,detailed route (stopped),2,,,,,,0,27480 after iteration 1,,14 th
 place-k,e861fdc (scratch copy),detailed placement (probe),2,,,+6,0,not run,not run,not run,,5 threads; fence at 30% of its members (47.52 um); no 5.4 um bin over 0.70 over the fence and 10 um round it; 2457 nets cross the fence edge
 place-l,49e60d2 (scratch copy),detailed placement (probe),2,,,+14,0,not run,not run,not run,,5 threads; flip-flops alone in a 30.24 um fence and no fanout limit (as route-d); 8 bins over 0.70 and 1 over 0.85; 3105 crossing nets
 place-m,49e60d2 (scratch copy),detailed placement (probe),2,,,+18,0,not run,not run,not run,,5 threads; place-j with the 3862 read-side cells that the flip-flops drive in the group (49.68 um); 34 bins over 0.70 and 16 over 0.85; 3836 crossing nets
+cts-g,e861fdc,clock tree and repair,2,,,-0.5,-0.45 (one endpoint),+11,,,,placement at 8 threads equal to place-k (+5.53 ps and the same fence figures); 22 clock leaves split; 1802 hold endpoints and 1834 hold buffers; 135 buffers joined the fence
+grt-f,e861fdc,global route and repair,2,,,-28,-0.24,+10,0,,,-70.7 ps before repair; setup repair without buffer removal; 36 hold buffers; worst path coef_q to a multiplier register in lane 1
