@@ -26,10 +26,16 @@ route-d netlists, commit 678899c). The causes of the other eight are traced
 and fixed in the flow (`runs/closure_round.rst`): pins off the M5 straps,
 no cell rail on the outline, a fanout limit and slew margin in repair,
 chain heads on the ungated clock and buffers for far clock sinks. The block
-rebuilt with those fixes does not yet route cleanly: its detailed routing
-(run route-e) stood at 2,683 violations after six iterations, along the
-edges of the register-file fence, so those fixes are not yet measured by
-sign-off. The open rows in `signoff/pending` keep the figures of signoff-a.
+rebuilt with those fixes has not yet routed cleanly, so they are not yet
+measured by sign-off, and the open rows in `signoff/pending` keep the
+figures of signoff-a. Two rebuilds kept their violations along the
+register-file fence (route-e: 2,683 after six iterations; route-f: 27,480
+after two, with the write logic in the fence at 45% density). The fence
+group now holds the flip-flops, their write multiplexers and the repair
+buffers on their nets, in a fence sized for 30% density (47.52 um, 4.6% of
+the core), which leaves no 5.4 um bin over 0.70 density at and round the
+fence (probe place-k); that block (grt-f: -28.2 ps, no overflow) is in
+detailed routing (run route-g, see `runs/runs.csv` for how far it came).
 
 RTL freeze: the RTL is frozen at commit 4647137. The outline is an L in a
 324.00 x 203.04 um box (65,785 um2), and the L die and core are 49,339 um2,
@@ -58,7 +64,7 @@ assume that the chip feeds every M9 strap of `VDD` and `VSS`.
 | cells | 100,000 planned | 96,722 at synthesis; 102,512 routed | signoff-a |
 | starting utilisation | 50% | 0.501 stitched, 0.518 routed, over the L core | place-e, route-d (own floorplan check) |
 | SLVT share | at most 35% of cells | 0% (the flow loads no SLVT views) | route-d (own check) |
-| register-file region | at most 12% of the core | 1.9% (30.24 um square, all 1,024 flip-flops) | route-d (own check) |
+| register-file region | at most 12% of the core | 4.6% (47.52 um fence; all 1,024 flip-flops among 3,553 members) on the stitched database; 1.9% (30.24 um) routed in route-d | place-k (own check) |
 | register-file read / write slack | >= 0, no exception | own check: read +535 ps, write +329 ps, read without wire load (the views stage now reads its SPEF back; not rerun); sign-off's worst setup path is a write path at -99 ps | signoff-a views |
 | scan chains | 8, no clock mixed | 7 on clk (911 or 912 flops), 1 on lite_clk (125); shift simulation passes on the routed netlist | `make checks` after route-d |
 | four-state reset check | no unknown control output | passes on the routed netlist | `make checks` after route-d |
@@ -77,9 +83,12 @@ placement was spread (`runs/placement_spread.rst`,
 shift simulation and the four-state check on the routed block.
 
 Open: eight sign-off checks (routing, drc, lvs, grid, ir, slack,
-electrical, clocks), fixed in the flow but not yet measured, because the
-rebuilt block does not yet route cleanly (run route-e); the routing
-congestion along the register-file fence that the fanout limit brought;
+electrical, clocks), fixed in the flow but not yet measured, because no
+rebuilt block has routed cleanly yet (runs route-e and route-f stopped;
+route-g on the 47.52 um fence not finished); the routing congestion along
+the register-file fence, whose cure at 30% density is judged so far only
+at placement and global routing; setup at global routing (-28.2 ps, run
+grt-f), for which no repair after detailed routing exists yet;
 the ECO round (`make eco ECO=1`), whose repair and incremental global
 routing work on the route-d database but whose detailed routing, in a
 session of its own, routes the whole block again (runs eco-a and eco-b),
@@ -88,6 +97,11 @@ the register-file slack check and the SS and FF timing models, which for
 route-d were written without wire load and are to be written again; and
 the four mutants that no port can show (listed with their
 reasons in the verification notes).
+
+The detailed placer's own region check misreads the fence's top row since
+the die-edge rows went (`runs/closure_round.rst`); the flow works round it
+with a blocked row on the core's lower edge during placement, and the
+project's floorplan check tests fence membership and containment itself.
 
 ## Building
 
