@@ -79,7 +79,7 @@ $(eval $(call stamp,stitch,$(BUILD)/6_placed.odb $(SCRIPTS)/common.tcl $(SCRIPTS
 $(eval $(call stamp,cts,$(BUILD)/7_stitched.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/cts.tcl $(SDC)))
 $(eval $(call stamp,global_route,$(BUILD)/8_cts.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/global_route.tcl $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/9_global_route.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/detail_route.tcl $(SDC),$(ROUTE_THREADS)))
-$(eval $(call stamp,eco,$(BUILD)/10_routed.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/spef.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/finish.tcl $(SDC),$(ROUTE_THREADS) $(ECO)))
+$(eval $(call stamp,eco,$(BUILD)/10_routed.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/spef.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/netlist_names.tcl $(SDC),$(ROUTE_THREADS) $(ECO)))
 $(eval $(call stamp,gds,$(BUILD)/final.odb))
 $(eval $(call stamp,views,$(BUILD)/final.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/views.tcl $(SDC)))
 

@@ -330,3 +330,28 @@ setup -0.45 ps on one endpoint. Global routing (grt-f): no overflow;
 -0.24 ns, hold +10.2 ps. The worst path runs from a lane's coefficient
 register to a multiplier register (g_lane[1] coef_q[38] to
 re_re_low_q[21]).
+
+Detailed routing (route-g) routed grt-f at 14 threads to no violation in
+20 iterations, in 1 h 43 min of routing (1 h 47 min for the stage, peak
+39.7 GB), then found no antenna violation and placed the fill:
+
+=========  ==========  ==========  ==========
+iteration  route-d     route-f     route-g
+=========  ==========  ==========  ==========
+0          32,372      50,738      30,917
+1          7,991       27,480      7,447
+2          6,670       (stopped)   6,606
+3          1,400                   1,498
+4          695                     668
+5          506                     387
+7          432                     312
+10                                 154
+15                                 8
+19         (0 at 20)               0
+=========  ==========  ==========  ==========
+
+After iteration 8, 18 of the 220 violations were shorts between west-edge
+M4 pins and VSS: each such pin lies on the y of a cell rail, whose via
+stack to the core grid's first M5 strap (x = 0.24 to 0.36 um) stands in
+the pin's way east. The router cleared them by iteration 19, so no pin
+rule was changed; sign-off's routing, drc and lvs checks judge them.

@@ -126,6 +126,8 @@ dpl_anchor_add
 check_placement -verbose
 dpl_anchor_remove
 
+source [file join [file dirname [info script]] netlist_names.tcl]
+unique_instance_names
 save_stage
 write_def $::env(STAGE_DEF)
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $out final.v]

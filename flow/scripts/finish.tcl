@@ -7,6 +7,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set out [file dirname $::env(STAGE_OUT)]
+
+source [file join [file dirname [info script]] netlist_names.tcl]
+unique_instance_names
+
 save_stage
 write_def $::env(STAGE_DEF)
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $out final.v]
