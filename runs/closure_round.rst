@@ -355,3 +355,53 @@ M4 pins and VSS: each such pin lies on the y of a cell rail, whose via
 stack to the core grid's first M5 strap (x = 0.24 to 0.36 um) stands in
 the pin's way east. The router cleared them by iteration 19, so no pin
 rule was changed; sign-off's routing, drc and lvs checks judge them.
+
+Sign-off of route-g (signoff-c)
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=15`` at commit a201389 (the
+final stage renames the 22 far-leaf clock buffers, whose names equalled
+their nets' and stopped the rtl, structure, crossings and equivalence
+checks in a first attempt on the same database, which was stopped). The
+run ended::
+
+    SIGNOFF FAIL caliper_img (not signed off): 19 passed; failed: placement, grid, routing, ir, drc, lvs; open: slack, clocks, electrical
+
+Routing, drc, lvs, grid and ir passed every item and failed only on their
+open rows ("nothing fails under the pending row: remove the row"): the pin
+step off the M5 straps and the removal of the die-edge rows cured the
+signoff-a misses. Static IR drop is 0.81% on VDD and 0.78% on VSS.
+
+===============  ================================  ================================
+check            signoff-a (route-d)               signoff-c (route-g)
+===============  ================================  ================================
+setup at SS      -99 ps, 275 endpoints, -7.96 ns   -47.0 ps, 144 endpoints, -1.47 ns
+hold at FF       -10 ps, 6 endpoints               -9.2 ps, 25 endpoints, -0.063 ns
+slew             1,676 pins at SS                  4 pins at SS, 3 at FF
+port skew        54.5 ps at SS                     77.4 ps at SS
+clock slew       110 ps at TT, 38 pins             106.7 ps at TT, 19 pins
+===============  ================================  ================================
+
+The worst setup path runs from u_sequencer.iss_dst_b[7] to a multiplier
+operand of lane 1 (x_im[7]), the worst hold path from
+u_sequencer.drop_count[4] to u_axil_regs.s_axil_rdata[4]. The port skew
+is on core_rst_regfile, the register file's reset register, at 512 ps
+against a mean of 435 ps. The clock slew misses are on leaves of
+u_image_acc.old_q, as in signoff-a, although far sinks now have buffers of
+their own.
+
+The placement check's legality item fails::
+
+    fail legal: check_placement: region placement (30): load_slew14305, load_slew19086 and 28 more
+
+All 30 are fence members lying wholly inside the fence box, in its top row
+(y = 75.33 to 75.60 um), the fault of the placer's check described above
+for place-j; the sign-off reads the routed database, which no longer has
+the anchor row. This is listed as a ``tool:`` row. The project's floorplan
+check on the routed database (3,700 members, each inside the fence, no
+other movable cell in it) passes.
+
+The own checks after the run: floorplan, scan shift with its self-test and
+the four-state check pass; the register-file slack check, now on the SS
+view with its SPEF read back, reads read +281.5 ps and write -31.7 ps (at
+u_regfile.g_entry[24].entry_q[25]) and fails.

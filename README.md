@@ -12,30 +12,23 @@ outline.
 ![routed layout](doc/routed.png)
 
 The picture is the routed design (`make picture`, copied to
-`doc/routed.png`, run route-d); `doc/placed.png` is the placed one.
+`doc/routed.png`, run route-g); `doc/placed.png` is the placed one.
 
 **The block is not signed off.** The flow runs from synthesis through scan
-stitching, both clock trees, global and detailed routing (0 router
-violations, run route-d), fill, the GDS and the hand-off views. The first
-full `signoff run` in both modes at SS, TT and FF on that database (run
-signoff-a, commit 6891e6b, `runs/signoff_first.rst`) ended SIGNOFF OPEN
-with 20 checks passed once stale open rows were removed (run signoff-b,
-commit f5a18a1). Nine checks missed there. Gate-level simulation now passes
-from every start after a testbench fix (`signoff run --only gatesim` on the
-route-d netlists, commit 678899c). The causes of the other eight are traced
-and fixed in the flow (`runs/closure_round.rst`): pins off the M5 straps,
-no cell rail on the outline, a fanout limit and slew margin in repair,
-chain heads on the ungated clock and buffers for far clock sinks. The block
-rebuilt with those fixes has not yet routed cleanly, so they are not yet
-measured by sign-off, and the open rows in `signoff/pending` keep the
-figures of signoff-a. Two rebuilds kept their violations along the
-register-file fence (route-e: 2,683 after six iterations; route-f: 27,480
-after two, with the write logic in the fence at 45% density). The fence
-group now holds the flip-flops, their write multiplexers and the repair
-buffers on their nets, in a fence sized for 30% density (47.52 um, 4.6% of
-the core), which leaves no 5.4 um bin over 0.70 density at and round the
-fence (probe place-k); that block (grt-f: -28.2 ps, no overflow) is in
-detailed routing (run route-g, see `runs/runs.csv` for how far it came).
+stitching, both clock trees, global and detailed routing, fill, the GDS and
+the hand-off views. The block rebuilt with the fixes of the closure round
+(`runs/closure_round.rst`) and with the register-file fence holding its
+write logic at 30% density routed to no router violation (run route-g,
+commit e861fdc), and the full `signoff run` in both modes at SS, TT and FF
+on it (run signoff-c, commit a201389) passes routing, drc, lvs, grid and ir,
+which missed in signoff-a, and gate-level simulation. It stays open on
+slack (setup -47.0 ps at SS, hold -9.2 ps at FF), clocks (port skew 77.4
+ps, clock slew 106.7 ps at TT on 19 pins), electrical (4 pins over the slew
+limit) and placement, whose legality item fails on a fault of the detailed
+placer's region check (a `tool:` row in `signoff/pending`; the project's
+floorplan check of the fence stands in and passes). The flow has no repair
+after detailed routing yet. A second run with the stale open rows removed
+is run signoff-d (see `runs/runs.csv`).
 
 RTL freeze: the RTL is frozen at commit 4647137. The outline is an L in a
 324.00 x 203.04 um box (65,785 um2), and the L die and core are 49,339 um2,
@@ -49,27 +42,27 @@ assume that the chip feeds every M9 strap of `VDD` and `VSS`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, slack >= 0 | -99 ps, 275 endpoints, TNS -7.96 ns (register-file write enable), extracted | signoff-a, commit 6891e6b |
-| hold at FF | slack >= 0 | -10 ps on 6 SRAM data inputs, extracted | signoff-a |
-| detailed routing | no violation | 0 router violations after 21 iterations; sign-off finds 4 pin-to-strap shorts | route-d, signoff-a |
-| DRC (kit deck) | none | 4 of M5.AUX.3 at the same pins; the deck ran on 139 of 693 windows | signoff-a |
-| LVS (pins and nets) | clean | 1 short (the same pins) | signoff-a |
-| IR drop, static | at most 3% | VDD 0.81% (5.7 mV); VSS not judged (grid not in one piece) | signoff-a |
-| power | reported | 74.6 mW on the workload, SRAMs at their stated power | signoff-a |
-| electrical | Liberty and SDC limits | 1,676 pins over 0.32 ns slew at SS; 1 over capacitance | signoff-a |
-| clocks | port skew 50 ps, clock slew 60 ps | 54.5 ps skew at SS; 110 ps slew at TT on 38 pins | signoff-a |
-| gate-level simulation | every test, every start | passes, 24 of 24 items, synthesized and routed netlists (all tests failed from the third random start in signoff-a) | `--only gatesim` on route-d, commit 678899c |
-| equivalence, RTL, structure, crossings, size | pass | pass | signoff-a |
-| cycles per sample | at most 19,500 | 18,604 | signoff-a |
-| cells | 100,000 planned | 96,722 at synthesis; 102,512 routed | signoff-a |
-| starting utilisation | 50% | 0.501 stitched, 0.518 routed, over the L core | place-e, route-d (own floorplan check) |
-| SLVT share | at most 35% of cells | 0% (the flow loads no SLVT views) | route-d (own check) |
-| register-file region | at most 12% of the core | 4.6% (47.52 um fence; all 1,024 flip-flops among 3,553 members) on the stitched database; 1.9% (30.24 um) routed in route-d | place-k (own check) |
-| register-file read / write slack | >= 0, no exception | own check: read +535 ps, write +329 ps, read without wire load (the views stage now reads its SPEF back; not rerun); sign-off's worst setup path is a write path at -99 ps | signoff-a views |
-| scan chains | 8, no clock mixed | 7 on clk (911 or 912 flops), 1 on lite_clk (125); shift simulation passes on the routed netlist | `make checks` after route-d |
-| four-state reset check | no unknown control output | passes on the routed netlist | `make checks` after route-d |
-| coverage | 90% lines and branches | passes (3 of 3 items) | signoff-a, and `make function` in CI |
-| mutants | 26 of 30, 14 of 20 | passes | signoff-a |
+| core clock at SS, setup | 1.0 ns, slack >= 0 | -47.0 ps, 144 of 14,376 endpoints, TNS -1.47 ns (sequencer select into a multiplier operand), extracted | signoff-c, commit a201389 |
+| hold at FF | slack >= 0 | -9.2 ps, 25 endpoints, TNS -0.063 ns (u_sequencer.drop_count to s_axil_rdata), extracted | signoff-c |
+| detailed routing | no violation | 0 router violations after 20 iterations; sign-off's routing check passes | route-g, signoff-c |
+| DRC (kit deck) | none | passes; the deck ran on 139 of 693 windows | signoff-c |
+| LVS (pins and nets) | clean | passes (metal and vias traced to the cells' pins; the kit has no device deck) | signoff-c |
+| IR drop, static | at most 3% | VDD 0.81% (5.7 mV), VSS 0.78% (5.5 mV); the grid check passes | signoff-c |
+| power | reported | 74.6 mW on the workload, SRAMs at their stated power | signoff-c |
+| electrical | Liberty and SDC limits | 4 pins over 0.32 ns slew at SS (worst 0.368 ns), 3 at FF; none over capacitance | signoff-c |
+| clocks | port skew 50 ps, clock slew 60 ps | 77.4 ps skew at SS (core_rst_regfile); 106.7 ps slew at TT on 19 pins of u_image_acc.old_q | signoff-c |
+| gate-level simulation | every test, every start | passes, 24 of 24 items, synthesized and routed netlists | signoff-c |
+| equivalence, RTL, structure, crossings, size | pass | pass | signoff-c |
+| cycles per sample | at most 19,500 | 18,604 | signoff-c |
+| cells | 100,000 planned | 96,722 at synthesis; 104,814 routed (taps and fill left out) | signoff-c, route-g (own floorplan check) |
+| starting utilisation | 50% | 0.503 stitched, 0.521 routed, over the L core | place-k, route-g (own floorplan check) |
+| SLVT share | at most 35% of cells | 0% (the flow loads no SLVT views) | route-g (own check) |
+| register-file region | at most 12% of the core | 4.6% (47.52 um fence; all 1,024 flip-flops among 3,700 members, every member inside it) | route-g (own floorplan check) |
+| register-file read / write slack | >= 0, no exception | own check on the extracted SS view: read +281.5 ps, write -31.7 ps (fails) | route-g views, `make checks` |
+| scan chains | 8, no clock mixed | 7 on clk (911 or 912 flops), 1 on lite_clk (125); shift simulation passes on the routed netlist | `make checks` after route-g |
+| four-state reset check | no unknown control output | passes on the routed netlist | `make checks` after route-g |
+| coverage | 90% lines and branches | passes (3 of 3 items) | signoff-c, and `make function` in CI |
+| mutants | 26 of 30, 14 of 20 | passes | signoff-c |
 
 Run names refer to `runs/runs.csv`; the records in `runs/` give the causes
 and fixes.
@@ -77,31 +70,31 @@ and fixes.
 Closed: the datasheet, interface and review table; the reference model; the
 RTL at full size with `LANES` = 2, frozen; the testbench with coverage and
 mutants above their bars; the constraints by mode; the flow from synthesis
-to GDS and views; detailed routing without router violations after the
-placement was spread (`runs/placement_spread.rst`,
-`runs/detailed_route.rst`); the floorplan, chain and SLVT check, the scan
-shift simulation and the four-state check on the routed block.
+to GDS and views; detailed routing without router violations (run
+route-g); sign-off's routing, drc, lvs, grid, ir, power and gate-level
+simulation checks on the routed block (run signoff-c); the floorplan,
+chain and SLVT check, the scan shift simulation and the four-state check
+on the routed block.
 
-Open: eight sign-off checks (routing, drc, lvs, grid, ir, slack,
-electrical, clocks), fixed in the flow but not yet measured, because no
-rebuilt block has routed cleanly yet (runs route-e and route-f stopped;
-route-g on the 47.52 um fence not finished); the routing congestion along
-the register-file fence, whose cure at 30% density is judged so far only
-at placement and global routing; setup at global routing (-28.2 ps, run
-grt-f), for which no repair after detailed routing exists yet;
-the ECO round (`make eco ECO=1`), whose repair and incremental global
-routing work on the route-d database but whose detailed routing, in a
-session of its own, routes the whole block again (runs eco-a and eco-b),
-so the round has to move into the routing session;
-the register-file slack check and the SS and FF timing models, which for
-route-d were written without wire load and are to be written again; and
-the four mutants that no port can show (listed with their
-reasons in the verification notes).
+Open: setup and hold (slack), the clock port skew and clock slew
+(clocks) and four slew misses (electrical) of run signoff-c; the
+register-file write paths (-31.7 ps, own check); the ECO round (`make eco
+ECO=1`), whose repair and incremental global routing work on the route-d
+database but whose detailed routing, in a session of its own, routes the
+whole block again (runs eco-a and eco-b), so the round has to move into the
+routing session; the clock buffers of `split_far_leaves`, named like their
+nets, which the final stage renames for the netlist; and the four mutants
+that no port can show (listed with their reasons in the verification
+notes).
 
 The detailed placer's own region check misreads the fence's top row since
-the die-edge rows went (`runs/closure_round.rst`); the flow works round it
-with a blocked row on the core's lower edge during placement, and the
-project's floorplan check tests fence membership and containment itself.
+the die-edge rows went (`runs/closure_round.rst`). The flow keeps a
+blocked row on the core's lower edge during placement, so that its own
+legalisation is checked correctly; sign-off's placement check reads the
+routed database without that row and fails 30 fence members in the fence's
+top row, which is listed as a `tool:` row, and the project's floorplan
+check (`make final-floorplan`), which tests fence membership and
+containment itself, stands in for it.
 
 ## Building
 
@@ -134,8 +127,9 @@ rerun only when the content of its inputs changes. Stages up to global
 routing run on `THREADS` (8); detailed routing and the ECO round on
 `ROUTE_THREADS` (14), since the router repeats exactly only at a fixed
 count. Detailed routing alone took 3 h 44 min and 38 GB at 10 threads (run
-route-d), and an iteration 15 to 25 minutes and up to 39 GB at 14 (run
-route-e); `ECO=0`, the default, takes the routed database as the final
+route-d), an iteration 15 to 25 minutes and up to 39 GB at 14 (run
+route-e), and the whole stage 1 h 47 min at 14 threads, peak 39.7 GB (run
+route-g); `ECO=0`, the default, takes the routed database as the final
 one.
 
 ## Layout of the repository
