@@ -107,10 +107,11 @@ check                      what it holds                                       s
                            their minimum lengths, Icarus, synthesized netlist  398 unknown cycles, FOURSTATE FAIL
 ``check_floorplan.py``     L outline, notch empty, pins on the west and        ``--selftest``: a macro turned R90, a cell
                            south edges, macro rows and orientations, layers,   in the notch, a pin on the east edge,
-                           fence against 12% of the core, SLVT share against   every RVT cell swapped to SLVT, and on a
-                           35% of cells, eight chains from ``scan_in`` to      stitched database a chain cut and a core
-                           ``scan_out`` with one clock each and every scan     flop fed from a lite_clk flop, each caught
-                           flip-flop in one chain
+                           fence against 12% of the core, every fence member   every RVT cell swapped to SLVT, a cell
+                           inside the fence and no other movable cell in it,   that is not a fence member moved into the
+                           SLVT share against 35% of cells, eight chains from  fence, and on a stitched database a chain
+                           ``scan_in`` to ``scan_out`` with one clock each     cut and a core flop fed from a lite_clk
+                           and every scan flip-flop in one chain               flop, each caught
 ``scan_shift.py``          a pseudo-random pattern shifted through every       ``--selftest``: two neighbours of chain 1
                            chain in Icarus on the netlist, each flop's state   swapped in the chain list (2 flops wrong),
                            against its listed chain and position, and          and one SI tied low in a netlist copy
