@@ -405,3 +405,10 @@ The own checks after the run: floorplan, scan shift with its self-test and
 the four-state check pass; the register-file slack check, now on the SS
 view with its SPEF read back, reads read +281.5 ps and write -31.7 ps (at
 u_regfile.g_entry[24].entry_q[25]) and fails.
+
+A second full run with the stale rows removed (signoff-d, commit cf3f4d1,
+``signoff run signoff/caliper_img.toml -j 15``) ended::
+
+    SIGNOFF OPEN caliper_img (not signed off): 25 passed; open: placement, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures as signoff-c.

@@ -40,3 +40,4 @@ cts-g,e861fdc,clock tree and repair,2,,,-0.5,-0.45 (one endpoint),+11,,,,placeme
 grt-f,e861fdc,global route and repair,2,,,-28,-0.24,+10,0,,,-70.7 ps before repair; setup repair without buffer removal; 36 hold buffers; worst path coef_q to a multiplier register in lane 1
 route-g,e861fdc,detailed route,2,104814,12571,,,,0,0 after iteration 19,0.521,14 threads; 1 h 47 min for the stage; peak 39.7 GB; 30917 7447 6606 1498 668 387 ... 8 6 6 0; 18 west-edge pin shorts to VSS cleared by iteration 19; 562307 fill cells
 signoff-c,a201389,full sign-off run (func and shift at SS TT FF),2,104814,12571,-47,-1.47,-9,0,drc passes (139 of 693 windows),0.521,SIGNOFF FAIL: routing drc lvs grid ir pass their items and fail only on their stale open rows; placement fails on the placer's region check (30 fence members in the fence's top row); open slack clocks electrical; power 74.6 mW; IR VDD 0.81% VSS 0.78%; own checks 4 passed 1 failed (register-file write -31.7 ps)
+signoff-d,cf3f4d1,full sign-off run again with the stale open rows removed,2,104814,12571,-47,-1.47,-9,0,drc passes,0.521,SIGNOFF OPEN: 25 passed; open placement (tool: the placer's region check) slack clocks electrical; record within its limits of runs/signoff.csv

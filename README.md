@@ -28,7 +28,8 @@ limit) and placement, whose legality item fails on a fault of the detailed
 placer's region check (a `tool:` row in `signoff/pending`; the project's
 floorplan check of the fence stands in and passes). The flow has no repair
 after detailed routing yet. A second run with the stale open rows removed
-is run signoff-d (see `runs/runs.csv`).
+(run signoff-d, commit cf3f4d1) ended SIGNOFF OPEN with 25 checks passed
+and placement, slack, clocks and electrical open.
 
 RTL freeze: the RTL is frozen at commit 4647137. The outline is an L in a
 324.00 x 203.04 um box (65,785 um2), and the L die and core are 49,339 um2,
