@@ -88,3 +88,9 @@ macro_mw = { fakeram_256x128 = 4.0, fakeram7_256x32 = 1.5 }
 [[goal]]
 figure = "bench_cycles_per_sample"
 max    = 19500
+
+# Outline frozen at RTL freeze: 324.00 x 203.04 um bounding box of the L,
+# from 50% starting utilisation over the L core
+[[goal]]
+figure = "die_area_um2"
+max    = 65785
