@@ -16,8 +16,9 @@ SCRIPTS   := flow/scripts
 LANES     ?=
 
 # Flip-flops must map to DFFHQN* so that scan can swap them for SDFH*. The
-# platform overwrites this list, so it goes on the command line.
-DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# platform overwrites this list, so it goes on the command line. SLVT is
+# left to timing repair, whose stages set their own list (common.tcl).
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/caliper_img/base
 ORFS_ARGS    := -C $(FLOW_HOME) \
@@ -31,10 +32,11 @@ ORFS_ARGS    := -C $(FLOW_HOME) \
 STAGE_ENV = FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) SDC=$(SDC) THREADS=$(THREADS)
 OPENROAD  = /usr/bin/time -f "runtime %e s, peak %M kB" openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: synth floorplan pdn scan place stitch cts global-route route eco gds views flow-ci check-floorplan \
+.PHONY: synth floorplan pdn scan place stitch cts global-route route final gds views flow-ci check-floorplan \
         picture clean-flow FORCE \
         model bench function early floorplan-selftest fourstate ci count checks signoff \
-        final-floorplan scan-shift scan-shift-selftest fourstate-final regfile-slack
+        final-floorplan scan-shift scan-shift-selftest fourstate-final regfile-slack \
+        views-notch views-readback
 
 synth:      $(BUILD)/1_synth.odb
 floorplan:  $(BUILD)/2_floorplan.odb
@@ -45,7 +47,7 @@ stitch:     $(BUILD)/7_stitched.odb
 cts:        $(BUILD)/8_cts.odb
 global-route: $(BUILD)/9_global_route.odb
 route:      $(BUILD)/10_routed.odb
-eco:        $(BUILD)/final.odb
+final:      $(BUILD)/final.odb
 gds:        $(BUILD)/final.gds
 views:      $(BUILD)/views/caliper_img_FF.lib
 
@@ -78,10 +80,10 @@ $(eval $(call stamp,detail_place,$(BUILD)/5_global_place.odb $(SCRIPTS)/common.t
 $(eval $(call stamp,stitch,$(BUILD)/6_placed.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/scan_stitch.tcl))
 $(eval $(call stamp,cts,$(BUILD)/7_stitched.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/cts.tcl $(SDC)))
 $(eval $(call stamp,global_route,$(BUILD)/8_cts.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/global_route.tcl $(SDC)))
-$(eval $(call stamp,route,$(BUILD)/9_global_route.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/detail_route.tcl $(SDC),$(ROUTE_THREADS)))
-$(eval $(call stamp,eco,$(BUILD)/10_routed.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/spef.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/netlist_names.tcl $(SDC),$(ROUTE_THREADS) $(ECO)))
+$(eval $(call stamp,route,$(BUILD)/9_global_route.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/detail_route.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/spef.tcl $(SDC),$(ROUTE_THREADS)))
+$(eval $(call stamp,finish,$(BUILD)/10_routed.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/netlist_names.tcl))
 $(eval $(call stamp,gds,$(BUILD)/final.odb))
-$(eval $(call stamp,views,$(BUILD)/final.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/views.tcl $(SDC)))
+$(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds $(SCRIPTS)/common.tcl $(SCRIPTS)/views.tcl scripts/handoff_views.py $(SDC)))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -136,24 +138,13 @@ $(BUILD)/10_routed.odb: $(BUILD)/stamps/route.hash
 	$(ROUTE_ENV) CORNERS="SS FF" STAGE_IN=$(BUILD)/9_global_route.odb STAGE_OUT=$@ \
 	  $(ROUTE_OR) $(SCRIPTS)/detail_route.tcl 2>&1 | tee $(BUILD)/logs/10_route.log
 
-# The ECO round (ECO=1): parasitics of the routed block in a session of
-# their own, then repair, new wires for the changed nets, fill, DEF and
-# netlist. With ECO=0, the default until a round has been run and judged,
-# the routed database is the final one.
-ECO ?= 0
-$(BUILD)/final.odb: $(BUILD)/stamps/eco.hash
+# The final database is the routed one after its ECO round, saved again
+# with the DEF that the stream step reads and the netlist.
+$(BUILD)/final.odb: $(BUILD)/stamps/finish.hash
 	@mkdir -p $(ORFS_RESULTS)
-ifeq ($(ECO),1)
-	$(ROUTE_ENV) CORNERS=SS STAGE_IN=$(BUILD)/10_routed.odb SPEF=$(BUILD)/10_routed.spef \
-	  $(ROUTE_OR) $(SCRIPTS)/spef.tcl 2>&1 | tee $(BUILD)/logs/11_spef.log
-	$(ROUTE_ENV) CORNERS="SS FF" STAGE_IN=$(BUILD)/10_routed.odb SPEF=$(BUILD)/10_routed.spef STAGE_OUT=$@ \
-	  STAGE_DEF=$(abspath $(ORFS_RESULTS))/6_final.def \
-	  $(ROUTE_OR) $(SCRIPTS)/eco.tcl 2>&1 | tee $(BUILD)/logs/12_eco.log
-else
 	$(ROUTE_ENV) STAGE_IN=$(BUILD)/10_routed.odb STAGE_OUT=$@ \
 	  STAGE_DEF=$(abspath $(ORFS_RESULTS))/6_final.def \
 	  $(ROUTE_OR) $(SCRIPTS)/finish.tcl 2>&1 | tee $(BUILD)/logs/12_finish.log
-endif
 
 # The platform's own stream step, with its layer map and technology file,
 # reads the DEF from the flow's results folder, where its LEF paths resolve.
@@ -162,12 +153,18 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds.hash
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # Hand-off views, one session a corner, so that each view holds only its
-# own corner's delays.
+# own corner's delays, and one for the shift-mode SDC. The SS session goes
+# first, since the others take its SPEF. The abstract and the GDS are then
+# cut free of the notch.
 $(BUILD)/views/caliper_img_FF.lib: $(BUILD)/stamps/views.hash
 	for corner in SS TT FF; do \
-	  $(STAGE_ENV) CORNERS=$$corner STAGE_IN=$(BUILD)/final.odb VIEWS=$(BUILD)/views \
+	  $(STAGE_ENV) CORNERS=$$corner CALIPER_MODE=func STAGE_IN=$(BUILD)/final.odb VIEWS=$(BUILD)/views \
 	    $(OPENROAD) $(SCRIPTS)/views.tcl 2>&1 | tee $(BUILD)/logs/14_views_$$corner.log || exit 1; \
 	done
+	$(STAGE_ENV) CORNERS=SS CALIPER_MODE=shift STAGE_IN=$(BUILD)/final.odb VIEWS=$(BUILD)/views \
+	  $(OPENROAD) $(SCRIPTS)/views.tcl 2>&1 | tee $(BUILD)/logs/14_views_shift.log
+	python3 scripts/handoff_views.py lef $(BUILD)/views/caliper_img_abstract.lef $(BUILD)/views/caliper_img.lef
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/handoff_views.py gds $(BUILD)/final.gds $(BUILD)/views/caliper_img.gds
 
 $(BUILD)/placed.png: $(BUILD)/6_placed.odb $(SCRIPTS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(STAGE_ENV) STAGE_IN=$< STAGE_OUT=$@ \
@@ -223,7 +220,13 @@ fourstate-final: $(BUILD)/final.odb
 regfile-slack: $(BUILD)/views/caliper_img_FF.lib
 	bash scripts/regfile_slack.sh $(BUILD)/views/regfile_SS.rpt --selftest
 
-OWN_CHECKS := final-floorplan scan-shift scan-shift-selftest fourstate-final regfile-slack
+views-notch: $(BUILD)/views/caliper_img_FF.lib
+	python3 scripts/check_floorplan.py --selftest --lef $(BUILD)/views/caliper_img.lef --gds $(BUILD)/views/caliper_img.gds
+
+views-readback: $(BUILD)/views/caliper_img_FF.lib
+	FLOW_HOME=$(FLOW_HOME) bash scripts/read_views.sh $(BUILD)/views $(BUILD)/views_readback
+
+OWN_CHECKS := final-floorplan scan-shift scan-shift-selftest fourstate-final regfile-slack views-notch views-readback
 
 checks:
 	@$(MAKE) --no-print-directory count STEPS="$(OWN_CHECKS)"

@@ -371,8 +371,18 @@ within 40 um. The SRAM clock pins are taken off the net while the tree is
 built, and each then hangs, through a buffer beside its pin, on the register
 tree net that brings it nearest the mean flip-flop arrival. The ``lite_clk``
 root is delayed by buffers until its mean arrival is within 10 ps of that of
-``clk``. Sinks more than 45 um from their leaf buffer get a buffer of their
-own at their centre, which holds the clock slew at the far sinks.
+``clk``.
+
+The tree of the ungated ``clk`` registers has few leaves, and its last
+branches run up to 125 um to them. A leaf more than 60 um from its branch,
+or whose registers arrive more than 20 ps after the mean, moves to the tree
+net of ``clk`` within 40 um whose arrival brings it closest to the mean (a
+far leaf only when that leaves it within 25 ps). Late leaves that stay on
+one branch are grouped within 50 um, and each group gets a repeater at its
+centre, which is kept only when the group then arrives closer to the mean.
+Sinks more than 45 um from their leaf buffer are grouped within 11 um of
+each other, and each group gets a buffer of its own at its centre, which
+holds the clock slew at the far sinks.
 
 Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains
 0 to 6 hold ``clk`` flip-flops and chain 7 holds the ``lite_clk``
@@ -493,14 +503,16 @@ signal                     bits         meaning
 -----------
 
 The block is an L. Its bounding box is 1.6 W by 1 H, and the northeast
-quarter (x of W/2 and more, y of H/2 and more) is left out, so the core is
-0.75 W H. Die and core are the same polygon. The notch carries no rows,
-cells, pins or supply wires, and a hard placement blockage and routing
-obstructions on M1 to M9 cover it.
+quarter (x of W/2 and more, y of H/2 and more) is left out, so the die is
+0.75 W H. The notch carries no rows, cells, pins or supply wires, and a hard
+placement blockage and routing obstructions on M1 to M9 cover it.
 
-No row has an edge on the outline. A cell rail on the outline cannot be
-joined to the straps, so the rows on the south and north die edges are
-removed, and the row under the notch ends at the notch corner (x = W/2).
+No row has an edge on the outline, because a cell rail on the outline
+cannot be joined to the straps. The core is therefore the L inset by one
+row (0.27 um) along the south and north die edges and along the notch's
+lower edge, and the rows fill the core exactly. The detailed placer counts
+rows from the core's lower edge, so its checks need the core and the rows
+to agree.
 
 The outline is sized for 50% utilisation. The cell area is measured on the
 synthesized netlist with every flip-flop counted as its scan flip-flop, and
@@ -517,8 +529,9 @@ cell area, scan counted  11,492 um2
 macro area               12,991 um2
 W x H                    324.00 x 203.04 um
 south arm (H/2)          101.52 um
-core area                49,339 um2
-utilisation              0.496
+die area (the L)         49,339 um2
+core area                49,164 um2
+utilisation              0.498
 =======================  ====================
 
 The figures are those of the placement run place-d in the run records.
@@ -534,7 +547,7 @@ item                     value
 bounding box             324.00 x 203.04 um
 bounding box area        65,785 um2
 notch                    162.00 x 101.52 um
-die and core (the L)     49,339 um2
+die (the L)              49,339 um2
 =======================  ======================
 
 9.2 Macros
@@ -547,9 +560,11 @@ Their pins are on the left edge in R0 and on the right edge in MY. Rows are
 kept 2 um from every macro, and row pieces under 14 um are removed because
 they would have no tap.
 
-The north row stands against the north edge of the northwest quarter. The
-south row stands against the south edge of the south arm, with its last
-macro at the east edge. A south arm under 88 um cannot hold an 84 um SRAM,
+The north row stands against the north edge of the northwest quarter and
+the south row against the south edge of the south arm, with its last macro
+at the east edge. Each row stands on the first grid line inside the core,
+so the south row's lower edge is 2.16 um above the die edge and the north
+row's upper edge 2.40 um below it. A south arm under 88 um cannot hold an 84 um SRAM,
 and the south row then moves into the west half. The table gives the order
 from west to east.
 
@@ -603,11 +618,6 @@ routing kept 27,480 violations after two iterations, most along those
 edges (run route-f); at 30% (47.52 um) no bin over the fence and 10 um
 round it exceeds 0.70 (probe place-k).
 
-The detailed placer's row grid must start on the core's lower edge (see
-section 9.1, where the die-edge rows are removed): a blocked 14.04 um row,
-DPL_ANCHOR, stands there from detailed placement until detailed routing,
-and holds no cell.
-
 =======================  ==============
 item                     value
 =======================  ==============
@@ -623,9 +633,12 @@ density of the members   0.30 at the floorplan
 
 Input stream, AXI4-Lite, clocks, resets and scan pins are on the west edge
 on M4, from 4 um above the south-west corner to 4 um below the table. The
-output stream is on the south edge on M5, under the southwest quarter. Each
-pin keeps one M5 track clear of the core grid's M5 straps, which reach the
-south edge, and moves east along the edge until it does.
+output stream is on the south edge on M5, under the southwest quarter, in
+one span of 0.6 um a pin. The span is centred on the cells that a placement
+without pins puts on the stream's nets, which are the output registers of
+``axis_out`` (115.7 to 155.9 um in run place-n). Each pin keeps one M5
+track clear of the core grid's M5 straps, which reach the south edge, and
+moves east along the edge until it does.
 Signals route on M2 to M7 (clocks on M4 to M7). M8 and M9 carry supply only.
 
 10. Power

@@ -13,10 +13,12 @@ export SYNTH_HDL_FRONTEND = slang
 # Libraries
 # ----------------------------------------------------------------------------
 # Map at the slow corner. The first Vt also gives the flip-flops, ties and
-# clock buffers. Mapping leaves SLVT out, so that SLVT cells come only from
-# timing repair and stay well under the 35% share.
+# clock buffers. SLVT is in the list so that its LEF, Liberty and GDS reach
+# the database and the stream step, but mapping may not use it (DONT_USE in
+# the Makefile), so that SLVT cells come only from timing repair and stay
+# well under the 35% share.
 export CORNER             = WC
-export ASAP7_USE_VT       = LVT RVT
+export ASAP7_USE_VT       = LVT RVT SLVT
 
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                             $(PLATFORM_DIR)/lef/fakeram7_256x32.lef

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py : L outline, macros, pins, fence and layers
+# check_floorplan.py : L outline, macros, pins, fence, layers and views
 # ============================================================================
-"""Checks a Caliper-IMG floorplan, placement or routed database.
+"""Checks a Caliper-IMG floorplan, placement or routed database, or the
+hand-off abstract and GDS.
 
 Usage: check_floorplan.py [--global] [--selftest] DATABASE.odb
+       check_floorplan.py [--selftest] [--lef ABSTRACT.lef] [--gds LAYOUT.gds]
 
 Exits 1 when a rule fails. With --global, standard cells are taken as not
 yet legalised, so their positions against the notch and the fence are not
@@ -13,22 +15,31 @@ faults are planted in the loaded database (a macro turned R90, a cell moved
 into the notch, a pin on the east edge, every RVT cell swapped to SLVT, a
 cell that is not a fence member moved into the fence, and on a stitched
 database a chain cut and a chain joined across the clocks), and the run passes only if every
-one of them is caught.
+one of them is caught. For the abstract, an obstruction and a pin shape in
+the notch and a missing outline are planted one at a time, and for the GDS
+a metal shape and a filler cell in the notch.
 """
 
 import os
+import re
 import sys
 
-try:
-    import odb
-except ImportError:
-    os.execvp("openroad", ["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
+odb = None
+
+
+def load_odb():
+    global odb
+    try:
+        import odb
+    except ImportError:
+        os.execvp("openroad", ["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
 
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
 FENCE_LIMIT = 0.12
 ROW_MIN_UM = 14.0
+ROW_HEIGHT = 0.27
 SOUTH_ARM_MIN_UM = 88.0
 MACRO_ORIENTS = {"R0", "MY"}
 NORTH_ROW = {"u_table": "MY", "u_grid0": "MY", "u_grid1": "R0", "u_grid2": "MY", "u_grid3": "R0"}
@@ -114,8 +125,11 @@ class Checker:
             self.fail("outline", "die or core is not the L (6 corners)")
         core_area = polygon_area(core_points) / self.dbu ** 2
         full = self.um(self.outline.x1 - self.outline.x0) * self.um(self.outline.y1 - self.outline.y0)
-        if abs(core_area - 0.75 * full) > 1.0:
-            self.fail("outline", f"core area {core_area:.1f} um2 is not three quarters of the box")
+        # The core is the L inset by one row along the die's bottom and top
+        # edges and the notch's lower edge: twice the width in all.
+        inset = 2 * ROW_HEIGHT * self.um(self.outline.x1 - self.outline.x0)
+        if abs(core_area - (0.75 * full - inset)) > 1.0:
+            self.fail("outline", f"core area {core_area:.1f} um2 is not three quarters of the box less one row round the L")
         cell_area = 0.0
         macro_area = 0.0
         for inst in self.block.getInsts():
@@ -126,6 +140,8 @@ class Checker:
             elif not master.isFiller():
                 cell_area += area
         self.core_area = core_area
+        self.core_bottom = min(y for x, y in core_points)
+        self.core_top = max(y for x, y in core_points)
         width = self.um(self.outline.x1 - self.outline.x0)
         height = self.um(self.outline.y1 - self.outline.y0)
         self.notes.append(f"outline          W {width:.2f} um, H {height:.2f} um")
@@ -222,12 +238,12 @@ class Checker:
             if name in NORTH_ROW:
                 if orient != NORTH_ROW[name]:
                     self.fail("macros", f"{name} is {orient}, planned {NORTH_ROW[name]}")
-                if outline.quarter(box) != "NW" or box[3] < outline.y1 - self.dbu * 2.16:
+                if outline.quarter(box) != "NW" or box[3] < self.core_top - self.dbu * 2.16:
                     self.fail("macros", f"{name} is not against the north edge of the northwest quarter")
             elif name in SOUTH_ROW:
                 if orient != SOUTH_ROW[name]:
                     self.fail("macros", f"{name} is {orient}, planned {SOUTH_ROW[name]}")
-                if outline.quarter(box) != south_quarter or box[1] != outline.y0:
+                if outline.quarter(box) != south_quarter or box[1] > self.core_bottom + self.dbu * 2.16:
                     self.fail("macros", f"{name} is not against the south edge of the {south_quarter} quarter")
             else:
                 self.fail("macros", f"{name} is not in the plan")
@@ -500,11 +516,344 @@ def selftest(block):
     return not missed
 
 
+# ----------------------------------------------------------------------------
+# Hand-off abstract
+# ----------------------------------------------------------------------------
+def clipped_area(points, box):
+    """Area of a polygon inside a box (Sutherland-Hodgman clipping)."""
+    x0, y0, x1, y1 = box
+    edges = (
+        (lambda p: p[0] >= x0, lambda p, q: (x0, p[1] + (q[1] - p[1]) * (x0 - p[0]) / (q[0] - p[0]))),
+        (lambda p: p[0] <= x1, lambda p, q: (x1, p[1] + (q[1] - p[1]) * (x1 - p[0]) / (q[0] - p[0]))),
+        (lambda p: p[1] >= y0, lambda p, q: (p[0] + (q[0] - p[0]) * (y0 - p[1]) / (q[1] - p[1]), y0)),
+        (lambda p: p[1] <= y1, lambda p, q: (p[0] + (q[0] - p[0]) * (y1 - p[1]) / (q[1] - p[1]), y1)),
+    )
+    for inside, cross in edges:
+        kept = []
+        for index, point in enumerate(points):
+            before = points[index - 1]
+            if inside(point):
+                if not inside(before):
+                    kept.append(cross(before, point))
+                kept.append(point)
+            elif inside(before):
+                kept.append(cross(before, point))
+        points = kept
+        if not points:
+            return 0.0
+    return polygon_area(points)
+
+
+def same_outline(points, expected):
+    """True when two closed outlines have the same corners, in any order and direction."""
+    def normal(outline):
+        outline = [point for index, point in enumerate(outline) if point != outline[index - 1]]
+        kept = []
+        for index, point in enumerate(outline):
+            before = outline[index - 1]
+            after = outline[(index + 1) % len(outline)]
+            if (point[0] - before[0]) * (after[1] - point[1]) != (point[1] - before[1]) * (after[0] - point[0]):
+                kept.append(point)
+        return set(kept)
+    return normal(points) == normal(expected)
+
+
+class AbstractChecker:
+    """The notch rule on a LEF abstract: no obstruction or pin shape in it, and the L stated."""
+
+    def __init__(self, text):
+        self.lines = text.splitlines()
+        self.failures = []
+        self.notes = []
+
+    def fail(self, text):
+        self.failures.append(("abstract", text))
+
+    def parse(self):
+        dbu = None
+        size = None
+        shapes = []
+        unparsed = []
+        pin = None
+        section = None
+        layer = None
+        pending = []
+        for number, line in enumerate(self.lines, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if pending:
+                pending.extend(words)
+                if pending[-1] == ";":
+                    shapes.append((section, pin, layer, pending[:-1], number))
+                    pending = []
+                continue
+            if words[:2] == ["DATABASE", "MICRONS"]:
+                dbu = int(words[2])
+            elif words[0] == "SIZE" and section is None:
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and section is None:
+                pin = words[1]
+            elif words[0] == "PORT":
+                section = "pin"
+            elif words == ["OBS"]:
+                section, pin = "obs", None
+            elif words == ["END"] and section is not None:
+                section, layer = None, None
+            elif section is None:
+                continue
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] in ("RECT", "POLYGON", "VIA"):
+                if words[-1] == ";":
+                    shapes.append((section, pin, layer, words[:-1], number))
+                else:
+                    pending = words
+            elif words[0] == "CLASS":
+                continue
+            else:
+                unparsed.append(f"line {number}: {line.strip()}")
+        return dbu, size, shapes, unparsed
+
+    def run(self):
+        dbu, size, shapes, unparsed = self.parse()
+        for text in unparsed[:10]:
+            self.fail(f"not understood, {text}")
+        if dbu is None or size is None:
+            self.fail("no UNITS or SIZE")
+            return self.failures
+        width, height = size
+        notch = (width / 2, height / 2, width, height)
+        expected = [(0, 0), (width, 0), (width, height / 2), (width / 2, height / 2), (width / 2, height), (0, height)]
+        outline = None
+        counts = {"pin": 0, "obs": 0}
+        for section, pin, layer, words, number in shapes:
+            kind = words[0]
+            values = words[1:]
+            if values[:1] == ["MASK"]:
+                values = values[2:]
+            try:
+                if kind == "VIA":
+                    coordinates = [float(values[0]), float(values[1])]
+                else:
+                    coordinates = [float(value) for value in values]
+            except (ValueError, IndexError):
+                self.fail(f"not understood, line {number}: {' '.join(words)}")
+                continue
+            points = list(zip(coordinates[0::2], coordinates[1::2]))
+            if kind == "RECT" and len(points) == 2:
+                (x0, y0), (x1, y1) = points
+                points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+            if layer == "OVERLAP" and section == "obs":
+                outline = points
+                continue
+            counts[section] += 1
+            owner = f"pin {pin}" if section == "pin" else "obstruction"
+            if kind == "VIA":
+                x, y = points[0]
+                inside = notch[0] < x < notch[2] and notch[1] < y < notch[3]
+            else:
+                inside = clipped_area(points, notch) > 0
+            if inside:
+                self.fail(f"{owner} on {layer} in the notch (line {number})")
+        self.notes.append(f"abstract         SIZE {width:g} x {height:g} um, notch from ({width / 2:g}, {height / 2:g})")
+        self.notes.append(f"abstract shapes  {counts['pin']} pin, {counts['obs']} obstruction")
+        if outline is None:
+            self.fail("no OVERLAP polygon states the L")
+        elif not same_outline(outline, expected):
+            self.fail(f"OVERLAP polygon {outline} is not the L")
+        else:
+            self.notes.append("abstract outline OVERLAP polygon is the L")
+        return self.failures
+
+
+def abstract_selftest(text):
+    """Plants one fault at a time in the abstract and asks that each is caught."""
+    lines = text.splitlines()
+    size = next(line.split() for line in lines if line.split()[:1] == ["SIZE"])
+    x = 0.75 * float(size[1])
+    y = 0.75 * float(size[3])
+    faults = {}
+    obs = next(index for index, line in enumerate(lines) if line.split() == ["OBS"])
+    faults["obstruction"] = lines[:obs + 1] + ["    LAYER M3 ;", f"      RECT  {x} {y} {x + 1} {y + 1} ;"] + lines[obs + 1:]
+    port = next(index for index, line in enumerate(lines) if line.split() == ["PORT"])
+    faults["pin"] = lines[:port + 1] + ["      LAYER M4 ;", f"        RECT  {x} {y} {x + 0.2} {y + 0.024} ;"] + lines[port + 1:]
+    overlap = next(index for index, line in enumerate(lines) if line.split() == ["LAYER", "OVERLAP", ";"])
+    faults["outline"] = lines[:overlap] + lines[overlap + 2:]
+    caught = True
+    for name, planted in faults.items():
+        found = bool(AbstractChecker("\n".join(planted)).run())
+        caught = caught and found
+        print(f"planted  abstract {name:12s} {'caught' if found else 'MISSED'}")
+    return caught
+
+
+# ----------------------------------------------------------------------------
+# Hand-off GDS
+# ----------------------------------------------------------------------------
+def load_klayout():
+    try:
+        import klayout.db as kdb
+        return kdb
+    except ImportError:
+        python = os.environ.get("PYTHON_EXE")
+        if python and os.path.realpath(python) != os.path.realpath(sys.executable):
+            os.execv(python, [python, os.path.abspath(__file__)] + sys.argv[1:])
+    print("gds      FAIL (the klayout module is missing; set PYTHON_EXE)")
+    sys.stdout.flush()
+    os._exit(1)
+
+
+def die_layer():
+    """The layer that the kit's stream step gives the die outline."""
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    technology = open(f"{flow_home}/platforms/asap7/KLayout/asap7.lyt").read()
+    found = re.search(r"'DIEAREA\s*:\s*(\d+)/(\d+)'", technology)
+    return (int(found.group(1)), int(found.group(2))) if found else None
+
+
+class GdsChecker:
+    """The notch rule on the GDS: no shape of any layer or cell in it, fill included."""
+
+    def __init__(self, kdb, layout):
+        self.kdb = kdb
+        self.layout = layout
+        self.failures = []
+        self.notes = []
+
+    def fail(self, text):
+        self.failures.append(("gds", text))
+
+    def run(self):
+        kdb = self.kdb
+        layout = self.layout
+        self.failures = []
+        self.notes = []
+        tops = layout.top_cells()
+        if len(tops) != 1:
+            self.fail(f"{len(tops)} top cells")
+            return self.failures
+        top = tops[0]
+        outline_layer = die_layer()
+        index = layout.find_layer(*outline_layer) if outline_layer else None
+        outline = [shape.polygon for shape in top.shapes(index).each()] if index is not None else []
+        if len(outline) != 1:
+            self.fail(f"no single die outline on layer {outline_layer}")
+            return self.failures
+        points = [(point.x, point.y) for point in outline[0].each_point_hull()]
+        box = outline[0].bbox()
+        notch = kdb.Box(box.center().x, box.center().y, box.right, box.top)
+        self.notch = notch
+        dbu = layout.dbu
+        self.notes.append(f"gds outline      {box.width() * dbu:g} x {box.height() * dbu:g} um, "
+                          f"{len(points)} corners, notch from ({notch.left * dbu:g}, {notch.bottom * dbu:g})")
+        expected = [(box.left, box.bottom), (box.right, box.bottom), (box.right, notch.bottom),
+                    (notch.left, notch.bottom), (notch.left, box.top), (box.left, box.top)]
+        if not same_outline(points, expected):
+            self.fail("die outline is not the L")
+        notch_region = kdb.Region(notch)
+        found = {}
+        for layer_index in layout.layer_indexes():
+            info = layout.get_info(layer_index)
+            shapes = top.begin_shapes_rec_touching(layer_index, notch)
+            while not shapes.at_end():
+                shape = shapes.shape()
+                if shape.is_text():
+                    position = shape.text.trans.disp
+                    position = shapes.trans() * kdb.Point(position.x, position.y)
+                    inside = notch.left < position.x < notch.right and notch.bottom < position.y < notch.top
+                elif shape.is_box() or shape.is_polygon() or shape.is_path():
+                    polygon = shape.polygon.transformed(shapes.trans())
+                    inside = not (kdb.Region(polygon) & notch_region).is_empty()
+                else:
+                    inside = False
+                if inside:
+                    cell = layout.cell(shapes.cell_index()).name
+                    key = f"{info.layer}/{info.datatype} in {cell}"
+                    found[key] = found.get(key, 0) + 1
+                shapes.next()
+        for key, count in sorted(found.items()):
+            self.fail(f"{count} shapes on layer {key} in the notch")
+        self.notes.append(f"gds notch        {sum(found.values())} shapes")
+        return self.failures
+
+
+def gds_selftest(kdb, layout):
+    """Plants a metal shape, then a filler cell, in the notch and asks that each is caught."""
+    checker = GdsChecker(kdb, layout)
+    checker.run()
+    notch = checker.notch
+    top = layout.top_cells()[0]
+    spot = kdb.Box(notch.center().x, notch.center().y, notch.center().x + 400, notch.center().y + 4000)
+    caught = True
+    metal = top.shapes(layout.layer(20, 0)).insert(spot)
+    found = bool(checker.run())
+    top.shapes(layout.layer(20, 0)).erase(metal)
+    print(f"planted  gds metal        {'caught' if found else 'MISSED'}")
+    caught = caught and found
+    filler = next((cell for cell in layout.each_cell() if cell.name.startswith("FILLER")), None)
+    if filler is None:
+        print("planted  gds filler       MISSED (no filler cell in the layout)")
+        return False
+    instance = top.insert(kdb.CellInstArray(filler.cell_index(), kdb.Trans(notch.center())))
+    found = bool(checker.run())
+    instance.delete()
+    print(f"planted  gds filler       {'caught' if found else 'MISSED'}")
+    return caught and found
+
+
+def handoff_main(argv):
+    """The abstract and GDS rules, each on its own file."""
+    lef = argv[argv.index("--lef") + 1] if "--lef" in argv else None
+    gds = argv[argv.index("--gds") + 1] if "--gds" in argv else None
+    kdb = load_klayout() if gds else None
+    status = 0
+    for path, kind in ((lef, "abstract"), (gds, "gds")):
+        if path is None:
+            continue
+        if not os.path.exists(path):
+            print(f"{kind:8s} FAIL (no file {path})")
+            status = 1
+            continue
+        if kind == "abstract":
+            text = open(path).read()
+            checker = AbstractChecker(text)
+        else:
+            layout = kdb.Layout()
+            layout.read(path)
+            checker = GdsChecker(kdb, layout)
+        failures = checker.run()
+        for note in checker.notes:
+            print(note)
+        print(f"{kind:8s} {'FAIL' if failures else 'pass'}" + (f" ({len(failures)})" if failures else "") + f" {path}")
+        for _, text in failures[:10]:
+            print(f"    {text}")
+        if failures:
+            status = 1
+            if "--selftest" in argv:
+                print("selftest needs a clean file to start from")
+            continue
+        if "--selftest" in argv:
+            ok = abstract_selftest(text) if kind == "abstract" else gds_selftest(kdb, layout)
+            print(f"selftest {kind} " + ("pass" if ok else "FAIL"))
+            if not ok:
+                status = 1
+    return status
+
+
 def main(argv):
+    if "--lef" in argv or "--gds" in argv:
+        valued = {argv.index(option) + 1 for option in ("--lef", "--gds") if option in argv}
+        extra = [arg for index, arg in enumerate(argv) if not arg.startswith("--") and index not in valued]
+        if extra or any(index >= len(argv) for index in valued):
+            print(__doc__)
+            return 2
+        return handoff_main(argv)
     args = [arg for arg in argv if not arg.startswith("--")]
     if len(args) != 1:
         print(__doc__)
         return 2
+    load_odb()
     db = odb.dbDatabase.create()
     odb.read_db(db, args[0])
     block = db.getChip().getBlock()

@@ -7,7 +7,7 @@ import sys
 
 # Timing blocks are dropped, because Icarus cannot read some of their edge
 # paths, and each delayed_* wire that a $setuphold used to drive is tied to
-# its pin instead. Low-Vt names are copies of the regular-Vt models.
+# its pin instead. LVT and SLVT names are copies of the regular-Vt models.
 out = []
 for path in sys.argv[1:]:
     text = open(path).read()
@@ -26,4 +26,5 @@ for path in sys.argv[1:]:
     if "_ASAP7_75t_R" in text:
         low = re.sub(r"^`ifdef _udp_def.*?^`endif", "", text, flags=re.S | re.M)
         out.append(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", low))
+        out.append(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", low))
 sys.stdout.write("\n".join(out))

@@ -64,14 +64,19 @@ proc report_stage {} {
 }
 
 # Clock leaf nets with far sinks
-# Sinks more than the given distance from their leaf buffer get a buffer of
-# their own at their centre. In run signoff-a one leaf of u_image_acc's old
-# word clock reached flops 134 um away, whose clock edge took 108 ps at TT
-# against the 60 ps limit.
+# Sinks more than the given distance from their leaf buffer get a buffer for
+# each group of them within a quarter of that distance, at the group's
+# centre. In run signoff-a one leaf of u_image_acc's old word clock reached
+# flops 134 um away, whose clock edge took 108 ps at TT against the 60 ps
+# limit. One buffer at the centre of all far sinks, as in run signoff-c, still
+# left 19 of them up to 108 um from it (106.7 ps), since they lay on both
+# sides of the leaf.
 proc split_far_leaves {limit_um} {
   set limit  [dbu $limit_um]
+  set reach  [expr {$limit / 4}]
   set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set split  0
+  set added  0
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [driver_of $net]
@@ -84,32 +89,54 @@ proc split_far_leaves {limit_um} {
     }
     if {!$leaf} continue
     lassign [$driver getAvgXY] found driver_x driver_y
-    set far   {}
-    set sum_x 0
-    set sum_y 0
+    set far {}
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver} continue
       lassign [$iterm getAvgXY] found x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-        lappend far $iterm
-        incr sum_x $x
-        incr sum_y $y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $limit} {
+        lappend far [list $distance $x $y $iterm]
       }
     }
     if {[llength $far] == 0} continue
-    set name   "[$net getName]_far"
-    set buffer [odb::dbInst_create $::block $master $name]
-    set output [odb::dbNet_create $::block $name]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
     incr split
+
+    # Groups grow from the farthest sink left.
+    set far   [lsort -real -decreasing -index 0 $far]
+    set group 0
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] distance seed_x seed_y
+      set members {}
+      set rest    {}
+      foreach entry $far {
+        lassign $entry distance x y iterm
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend members $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set base   "[$net getName]_far$group"
+      set buffer [odb::dbInst_create $::block $master ${base}_buffer]
+      set output [odb::dbNet_create $::block $base]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set sum_x 0
+      set sum_y 0
+      foreach entry $members {
+        lassign $entry distance x y iterm
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      incr group
+      incr added
+    }
   }
-  puts "clock leaves split: $split"
+  puts "clock leaves split: $split, far-sink buffers added: $added"
 }

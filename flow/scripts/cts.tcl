@@ -145,6 +145,242 @@ dict for {pin root} $sram_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Far and late register leaves
+# ----------------------------------------------------------------------------
+# The tree of the ungated registers has few leaves, so its last branches run
+# up to 145 um to them. In run signoff-c one such leaf, 130 um from its
+# branch, clocked its 12 registers 77 ps after the mean, among them the
+# register file's reset register at a port (port skew 77.4 ps against 50)
+# and the sequencer's issue registers that launched the worst setup path.
+# Estimated wires put that leaf only about 20 ps late, so a leaf is judged by
+# distance as well as by arrival: one more than 60 um from its branch, or
+# more than 20 ps after the mean, moves to whichever tree net of the same
+# clock within 40 um brings its registers closest to the mean, and a far
+# leaf only to one that leaves it within 25 ps.
+proc leaf_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+proc leaf_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set target   [mean_arrival clk]
+set clk_nets [tree_nets clk]
+set far_limit [dbu 60.0]
+set reach     [dbu 40.0]
+set moved 0
+set stuck {}
+foreach entry $clk_nets {
+  lassign $entry net x y
+  set pins [leaf_registers $net]
+  if {[llength $pins] == 0} continue
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+      set branch 1
+    }
+  }
+  if {$branch} continue
+
+  set leaf_buffer [[driver_of $net] getInst]
+  set input [$leaf_buffer findITerm A]
+  set home  [$input getNet]
+  if {[driver_of $home] eq "NULL"} continue
+  lassign [pin_centre [driver_of $home]] home_x home_y
+  set distance [expr {abs($home_x - $x) + abs($home_y - $y)}]
+  set late [expr {[leaf_arrival $pins] - $target}]
+  if {$distance <= $far_limit && $late <= 20.0} continue
+
+  # Arrivals at the candidates' drivers stand for the new input of the leaf
+  # buffer, which is within 40 um of each, so the session's parasitics are
+  # estimated again only after each move.
+  set wanted [expr {[get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise] - $late}]
+  set best     $home
+  set best_gap 25.0
+  if {$distance <= $far_limit} {
+    set best_gap [expr {abs($late)}]
+  }
+  foreach other $clk_nets {
+    lassign $other candidate candidate_x candidate_y
+    if {$candidate eq $net || $candidate eq $home} continue
+    if {abs($candidate_x - $x) + abs($candidate_y - $y) > $reach} continue
+    set source [driver_of $candidate]
+    set pin    [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]
+    set gap    [expr {abs([get_property $pin arrival_max_rise] - $wanted)}]
+    if {$gap < $best_gap} {
+      set best     $candidate
+      set best_gap $gap
+    }
+  }
+  if {$best ne $home} {
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    incr moved
+  } elseif {$late > 20.0} {
+    dict lappend stuck $home $leaf_buffer
+  }
+  puts [format "leaf %-28s %2d registers, %5.1f um from its branch, %+6.1f ps from the mean, now %+6.1f ps on %s" \
+    [$net getName] [llength $pins] [microns $distance] $late [expr {[leaf_arrival $pins] - $target}] [$best getName]]
+}
+puts [format "far or late leaves moved: %d, mean scan flop clock arrival %.1f ps" $moved [mean_arrival clk]]
+
+# Late leaves with no tree net near them share a branch that drives up to
+# ten leaves over 100 um or more. They are grouped, each group within 50 um
+# of the leaf farthest from the branch that starts it, and each group gets a
+# repeater at its centre, which takes its wires off the branch. A repeater
+# stays only if the group's registers then arrive closer to the mean.
+proc group_lateness {leaf_buffers} {
+  set total 0.0
+  set count 0
+  foreach leaf_buffer $leaf_buffers {
+    foreach pin [leaf_registers [[$leaf_buffer findITerm Y] getNet]] {
+      set total [expr {$total + abs([get_property $pin arrival_max_rise] - $::target)}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+set repeater_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set group_reach [dbu 50.0]
+set repeaters 0
+dict for {home leaf_buffers} $stuck {
+  lassign [pin_centre [driver_of $home]] home_x home_y
+  set left {}
+  foreach leaf_buffer $leaf_buffers {
+    lassign [pin_centre [$leaf_buffer findITerm A]] x y
+    lappend left [list [expr {abs($x - $home_x) + abs($y - $home_y)}] $x $y $leaf_buffer]
+  }
+  set left [lsort -real -decreasing -index 0 $left]
+  while {[llength $left] > 0} {
+    lassign [lindex $left 0] distance seed_x seed_y
+    set group {}
+    set rest  {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $left {
+      lassign $entry distance x y leaf_buffer
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+        lappend group $leaf_buffer
+        incr sum_x $x
+        incr sum_y $y
+      } else {
+        lappend rest $entry
+      }
+    }
+    set left $rest
+
+    set before_gap [group_lateness $group]
+    set name     "[$home getName]_repeater$repeaters"
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set output   [odb::dbNet_create $block "[$home getName]_repeated$repeaters"]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $home
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $repeater setPlacementStatus PLACED
+    foreach leaf_buffer $group {
+      [$leaf_buffer findITerm A] disconnect
+      [$leaf_buffer findITerm A] connect $output
+    }
+    estimate_parasitics -placement
+    set after_gap [group_lateness $group]
+    set kept [expr {$after_gap < $before_gap}]
+    if {$kept} {
+      incr repeaters
+    } else {
+      foreach leaf_buffer $group {
+        [$leaf_buffer findITerm A] disconnect
+        [$leaf_buffer findITerm A] connect $home
+      }
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+    }
+    puts [format "repeater for %d late leaves of %s: %.1f ps from the mean on average, %.1f with it, %s" \
+      [llength $group] [$home getName] $before_gap $after_gap [expr {$kept ? "kept" : "removed"}]]
+  }
+}
+puts [format "branch repeaters kept: %d, mean scan flop clock arrival %.1f ps" $repeaters [mean_arrival clk]]
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# The tree builder balances the subtrees behind clock gates coarsely. In
+# probe cts-j the flip-flops of the 32 register-file entry gates arrived at
+# 400 to 503 ps against a mean of 420 ps, and those of the lanes' gates at
+# 394 to 416 ps, so the lanes' writes into the register file lost up to
+# 50 ps. A gate of clk whose flip-flops arrive more than 20 ps from the mean
+# moves to the tree net of clk within 40 um whose arrival brings them
+# closest to the mean.
+proc gate_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend pins {*}[gate_registers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $pins
+}
+
+set clk_nets [tree_nets clk]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set input [$inst findITerm CLK]
+  set home  [$input getNet]
+  if {$home eq "NULL" || [subtree_root $home] ne "clk"} continue
+  if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
+  set pins [gate_registers [[$inst findITerm GCLK] getNet]]
+  if {[llength $pins] == 0} continue
+  set offset [expr {[leaf_arrival $pins] - $target}]
+  if {abs($offset) <= 20.0} continue
+
+  lassign [pin_centre $input] x y
+  set wanted   [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $offset}]
+  set best     $home
+  set best_gap [expr {abs($offset)}]
+  foreach other $clk_nets {
+    lassign $other candidate candidate_x candidate_y
+    if {$candidate eq $home} continue
+    if {abs($candidate_x - $x) + abs($candidate_y - $y) > $reach} continue
+    set source [driver_of $candidate]
+    set pin    [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]
+    set gap    [expr {abs([get_property $pin arrival_max_rise] - $wanted)}]
+    if {$gap < $best_gap} {
+      set best     $candidate
+      set best_gap $gap
+    }
+  }
+  if {$best ne $home} {
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    incr gates_moved
+  }
+  puts [format "gate %-40s %4d registers %+6.1f ps from the mean, now %+6.1f ps on %s" \
+    [$inst getName] [llength $pins] $offset [expr {[leaf_arrival $pins] - $target}] [$best getName]]
+}
+puts [format "clock gates moved: %d, mean scan flop clock arrival %.1f ps" $gates_moved [mean_arrival clk]]
+
+# ----------------------------------------------------------------------------
 # lite_clk latency
 # ----------------------------------------------------------------------------
 # Paths between the two clocks are timed, so the smaller lite_clk tree is

@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_sdc $::env(SDC)
 flow_design_rules
-dpl_anchor_add
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl : detailed routing, fill and final views
+# detail_route.tcl : detailed routing, ECO round and fill
 # ============================================================================
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocking.tcl]
@@ -15,7 +15,6 @@ file mkdir $reports
 # Route
 # ----------------------------------------------------------------------------
 set_routing_layers -signal M2-M7 -clock M4-M7
-dpl_anchor_remove
 
 # A report after every iteration shows the kinds and places of the
 # violations left while the router still runs. DROUTE_END_ITER caps the
@@ -29,6 +28,18 @@ detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
 
 check_antennas -report_file $reports/antenna.rpt
 
+# The routed block before the ECO round
+write_db [file rootname $::env(STAGE_OUT)]_first.odb
+
+# ----------------------------------------------------------------------------
+# ECO round
+# ----------------------------------------------------------------------------
+# The round runs in this session because the router keeps its own copy of
+# the routed block here, so that its second pass routes only the nets that
+# the repair touched. Loaded into a new session (run eco-b), the routed block
+# was routed again in full.
+source [file join [file dirname [info script]] eco.tcl]
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
@@ -41,22 +52,10 @@ foreach vt {L R} {
 }
 filler_placement $fill
 global_connect
-# The anchor row stands in for the check only (see common.tcl).
-dpl_anchor_add
 check_placement -verbose
-dpl_anchor_remove
 
 # ----------------------------------------------------------------------------
 # Database
 # ----------------------------------------------------------------------------
-# The database is written before any extraction, which would drop the
-# router's patches. The ECO round (eco.tcl) writes the final database, its
-# DEF and the netlist.
+# finish.tcl writes the final database, its DEF and the netlist.
 save_stage
-if {[info exists ::env(STAGE_DEF)]} {
-  write_def $::env(STAGE_DEF)
-  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $out final.v]
-}
-
-estimate_parasitics -placement
-report_stage

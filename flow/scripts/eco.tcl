@@ -1,33 +1,38 @@
 # ============================================================================
 # eco.tcl : timing ECO on the routed block, on extracted parasitics
 # ============================================================================
-# One round: the routed database, its SPEF written by spef.tcl (read for
-# each corner), setup and hold repair, legalisation of the new and resized cells
-# only, new wires for every net whose pins changed, detailed routing, fill.
-source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] clocking.tcl]
+# Sourced by detail_route.tcl after the first detailed routing, with $out
+# and $reports set there.
 
-set ::clock_tree_built 1
-read_constraints
-
-set out     [file dirname $::env(STAGE_OUT)]
-set reports [file join $out reports]
-file mkdir $reports
-
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The routed block is extracted from the database just written, in a
+# session of its own (spef.tcl), since extraction here would rewrite the
+# wires that the router holds.
+set spef [file join $out 10_routed.spef]
+exec env STAGE_IN=[file rootname $::env(STAGE_OUT)]_first.odb SPEF=$spef THREADS=$::env(THREADS) \
+  openroad -no_init -threads $::env(THREADS) -exit [file join [file dirname [info script]] spef.tcl] \
+  >@ stdout 2>@ stderr
 foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF)
+  read_spef -corner $corner $spef
 }
 
-puts "before the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
+proc eco_report {label} {
+  puts "ECO $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report "before repair"
 
 # ----------------------------------------------------------------------------
-# Cells before the change
+# Repair
 # ----------------------------------------------------------------------------
-remove_fillers
-dpl_anchor_add
+# Cells before the change, so that only new and resized cells move in
+# legalisation.
 set before {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -49,22 +54,14 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# The router reroutes only the nets that the repair touches, and on this
-# loaded database its congestion report counts only their demand. With the
-# global routing stage's capacity adjustments it stayed in its maze passes
-# for 35 minutes (run eco-a); without them, 2,497 nets took 7 seconds.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.0
-global_route -start_incremental -allow_congestion
-split_far_leaves 45
+# Nets that repair rebuilds are estimated from their new global routes. The
+# margins cover the extraction of those nets, which this round does not
+# repeat.
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 5
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 8 -skip_buffer_removal
 
-# Only new and resized cells move in legalisation; the rest stay LOCKED.
 set changed {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -79,15 +76,21 @@ foreach inst [$block getInsts] {
 }
 fence_adopt_buffers
 detailed_placement
-dpl_anchor_remove
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
+eco_report "after repair"
 
-# Every net on a new, resized or moved cell, and every net that gained or
-# lost a pin (a removed buffer), loses its wires and is routed again.
+# ----------------------------------------------------------------------------
+# Incremental routing
+# ----------------------------------------------------------------------------
+# The router keeps the wires of every net that still has them and routes
+# only the rest in its first passes. Every net on a new, resized or moved
+# cell, and every net that gained or lost a pin (a removed buffer), loses
+# its wires, since the incremental global router passes over a net whose
+# pins stay in their gcells, and the old wires would miss the new pin.
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -109,25 +112,7 @@ dict for {name net} $nets {
   }
 }
 puts [format "ECO: %d new or changed cells, %d nets rerouted" [llength $changed] [dict size $nets]]
-global_route -end_incremental -allow_congestion -verbose \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/eco_congestion.rpt
-
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antenna.rpt
-
-set fill {}
-foreach vt {L R} {
-  lappend fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fill
-global_connect
-# The anchor row stands in for the check only (see common.tcl).
-dpl_anchor_add
-check_placement -verbose
-dpl_anchor_remove
-
-source [file join [file dirname [info script]] netlist_names.tcl]
-unique_instance_names
-save_stage
-write_def $::env(STAGE_DEF)
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $out final.v]

@@ -1,9 +1,9 @@
 # ============================================================================
-# finish.tcl : final database, DEF and netlist without an ECO round
+# finish.tcl : final database, DEF and netlist
 # ============================================================================
-# With ECO=0 the routed database is the final one. It is saved again under
-# the final name, with the DEF that the stream step reads and the netlist,
-# in a session that extracts nothing and so keeps the router's patches.
+# The routed database after its ECO round is saved again under the final
+# name, with the DEF that the stream step reads and the netlist, in a session
+# that extracts nothing.
 source [file join [file dirname [info script]] common.tcl]
 
 set out [file dirname $::env(STAGE_OUT)]

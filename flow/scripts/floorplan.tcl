@@ -64,34 +64,35 @@ puts [format "outline        W %.2f um, H %.2f um, south arm %.2f um" $width $he
 puts [format "core area      %10.1f um2, utilisation %.3f" $core_area \
   [expr {($cell_area + $macro_area) / $core_area}]]
 
-set outline [list 0 0  $width 0  $width $half_y  $half_x $half_y  $half_x $height  0 $height]
-initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
-source $platform/openRoad/make_tracks.tcl
-
-# Rows on the die and notch edges
+# Core inside the outline
 # A rail on the outline has no via to the straps, or no rail at all. Run
 # signoff-a found the bottom row's VSS rail and its 1,002 cells cut off from
 # the grid, and the row under the notch had no VSS rail east of the notch
-# corner, where its cells reached the grid only through their own M1 pins.
-# Rows on the die's bottom and top edges are removed, and the row under the
-# notch ends at the notch corner.
-set die_top [[$block getDieArea] yMax]
-set notch_x [dbu $half_x]
-set notch_y [dbu $half_y]
+# corner. The core is therefore the L inset by one row along the die's bottom
+# and top edges and along the notch's lower edge, so that no row lies on the
+# outline. The core and its rows then agree, which the detailed placer's
+# checks need, since they count rows from the core's lower edge.
+set row_height 0.27
+set outline [list 0 0  $width 0  $width $half_y  $half_x $half_y  $half_x $height  0 $height]
+set core [list 0 $row_height  $width $row_height  $width [expr {$half_y - $row_height}] \
+  $half_x [expr {$half_y - $row_height}]  $half_x [expr {$height - $row_height}] \
+  0 [expr {$height - $row_height}]]
+initialize_floorplan -die_area $outline -core_area $core -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+set core_area [expr {0.75 * $width * $height - 2 * $row_height * $width}]
+set row_low  {}
+set row_high {}
 foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] == 0 || [$box yMax] == $die_top} {
-    puts "row [$row getName] on the die edge removed"
-    odb::dbRow_destroy $row
-  } elseif {[$box yMax] == $notch_y && [$box xMax] > $notch_x} {
-    set name   [$row getName]
-    set site   [$row getSite]
-    set orient [$row getOrient]
-    set sites  [expr {($notch_x - [$box xMin]) / [$site getWidth]}]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
-    puts "row $name under the notch cut to $sites sites"
-  }
+  lappend row_low  [[$row getBBox] yMin]
+  lappend row_high [[$row getBBox] yMax]
+}
+set core_box [$block getCoreArea]
+puts [format "rows           %d from %.2f to %.2f um, core %.2f to %.2f um, %.1f um2" \
+  [llength $row_low] [microns [tcl::mathfunc::min {*}$row_low]] [microns [tcl::mathfunc::max {*}$row_high]] \
+  [microns [$core_box yMin]] [microns [$core_box yMax]] $core_area]
+if {[tcl::mathfunc::min {*}$row_low] != [$core_box yMin] || [tcl::mathfunc::max {*}$row_high] != [$core_box yMax]} {
+  error "rows and core disagree"
 }
 
 # ----------------------------------------------------------------------------
@@ -138,7 +139,11 @@ proc place_ram {name x y orient} {
 # North row in the northwest quarter: the table at the west edge, then two
 # facing pairs of grids with a pin channel each. The pairs meet back to back
 # and the last grid ends at the notch.
-set north_y     [expr {$height - $ram_height}]
+# The rows end one row inside the die's top and bottom edges, so each row of
+# macros stands on the first grid line inside the core.
+set core_top    [expr {$height - $row_height}]
+set north_y     [expr {$core_top - $ram_height}]
+set south_y     [expr {$grid * ceil($row_height / $grid)}]
 set table_space 18.0
 set back_gap    1.08
 set free_x [expr {$half_x - $table_width - $table_space - 4 * $ram_width - $back_gap}]
@@ -148,7 +153,7 @@ if {$grid_channel < 18.0} {
 }
 puts "north row, grid pin channels $grid_channel um"
 set x [expr {$table_width + $table_space}]
-place_ram u_table 0 [expr {$height - $table_height}] MY
+place_ram u_table 0 [expr {$core_top - $table_height}] MY
 place_ram u_grid0 $x $north_y MY
 set x [expr {$x + $ram_width + $grid_channel}]
 place_ram u_grid1 $x $north_y R0
@@ -174,7 +179,7 @@ set south_channel [expr {$site_width * floor(($row_end - $row_start - 5 * $ram_w
 puts "south row, pin channels $south_channel um"
 set x [expr {$row_end - $ram_width}]
 foreach name [lreverse $south_names] {
-  place_ram $name $x 0.0 R0
+  place_ram $name $x $south_y R0
   set x [expr {$x - $ram_width - $south_channel}]
 }
 

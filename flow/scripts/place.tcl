@@ -121,8 +121,25 @@ proc spread_pins {names layer pitch offset edge start end} {
   }
 }
 
+# The image stream's pins stand in one span centred on the cells that the
+# placement without pins put on their nets. Spread over the whole quarter,
+# as in run signoff-c, m_axis_tdata[3] lay 142 um west of its output
+# register's inverter, and its buffer input slewed 0.368 ns at SS.
+set sum_x 0.0
+set count 0
+foreach name $south_pins {
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    set sum_x [expr {$sum_x + [microns [lindex [$iterm getAvgXY] 1]]}]
+    incr count
+  }
+}
+set south_span  [expr {0.6 * [llength $south_pins]}]
+set south_start [expr {$sum_x / $count - $south_span / 2}]
+set south_start [expr {max(4.0, min($south_start, $south_end - $south_span))}]
+puts [format "image stream pins from %.1f to %.1f um" $south_start [expr {$south_start + $south_span}]]
+
 spread_pins $west_pins  M4 0.048 0.012 west 4.0 $west_top
-spread_pins $south_pins M5 0.048 0.012 south 4.0 $south_end
+spread_pins $south_pins M5 0.048 0.012 south $south_start [expr {$south_start + $south_span}]
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
