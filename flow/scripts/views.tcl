@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : hand-off views and register-file slack for one corner
+# views.tcl : hand-off views for one corner and mode
 # ============================================================================
 source [file join [file dirname [info script]] common.tcl]
 
@@ -7,60 +7,186 @@ set corner [lindex $corners 0]
 set views  $::env(VIEWS)
 file mkdir $views
 
+set mode func
+if {[info exists ::env(CALIPER_MODE)] && $::env(CALIPER_MODE) ne ""} {
+  set mode $::env(CALIPER_MODE)
+}
+set layout_session [expr {$corner eq "SS" && $mode eq "func"}]
+
 # ----------------------------------------------------------------------------
-# Functional constraints on the built tree
+# Abstract and netlists
 # ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# Extraction drops the router's patches from the session's database, so the
+# layout views are written first. The abstract still carries the obstructions
+# over the notch (the floorplan's and the tool's own for the L die, which
+# cannot be deleted), and these are cut out of it afterwards.
+if {$layout_session} {
+  write_abstract_lef $views/caliper_img_abstract.lef
+
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/caliper_img.v
+  write_verilog -include_pwr_gnd $views/caliper_img_pg.v
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Extraction does not annotate the timer, so the SPEF is read back. Without
-# that, the register-file report of run signoff-a saw no wire load and read
-# +329 ps on the write paths where sign-off read -99 ps.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/caliper_img_$corner.spef
-read_spef $views/caliper_img_$corner.spef
+# The kit has one set of extraction rules, so the slow corner's SPEF serves
+# the typical and fast corners too and is copied under their names.
+set spef $views/caliper_img_$corner.spef
+if {$layout_session} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+} elseif {$corner ne "SS" && $mode eq "func"} {
+  file copy -force $views/caliper_img_SS.spef $spef
+}
+
+# The port budgets take the mean clock arrival when the SDC is read, so the
+# parasitics are read ahead of it. They are read again after it, because a
+# load set after the SPEF is timed wrongly until the SPEF is read again.
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+set ::env(CALIPER_MODE) $mode
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+if {$corner eq "SS"} {
+  write_sdc -no_timestamp $views/caliper_img_$mode.sdc
+}
+
+if {$mode ne "func"} {
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Register-file paths
 # ----------------------------------------------------------------------------
-# Reads end in the lanes' operand registers and writes start at the lanes'
-# output registers. No exception covers either group.
-set regfile_clocks [get_pins u_regfile.*/CLK]
-set regfile_inputs [get_pins u_regfile.*/D]
-set lane_clocks    [get_pins g_lane*/CLK]
-set lane_inputs    [get_pins g_lane*/D]
+# Read paths pass through the read multiplexers, whose outputs are the lanes'
+# rd_a and rd_b nets, from the entries and from the address and select
+# registers. Write paths end at an entry's D pin or at its clock gate's
+# enable. No exception may cover these paths, so the report counts the false
+# and multicycle paths in the constraints as read.
+proc worst_paths {args} {
+  set worst ""
+  set violating {}
+  foreach path [find_timing_paths -path_delay max {*}$args -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    if {[get_property $path slack] < 0} {
+      lappend violating [get_full_name [get_property $path endpoint]]
+    }
+  }
+  foreach path [find_timing_paths -path_delay max {*}$args -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return [list $worst [llength [lsort -unique $violating]]]
+}
 
-set report [open $views/regfile_$corner.rpt w]
-foreach {kind from to} [list read $regfile_clocks $lane_inputs write $lane_clocks $regfile_inputs] {
-  set paths [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1]
-  if {[llength $paths] == 0} {
-    puts $report "$kind: no path found"
+set read_nets   [get_nets {g_lane*.u_lane.rd_a[*] g_lane*.u_lane.rd_b[*]}]
+set entry_pins  [get_pins u_regfile.g_entry*.entry_q*/D]
+set enable_pins [get_pins u_regfile.g_entry*.u_gate.u_icg/ENA]
+
+set groups [list \
+  read   $read_nets   -through \
+  write  $entry_pins  -to \
+  enable $enable_pins -to]
+
+close [file tempfile constraints]
+write_sdc $constraints
+set channel [open $constraints]
+set exceptions [regexp -all -line {^set_(false_path|multicycle_path)} [read $channel]]
+close $channel
+file delete $constraints
+
+set lines [list [format "%-10s %8s %9s %10s  %s" group objects worst_ps violating endpoint]]
+foreach {group objects option} $groups {
+  lassign [worst_paths $option $objects] path violating
+  if {$path eq ""} {
+    lappend lines [format "%-10s %8d %9s %10d  %s" $group [llength $objects] none 0 -]
     continue
   }
-  set path [lindex $paths 0]
-  puts $report [format "%-5s worst setup slack %8.1f ps at %s" $kind \
-    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  lappend lines [format "%-10s %8d %9.1f %10d  %s" $group [llength $objects] \
+    [get_property $path slack] $violating [get_full_name [get_property $path endpoint]]]
 }
+lappend lines [format "%-10s %8d" exceptions $exceptions]
+set report [open $views/regfile_$corner.rpt w]
+puts $report [join $lines \n]
 close $report
-puts [read [open $views/regfile_$corner.rpt]]
-report_checks -path_delay max -from $regfile_clocks -to $lane_inputs
-report_checks -path_delay max -from $lane_clocks -to $regfile_inputs
+puts [join $lines \n]
+
+report_checks -path_delay max -through $read_nets
+report_checks -path_delay max -to $entry_pins
+report_checks -path_delay max -to $enable_pins
 
 # ----------------------------------------------------------------------------
-# Liberty, LEF, netlist and SDC
+# Port timing
 # ----------------------------------------------------------------------------
-if {$corner eq "SS"} {
-  write_abstract_lef $views/caliper_img.lef
-  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/caliper_img.v
-  write_sdc $views/caliper_img.sdc
+# The worst setup and hold slack of each interface, against which the
+# read-back of the views is compared.
+proc filter_ports {ports patterns} {
+  set selected {}
+  foreach port $ports {
+    foreach pattern $patterns {
+      if {[string match $pattern [get_full_name $port]]} {
+        lappend selected $port
+        break
+      }
+    }
+  }
+  return $selected
 }
 
-# The timing model would count the SDC's driving cell into every arc from
-# the clock port, so the inputs are driven ideally for the model alone,
-# after the SDC above has been written.
+proc port_slack {ports option delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay $option $ports -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    return [list none -]
+  }
+  set pin [expr {$option eq "-from" ? [get_property $worst startpoint] : [get_property $worst endpoint]}]
+  return [list [format %.1f [get_property $worst slack]] [get_full_name $pin]]
+}
+
+set lines [list [format "%-9s %-9s %9s %9s  %-24s %s" interface direction setup_ps hold_ps setup_port hold_port]]
+foreach {interface patterns} {
+  stream  {s_axis_*}
+  image   {m_axis_*}
+  lite    {s_axil_*}
+  control {rst_n scan_en test_mode}
+  scan    {scan_in* scan_out*}
+} {
+  foreach {direction ports option} [list \
+    input  [all_inputs -no_clocks] -from \
+    output [all_outputs]           -to] {
+    set selected [filter_ports $ports $patterns]
+    if {[llength $selected] == 0} continue
+    lassign [port_slack $selected $option max] setup setup_port
+    lassign [port_slack $selected $option min] hold hold_port
+    lappend lines [format "%-9s %-9s %9s %9s  %-24s %s" $interface $direction $setup $hold $setup_port $hold_port]
+  }
+}
+set report [open $views/ports_$corner.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+# The model would count the SDC's driving cell into every arc from the clock
+# port, and set_drive leaves a driving cell in force. The driving cell of
+# every input is cleared through the timer's own command, after the SDC above
+# has been written.
+foreach port [all_inputs] {
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
+}
 set_drive 0 [all_inputs]
 write_timing_model -library_name caliper_img_$corner $views/caliper_img_$corner.lib

@@ -1,0 +1,184 @@
+==========================================================
+Hand-off views: register file, notch and read-back
+==========================================================
+
+The hand-off views of Caliper-IMG were written from the routed database of
+the last full run (``build/flow/final.odb`` and ``final.gds``, ECO=0) with
+``flow/scripts/views.tcl``, one OpenROAD session at 2 threads for each of
+SS, TT and FF in the functional mode and one at SS for the shift mode, and
+then read back in fresh sessions with ``scripts/read_views.sh``. The
+checkout was at commit 5ff8e06 with the script changes that this record
+describes. The SS session took 170 s with extraction, and the other three
+81 to 105 s.
+
+1. Views
+========
+
+The views below are written into ``views/`` of the build folder. The kit
+has one set of extraction rules, so the SPEF is extracted once at SS and
+copied under the TT and FF names.
+
+======================  ==============================================
+view                    files
+======================  ==============================================
+GDS                     ``caliper_img.gds`` (from ``final.gds``)
+LEF abstract            ``caliper_img.lef``
+Liberty                 ``caliper_img_SS.lib``, ``_TT.lib``, ``_FF.lib``
+netlist, supply pins    ``caliper_img_pg.v`` (taps and fill included)
+netlist, no supply      ``caliper_img.v`` (taps and fill left out)
+SPEF                    ``caliper_img_SS.spef``, ``_TT.spef``, ``_FF.spef``
+SDC                     ``caliper_img_func.sdc``, ``caliper_img_shift.sdc``
+======================  ==============================================
+
+2. Register-file check
+======================
+
+The earlier check timed read paths only from the entry flip-flops and write
+paths only from the lanes' clocks. The read group now takes every path
+through the read multiplexers, whose outputs are the 128 nets
+``g_lane*.u_lane.rd_a`` and ``rd_b``, so paths from the read address and
+select registers count too. The write group takes every path into the D
+pins of the 1,024 entry flip-flops, and a third group every path into the
+enables of the 32 entry clock gates, which carry write enable and address.
+The report also counts the false and multicycle paths in the constraints
+as read, which must be none.
+
+The table gives the slow corner before and after the change.
+
+==========  ==========================  ==========================
+group       earlier check               widened check
+==========  ==========================  ==========================
+read        +281.5 ps                   -47.0 ps, 33 endpoints
+write       -31.7 ps                    -31.7 ps, 75 endpoints
+enable      not checked                 +79.7 ps
+==========  ==========================  ==========================
+
+The worst read path starts at ``u_sequencer.iss_dst_b[7]``, a register
+that synthesis shares between the issue destination and the read address,
+and ends at ``g_lane[1].u_lane.g_mult[1].x_im[7]``. It is the block's worst
+setup path (-47.04 ps), which the earlier check could not see. The write
+path is unchanged at ``u_regfile.g_entry[24].entry_q[25]/D``. TT and FF
+pass (read +230.8 and +367.5 ps). The SS report, and the check on it::
+
+    group       objects  worst_ps  violating  endpoint
+    read            128     -47.0         33  g_lane[1].u_lane.g_mult[1].x_im[7]$_DFF_P_/D
+    write          1024     -31.7         75  u_regfile.g_entry[24].entry_q[25]$_DFF_P_/D
+    enable           32      79.7          0  u_regfile.g_entry[19].u_gate.u_icg/ENA
+    exceptions        0
+    REGFILE SLACK FAIL
+
+The self-test makes a passing copy of the report and plants one fault at a
+time (a negative read or write slack, violating endpoints, a missing group,
+no path, no objects, an exception, an unparsed line, an empty report). All
+nine were caught.
+
+3. Notch
+========
+
+``write_abstract_lef`` wrote 375 obstruction rectangles that reach into the
+notch: the floorplan's obstructions on M1 to M9 and those that the tool
+creates for the L die on every layer. The latter cannot be removed in the
+session (ODB-1111, system reserved), so ``scripts/handoff_views.py`` cuts
+every obstruction rectangle to the L and adds an OVERLAP polygon of the
+outline. The ASAP7 technology LEF defines no OVERLAP layer, and OpenROAD
+reads past it with ODB-0176.
+
+The stream step writes the DEF's placement blockage over the notch (layer
+31/0) and the fence region (32/0) into ``final.gds``. Neither is a kit
+layer, so the hand-off GDS leaves both out. The table gives the notch rules
+of ``scripts/check_floorplan.py`` on each file.
+
+=================================  ==========================================
+file                               result
+=================================  ==========================================
+abstract as written by the tool    FAIL, 375 obstructions, no OVERLAP polygon
+``caliper_img.lef``                pass, 1,754 pin and 101,854 obstruction shapes
+``final.gds``                      FAIL, 1 shape on 31/0 in the notch
+``caliper_img.gds``                pass, no shape in the notch
+=================================  ==========================================
+
+Both self-tests start from the clean file. An obstruction, a pin shape and
+a missing outline were caught in the abstract, a metal shape on M2 and a
+filler cell in the GDS. The database rules and their self-test on
+``7_stitched.odb`` still pass.
+
+4. Constraints and timing model
+===============================
+
+``write_sdc`` writes plain numbers. The port budgets keep the
+``-reference_pin`` of the project SDC, a clock pin of the register nearest
+the mean arrival, which the netlist holds, and the parasitics are read
+before the project SDC so that this register is chosen on extracted wires.
+The shift SDC has 10 ns clocks, ``scan_en`` and ``test_mode`` at 1 and
+4,000 ps budgets. Neither file sources a script or reads a variable.
+
+The timing model had been written after ``set_drive 0``, which leaves the
+SDC's driving cell in force. In a probe on the same database without
+parasitics the models written before and after it were identical, and the
+driving cell cleared by the timer's ``set_drive_cell_cmd`` moved the clock
+tree arcs from 200.1 to 192.9 ps (min) and from 344.8 to 336.0 ps (max).
+The views are now written that way.
+
+5. Read-back
+============
+
+The abstract and the netlist with supply pins were read in OpenROAD, the
+netlist, SDC, SPEF and cell Liberty in ``sta``. Lines from the sessions::
+
+    netlist    671532 instances, 240 ports, 1343064 supply pins connected
+    [WARNING ODB-0176] error: undefined layer (OVERLAP) referenced
+    abstract   caliper_img, class BLOCK, 324.00 x 203.04 um
+    abstract   netlist ports without a pin: 0
+    abstract   pins without a netlist port: 0
+    Found 394 unannotated drivers.
+
+The unannotated drivers are the 390 clock-tree load cells, whose outputs
+are open, and four unused address inputs. ``sta`` read both SDC files
+without a warning and gave the block's worst setup slack of -47.04 ps at
+SS. The Liberty model was read in a wrapper with the hand-off SDC's clocks,
+derates, drivers and loads, and each port below was given the time that
+the netlist reading saw at it. The table compares the worst port of each
+interface, setup at SS and hold at FF, in ps, as the views session timed
+it on the database, as ``sta`` read it from the netlist and as the model
+gives it.
+
+=========  ======  =====  ==================  =======  =======  =====
+interface  dir     check  port                views    netlist  model
+=========  ======  =====  ==================  =======  =======  =====
+stream     input   setup  s_axis_tvalid       -3.4     -3.4     39.3
+stream     input   hold   s_axis_tdata[31]    33.5     33.3     50.2
+image      output  setup  m_axis_tdata[11]    90.7     90.7     72.9
+image      output  hold   m_axis_tdata[38]    33.3     33.6     54.7
+lite       input   setup  s_axil_awaddr[7]    597.2    597.2    633.6
+lite       input   hold   s_axil_wdata[11]    15.2     14.1     31.5
+lite       output  hold   s_axil_rdata[8]     41.4     42.5     56.7
+scan       input   hold   scan_in[7]          6.6      5.5      22.9
+=========  ======  =====  ==================  =======  =======  =====
+
+The netlist reading agrees with the views session within 1.1 ps. The model
+reads up to 46 ps better than the netlist on input setup and on hold at SS
+and up to 26 ps better at FF, and up to 18 ps worse on output setup. The
+gaps are near 5% of the clock latency and path delay, which points to the
+derates. ``write_timing_model`` appears to build its arcs without them, and
+the wrapper applies them to whole arcs, which reaches the output arcs but
+not the setup and hold checks. This cause was not traced further.
+
+The reading stops on any timer warning. With one port name in the
+functional SDC changed, the driver ended on warning 366 (port not found)
+with ``views read back with warnings``.
+
+6. Open and not checked
+=======================
+
+* Register-file setup fails at SS on the read and write groups.
+* The Liberty model is optimistic on hold at the ports by up to 46 ps at SS
+  and 26 ps at FF. A top should time the block's ports with that margin or
+  from the netlist.
+* In the shift reading OpenSTA passes no edge through a clock gate whose
+  test enable is held at 1, so the registers behind the gates and the scan
+  outputs are untimed there. Sign-off times them.
+* The OVERLAP polygon reaches only tools whose technology defines the
+  layer. The abstract keeps the detailed obstructions of the routed block,
+  implant layers included.
+* The M9 straps and their pins extend 9 nm past the south and north die
+  edges in the GDS. No rule judges shapes outside the bounding box.
