@@ -36,7 +36,7 @@ OPENROAD  = /usr/bin/time -f "runtime %e s, peak %M kB" openroad -no_init -threa
         picture clean-flow FORCE \
         model bench function early floorplan-selftest fourstate ci count checks signoff \
         final-floorplan scan-shift scan-shift-selftest fourstate-final regfile-slack \
-        views-notch views-readback
+        views-notch views-readback mutant-proofs
 
 synth:      $(BUILD)/1_synth.odb
 floorplan:  $(BUILD)/2_floorplan.odb
@@ -225,6 +225,10 @@ views-notch: $(BUILD)/views/caliper_img_FF.lib
 
 views-readback: $(BUILD)/views/caliper_img_FF.lib
 	FLOW_HOME=$(FLOW_HOME) bash scripts/read_views.sh $(BUILD)/views $(BUILD)/views_readback
+
+# Formal proofs of the surviving mutants, each with its self-test
+mutant-proofs:
+	bash scripts/mutant_proofs.sh build/mutant_proofs
 
 OWN_CHECKS := final-floorplan scan-shift scan-shift-selftest fourstate-final regfile-slack views-notch views-readback
 

@@ -71,28 +71,94 @@ the datasheet requires every accumulator to saturate.
 3. Mutants
 ==========
 
-The sign-off mutant run in CI catches 28 of 30 mutants over all modules and
-18 of 20 in control logic (bars 26 and 14), with 99.3% of lines and 97.5% of
-branches covered. The four survivors below cannot be seen at any port. Each argument was worked from the RTL and supported by
-simulation, not by a formal proof.
+The sign-off mutant run catches 28 of 30 mutants over all modules and 18 of
+20 in control logic (bars 26 and 14), with 99.3% of lines and 97.5% of
+branches covered. The four survivors are proved equivalent to the original
+design with SymbiYosys and the ABC PDR engine (``make mutant-proofs``), one
+of them within the reachable range of section 2. The table below lists them.
 
-======  =====================================================  =================================================
-number  mutant                                                 why no port shows it
-======  =====================================================  =================================================
-0       gridder ``idle_q`` ignores ``ant_take`` and the first  ``grid_idle`` is read only at the start of the row
-        two pipeline stages                                    pass (5 or more cycles after antenna 255, when no
-                                                               antenna can be in those stages) and for the clear
-                                                               after a drop, and a drop cannot occur within 7
-                                                               cycles of the first take of a beat
-8       bit 9 of the square of the high byte of a layer-3      the high byte of a part of the layer sum lies in
-        sum, stuck at 0                                        -9 to 8 (section 2), so its square is at most 81
-93      the sequencer's ``step_q`` loses its reset             every use of ``step_q`` outside the transform
-                                                               phase is gated by a reset enable, and the phase is
-                                                               entered only with ``step_q`` set to 0
-104     the register file's reset copy stuck at 0              the reset only opens the entries' clock gates,
-                                                               and every entry is written by a load before any
-                                                               butterfly or store reads it
-======  =====================================================  =================================================
+======  =============================================  ===================================================
+number  mutant                                         result
+======  =============================================  ===================================================
+0       gridder ``idle_q`` ignores ``ant_take`` and    equivalent, since ``rows_start`` and
+        the first two pipeline stages                  ``drop_clear`` come out the same with the mutant's
+                                                       idle flags in every cycle
+8       bit 9 of the square of the high byte of a      equivalent within the reachable range, since the
+        layer-3 sum, stuck at 0                        bit is 0 whenever the partial stage loads it
+93      the sequencer's ``step_q`` loses its reset     equivalent, since an unknown ``step_q`` after
+                                                       reset reaches no value that a unit reads
+104     the register file's reset copy stuck at 0      equivalent, since an unknown reset reaches no
+                                                       value that a unit reads
+======  =============================================  ===================================================
+
+Every proof runs on the RTL in functional mode, with ``test_mode`` and
+``scan_en`` at 0 and each clock gate taken as an enable. Macro read data and
+every signal from the ``lite_clk`` domain are free inputs, which covers any
+macro content and any register access. The units' own assertions are left
+to simulation. Comparison starts in the cycle after the first reset has
+reached the units, because the state is undefined before it (section 1).
+
+Mutant 0 changes only ``grid_idle``, which the sequencer reads in
+``rows_start``, in ``drop_clear`` and through its own ``idle_q``. The proof
+rebuilds the mutant's two idle flags beside the original ones on the whole
+block and shows that both decisions are always the same, so the two designs
+never part. The lengths of the clear and transform phases and the beat and
+sample counts are free in this proof, which only adds behaviour.
+
+Mutant 8 is proved in ``image_acc`` alone, on the assumption that the
+squared part of a layer-3 sum lies within -4,096 to 4,095. Its high byte
+then lies within -16 to 15 and its square is at most 256. The assumption is
+about twice the bound of 2,070 derived in section 2 and is not itself
+proved.
+
+Mutants 93 and 104 each remove a reset. Their proofs give the register an
+unknown value wherever the original and the mutant differ and show, by
+x-propagation, that no unknown value reaches a value that a unit reads. A
+value that stays known is the same in both designs. The units are proved one
+at a time, each with its inputs unknown wherever it does not read them, as
+listed below.
+
+=============  =================================================================
+proof          result
+=============  =================================================================
+sequencer      with ``step_q`` unknown after reset, each output is known where a
+               unit reads it (issue fields with ``iss_valid``, load fields with
+               their write enable, addresses with the chip enable)
+register file  with its reset unknown, an entry written since the last reset
+               reads known
+lane           write data is known with its enable, store tag and data with
+               ``st_valid``
+``image_acc``  with store tag and data unknown outside ``st_valid``, every
+               output is known, and each macro pin where the macro uses it
+block          every issue reads entries written since the last reset, and
+               lane 1 stores whenever lane 0 does
+=============  =================================================================
+
+The unknown reset value of the sequencer proof includes 0, so it covers the
+original sequencer as well, and both mutants rest on the same five proofs.
+Every path between units passes a register, so the five results hold
+together for the block, and every port and macro pin in use is known.
+
+Each proof was seen to fail on a second, visibly different change, as listed
+below.
+
+=============  ===============================================  ==============
+proof          change                                           counterexample
+=============  ===============================================  ==============
+0              mutant idle flag held at 1                       step 16
+8              bit 8 checked instead of bit 9                   step 5
+sequencer      ``sample_count_q`` unknown after reset           step 1
+register file  entries read without having been written         step 1
+lane           read data unknown at an issue                    step 6
+``image_acc``  store data unknown at a store                    step 4
+block          writes on port 3 not counted                     step 870
+=============  ===============================================  ==============
+
+A run at 4 jobs takes 13 minutes, 12 of them for the sequencer proof. A
+time-out, an undecided proof or a self-test that passes fails the run. Scan
+mode and the behaviour before the first reset were not compared, and the way
+the unit results combine for mutants 93 and 104 is argued above rather than
+checked by a tool.
 
 4. Own checks
 =============
@@ -105,8 +171,9 @@ check                      what it holds                                       s
 =========================  ==================================================  ==========================================
 ``make fourstate``         no control output unknown after both resets at      ``+no_reset`` (resets never asserted):
                            their minimum lengths, Icarus, synthesized netlist  398 unknown cycles, FOURSTATE FAIL
-``check_floorplan.py``     L outline, notch empty, pins on the west and        ``--selftest``: a macro turned R90, a cell
-                           south edges, macro rows and orientations, layers,   in the notch, a pin on the east edge,
+``check_floorplan.py``     L outline with the core one row inside it, notch    ``--selftest``: a macro turned R90, a cell
+                           empty, pins on the west and south edges, macro      in the notch, a pin on the east edge,
+                           rows and orientations, layers,
                            fence against 12% of the core, every fence member   every RVT cell swapped to SLVT, a cell
                            inside the fence and no other movable cell in it,   that is not a fence member moved into the
                            SLVT share against 35% of cells, eight chains from  fence, and on a stitched database a chain
@@ -116,8 +183,24 @@ check                      what it holds                                       s
                            chain in Icarus on the netlist, each flop's state   swapped in the chain list (2 flops wrong),
                            against its listed chain and position, and          and one SI tied low in a netlist copy
                            ``scan_out`` against the delayed, inverted input    (456 flops and 31 of 64 outputs wrong)
-``regfile_slack.sh``       register-file read and write setup slack at SS on   its ``--selftest``: a negative slack and a
-                           extracted parasitics, both reported, both >= 0      missing write group, each failing
+``regfile_slack.sh``       worst setup slack at SS on extracted parasitics of  its ``--selftest``: nine planted faults
+                           every path through a read multiplexer, every path   (a negative slack in each group, a missing
+                           into an entry's D pin and every path into an        group, a group with no object, a planted
+                           entry's clock-gate enable, each reported with its   exception, an unparsed line), each caught
+                           count of violating endpoints, all >= 0, and no
+                           false or multicycle path in the constraints
+``make views-notch``       the hand-off abstract states the L and has no pin   ``--selftest``: an obstruction, a pin shape
+                           or obstruction in the notch, and the hand-off GDS   and a missing outline planted in the
+                           has no shape there                                  abstract, an M2 shape and a filler cell in
+                                                                               the GDS, each caught
+``make views-readback``    abstract and netlist read in OpenROAD, netlist,     a port name broken in a copy of the
+                           SDC, SPEF and Liberty in OpenSTA, each in a fresh   functional SDC: the reading stops on
+                           session, with the port timing of the model against  warning 366
+                           that of the netlist
+``make mutant-proofs``     the four surviving mutants equivalent to the        a second, visibly different change for
+                           original design (section 3), every proof decided    each proof, each failing with a
+                           within its time limit                               counterexample; a 5 s limit, under which
+                                                                               10 of 14 runs time out and the run fails
 =========================  ==================================================  ==========================================
 
 The scan shift simulation has no timing. Its run-time models give each
