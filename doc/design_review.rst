@@ -153,3 +153,74 @@ The size limit of 100,000 cells is twice the estimate of 50,000 and was held
 to be easy. It stays, because the estimate is only an estimate and synthesis
 settings alone move the count by half. The measured count and the chosen
 ``LANES`` are recorded in the run records.
+
+3. Findings during implementation
+=================================
+
+Layout and sign-off runs found the faults below in the implementation, not
+in the plan. The table keeps them in the same form, with the run that
+showed each and the run or check that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The bottom row's VSS rail lay on the die edge, where the grid has no
+       via, and cut 1,002 cells off VSS (run signoff-a).
+     - serious
+     - The core is the L inset by one row along the south and north die
+       edges and the notch's lower edge, and the rows fill it exactly.
+     - grid and ir items of the full sign-off; the floorplan check (core
+       area one row inside the L)
+   * - I2
+     - With the die-edge rows removed but the core left on the die, the
+       detailed placer's check read the fence's top row as outside the fence
+       (30 cells, run signoff-c).
+     - moderate
+     - As I1: rows and core agree, and the blocked anchor row of the
+       earlier flow is gone.
+     - placement item of the full sign-off (run signoff-e)
+   * - I3
+     - One leaf of the ungated ``clk`` tree lay 130 um from its branch and
+       clocked a port register 77 ps after the mean (port skew 77.4 ps
+       against 50 ps) and the issue registers of the worst setup path (run
+       signoff-c).
+     - moderate
+     - After the tree, far or late leaves move to a nearer tree net, late
+       leaves left on one branch get a repeater, and clock gates whose
+       flip-flops arrive more than 20 ps from the mean move.
+     - clocks item of the full sign-off (run signoff-e)
+   * - I4
+     - One gated leaf's far sinks lay on both sides of it, so one buffer at
+       their centre left 19 of them up to 108 um away (clock slew 106.7 ps
+       against 60 ps at TT, run signoff-c).
+     - moderate
+     - Far sinks are grouped within 11 um, one buffer a group.
+     - clocks item of the full sign-off (run signoff-e)
+   * - I5
+     - The image-stream pins spread over 154 um while the output registers
+       stood at its east end, and ``m_axis_tdata[3]`` was driven over 142 um
+       (0.368 ns slew against 0.32 ns, run signoff-c).
+     - moderate
+     - The pins stand in one span centred on the cells of their nets.
+     - electrical item of the full sign-off (run signoff-e)
+   * - I6
+     - No repair ran after detailed routing, and a new session's detailed
+       router treated the ECO as a full routing (runs eco-a and eco-b).
+     - serious
+     - The ECO round runs at the end of the routing session, on a SPEF
+       written in a session of its own, and routes again only the nets that
+       it destroyed.
+     - route-h and the slack item of the full sign-off (run signoff-e)
+   * - I7
+     - Extraction in a session rewrote the routed wires of its database,
+       keeping 253 of 183,205 patch rectangles (probe extract-a).
+     - serious
+     - No session that saves a database extracts it.
+     - drc item of the full sign-off

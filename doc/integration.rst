@@ -1,44 +1,364 @@
-======================================
+=======================================
 Caliper-IMG imaging engine: integration
-======================================
+=======================================
 
-1. Clocks
+1. Block
+========
+
+``caliper_img`` is the w-corrected E-field imager of one 50 kHz channel. It
+is one flat block on ASAP7 with a 1.0 GHz core clock and ten SRAM macros,
+and the chip carries 64 instances of it. The outline is an L whose northeast
+quarter is left to the chip (section 7).
+
+The block is not signed off. The open items are listed in section 9, and
+the views of section 8 come from the best routed database so far (run
+route-g).
+
+The table below gives the outline as the chip sees it. Coordinates in this
+chapter are in um from the block's southwest corner.
+
+======================  ====================================================
+item                    value
+======================  ====================================================
+bounding box            324.00 x 203.04 um (LEF ``SIZE``)
+notch                   x 162.00 to 324.00, y 101.52 to 203.04
+die (the L)             49,339 um2
+core                    49,164 um2, the L one row (0.27 um) inside the die
+signal routing          M2 to M7 (clocks M4 to M7)
+supply                  M8 and M9 mesh, block pins on M9
+======================  ====================================================
+
+2. Pins
+=======
+
+2.1 Placement
+-------------
+
+Signal pins are placed on two edges only. The input stream, the AXI4-Lite
+port, both clocks, both resets and the scan port are on the west edge on
+M4, and the output stream is on the south edge on M5 under the southwest
+quarter, in one span over the block's output registers. The pins of an edge follow in name order, and the bits of a bus
+rise in index to the north on the west edge and to the east on the south
+edge. Each west pin is 0.192 um deep and 0.024 um wide, on a pitch of 0.864
+to 0.912 um. Each south pin is 0.032 um wide and 0.192 um deep, on a pitch
+of 0.144 to 1.056 um, because a pin is stepped east where it would meet an
+M5 supply strap.
+
+The table below gives the pin centres along each edge in the placed
+database of run place-n, which the routed database keeps. The
+block has 238 signal pins, and the port list is in the interface
+description, section 1 (Ports).
+
+======================================================  =====  ===========  ===========================
+pins                                                    count  edge, layer  centre (um)
+======================================================  =====  ===========  ===========================
+``clk``                                                 1      west, M4     y 4.428
+``rst_n``                                               1      west, M4     y 5.340
+``s_axil_aclk``                                         1      west, M4     y 6.204
+AXI4-Lite, ``s_axil_araddr`` to ``s_axil_wvalid``       115    west, M4     y 7.116 to 108.348
+input stream, ``s_axis_*``                              35     west, M4     y 109.212 to 139.404
+``scan_en``                                             1      west, M4     y 140.316
+``scan_in[7:0]``                                        8      west, M4     y 141.180 to 147.420
+``scan_out[7:0]``                                       8      west, M4     y 148.284 to 154.524
+``test_mode``                                           1      west, M4     y 155.388
+``m_axis_tdata[63:0]``                                  64     south, M5    x 116.028 to 153.804
+``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tvalid``  3      south, M5    x 154.428, 155.004, 155.628
+======================================================  =====  ===========  ===========================
+
+``s_axil_aresetn`` lies within the AXI4-Lite span, at y 21.324.
+The north edge, the east edge and the two notch edges carry no signal pin.
+
+2.2 Port budgets
+----------------
+
+The block is timed with the external delays below in functional mode. Each
+delay is counted from the clock at the port register whose clock arrival is
+nearest the mean of its clock, so the chip's registers on these paths are
+assumed to see the same clock arrival as the block's port registers. The minimum delay
+is 0 on every port, and inputs are driven by a ``BUFx2_ASAP7_75t_R``.
+
+==========================================================================  ========  ========  ===========
+ports                                                                       clock     max (ps)  output load
+==========================================================================  ========  ========  ===========
+input stream (``s_axis_*``)                                                 clk       400       5 fF
+output stream (``m_axis_*``)                                                clk       550       10 fF
+AXI4-Lite, ``scan_in[7]``, ``scan_out[7]``                                  lite_clk  1000      5 fF
+``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``  clk       500       5 fF
+==========================================================================  ========  ========  ===========
+
+In scan shift the maximum is 4000 ps on every port, against its clock.
+Which outputs come straight from flip-flops is given in the interface
+description, section 1 (Ports).
+
+3. Clocks
 =========
 
 The block takes two clocks on two pins. ``clk`` runs at 1.0 GHz. The
-AXI4-Lite clock on ``s_axil_aclk`` must be ``clk`` divided by two outside the
-block, rising with every second rising edge of ``clk``. Every path between
-the two clocks is timed inside the block, and there is no synchronizer, so
-the chip must keep the two clock pins aligned.
+AXI4-Lite clock on ``s_axil_aclk`` (clock ``lite_clk``) must be ``clk``
+divided by two outside the block, rising with every second rising edge of
+``clk``. Every path between the two clocks is timed inside the block and
+there is no synchronizer, so the chip must keep the two clock pins aligned.
 
 The table below gives the allowance that the block's timing assumes between
 the two pins. The chip's clock tree must keep the arrival of
 ``s_axil_aclk`` within it, measured against ``clk`` at the block pins, at
 every corner.
 
-=====================================  ========
-item                                   value
-=====================================  ========
-skew between ``s_axil_aclk`` and       25 ps, either sign
-``clk`` at the pins
-extra setup uncertainty, both ways     25 ps
-extra hold uncertainty, both ways      25 ps
-=====================================  ========
+======================================================  ====================
+item                                                    value
+======================================================  ====================
+skew between ``s_axil_aclk`` and ``clk`` at the pins    25 ps, either sign
+extra setup uncertainty, both ways                      25 ps (55 ps in all)
+extra hold uncertainty, both ways                       25 ps (33 ps in all)
+======================================================  ====================
 
-The block's timing views do not show the paths between the two clock pins.
-A chip that cannot hold 25 ps must retime the block with its own skew.
+The Liberty models of section 8 do not show the paths between the two
+clock pins, so a chip timing run on the models cannot find a skew beyond
+the allowance. A chip whose trees cannot hold 25 ps must time the block
+flat, from its netlist and SPEF, with the skew of the chip's trees between
+the pins.
 
-2. Resets
+Both trees are balanced inside the block, where the ``lite_clk`` root is
+delayed until its mean arrival is within 10 ps of that of ``clk`` (the
+datasheet, section 7, Clocks, resets and modes). The chip must therefore
+balance the two pins against each other and must not offset one pin by the
+difference of the insertion delays. The table below gives the insertion
+delays from each pin to the register clock pins as the models of run
+route-g state them (rising edge).
+
+======  ===============  ===============  =====================  =====================
+corner  ``clk`` min      ``clk`` max      ``s_axil_aclk`` min    ``s_axil_aclk`` max
+======  ===============  ===============  =====================  =====================
+SS      361 ps           533 ps           446 ps                 480 ps
+TT      277 ps           407 ps           329 ps                 354 ps
+FF      223 ps           341 ps           259 ps                 280 ps
+======  ===============  ===============  =====================  =====================
+
+The worst hold path of run signoff-c runs from ``clk`` to ``lite_clk``
+(section 9), with the 25 ps already included.
+
+4. Resets
 =========
 
-Both resets are synchronous and active low. ``rst_n`` must be low for at
-least 4 ``clk`` cycles and ``s_axil_aresetn`` for at least 2 ``lite_clk``
-cycles. Either can be asserted alone. After ``rst_n`` the block needs 256
-more cycles before ``s_axis_tready`` rises.
+Both resets are synchronous, active low and sampled on the rising edge of
+their clock. No flip-flop has an asynchronous reset. Either reset can be
+asserted alone, and the other domain keeps running. The table below gives
+the minimum lengths and the effect of each, from the datasheet, section 7
+(Clocks, resets and modes), and the interface description, section 7
+(Resets).
 
-3. Power
+====================  ==============  ======================================================
+reset                 minimum         effect
+====================  ==============  ======================================================
+``rst_n``             4 ``clk``       core state and the core side of ``cfg_port`` cleared,
+                      cycles          then the grids cleared in 256 cycles, after which
+                                      ``STATUS[0]`` and ``s_axis_tready`` rise. Table,
+                                      screens and AXI4-Lite registers are kept, and an
+                                      outstanding table or screen access ends with SLVERR.
+``s_axil_aresetn``    2 ``lite_clk``  AXI4-Lite state and registers back to their reset
+                      cycles          values and the core side of ``cfg_port`` cleared. The
+                                      engine keeps running, and the integration length in
+                                      use holds until the next integration.
+====================  ==============  ======================================================
+
+Until the first reset of each domain has reached its registers, two rising
+edges of its clock after it is asserted, the outputs are undefined and no
+transfer may be taken from them. Both resets must therefore be asserted
+after power-up. The four-state check on the routed netlist (``make checks``
+after run route-g) finds no control output unknown after both resets.
+Accesses that meet a reset are given in the interface description, section
+6 (Shared resources).
+
+5. Scan and test
+================
+
+Full scan uses eight chains from ``scan_in[c]`` to ``scan_out[c]``. Chains
+0 to 6 hold the ``clk`` flip-flops and chain 7 the ``lite_clk`` flip-flops,
+so no chain mixes the clocks. The table below gives the lengths stitched in
+the route-g database. A pattern leaves ``scan_out[c]`` after as many shift
+cycles as the chain has flip-flops, inverted when that number is odd
+(datasheet, section 7).
+
+=====  ============  ===========  ===============
+chain  clock         flip-flops   ``scan_out``
+=====  ============  ===========  ===============
+0      ``clk``       911          inverted
+1      ``clk``       912          not inverted
+2      ``clk``       912          not inverted
+3      ``clk``       911          inverted
+4      ``clk``       912          not inverted
+5      ``clk``       912          not inverted
+6      ``clk``       912          not inverted
+7      ``lite_clk``  125          inverted
+=====  ============  ===========  ===============
+
+The mode pins select the mode as in the table below.
+
+======  ================  ==================  ===========  =============
+mode    ``clk``           ``s_axil_aclk``     ``scan_en``  ``test_mode``
+======  ================  ==================  ===========  =============
+func    1.0 ns            2.0 ns              0            0
+shift   10 ns (100 MHz)   10 ns (100 MHz)     1            1
+======  ================  ==================  ===========  =============
+
+``scan_en`` selects the scan input of every flip-flop, and ``test_mode``
+holds every clock gate open. Each ``scan_out`` is gated with ``scan_en`` and
+stays low in functional mode. The constraints define no capture
+mode. The order of every chain is written by ``make stitch`` to
+``build/flow/scan_chains.tsv`` (chain, position, instance, clock). The scan
+shift simulation through every chain passes on the routed netlist
+(``make checks`` after run route-g).
+
+6. Supply and power
+===================
+
+One supply pair, ``VDD`` and ``VSS``, enters at the block's M9 straps, which
+are its supply pins. The table below gives the straps. The grid below M9 is
+given in the datasheet, section 10 (Power).
+
+=======  ======  ===============  =======  =======  =======================================
+net      straps  first strap (x)  pitch    width    extent in y
+=======  ======  ===============  =======  =======  =======================================
+``VDD``  15      6.40 to 8.00     21.6 um  1.6 um   8 straps 0 to 203.04 in the west half,
+                                                    7 straps 0 to 100.52 in the south arm
+``VSS``  15      3.20 to 4.80     21.6 um  1.6 um   as ``VDD``
+=======  ======  ===============  =======  =======  =======================================
+
+The straps reach 0.009 um past the south edge, and past the north edge in
+the west half. The database and the LEF abstract also list ``VDD`` and
+``VSS`` shapes on M1, M2, M5, M6 and M8 where those grid wires end at the
+die edges. They belong to the block's grid and are not feed points.
+
+The static IR-drop figures assume that the chip feeds every M9 strap of
+``VDD`` and ``VSS``. The drop of the chip's grid up to the straps comes
+on top of them. The table below gives the figures of the last full
+sign-off run.
+
+=======================  ======================  ==========  ==========
+figure                   value                   limit       run
+=======================  ======================  ==========  ==========
+power, workload          74.6 mW                 none        signoff-c
+static IR drop, ``VDD``  0.81% (5.7 mV)          3%          signoff-c
+static IR drop, ``VSS``  0.78% (5.5 mV)          3%          signoff-c
+=======================  ======================  ==========  ==========
+
+All three are estimates. The SRAMs are taken at their stated power of 4.0 mW
+for each 256x128 macro and 1.5 mW for the 256x32 table, and the switching
+activity of the ``workload`` test comes from a simulation without cell
+delays, so glitch power is left out.
+
+7. Notch
 ========
 
-Supply enters at the block's M9 pins ``VDD`` and ``VSS``. The static drop
-figures assume that the chip feeds every M9 pin of the block. The block's
-own drop must stay within its share of the chip's 3% budget.
+The notch (section 1) is left for the calibration memory that a pair of
+neighbouring engines share, and it carries no rows, cells, pins, routing or
+supply wires. In the route-g database it holds no row, instance, pin or
+supply wire, and the GDS has no shape there on any layer apart from two
+marker rectangles. One is ``DIEAREA`` (235/0), which covers the whole
+bounding box, and the other lies on 31/0, which is not in the kit's layer
+map. No pin lies on either notch edge (x = 162.00 from y 101.52 up, and
+y = 101.52 from x 162.00 east), and the M9 straps of the south arm stop
+1 um short of it.
+
+Inside the block the notch is covered by a hard placement blockage and by
+routing obstructions on M1 to M9. The LEF abstract is a rectangle of the
+bounding box and keeps those obstructions, so the chip's tools see the
+notch as part of the block. A chip floorplan that places the calibration
+memory there must let it overlap the block's LEF box.
+
+8. Hand-off views
+=================
+
+``make views`` writes the LEF abstract, the Liberty models, the SPEF files,
+the netlist and the SDC to ``build/flow/views/`` from the final database,
+one session a corner. ``make gds`` writes the GDS. The table below lists
+the views, made from the route-g database, with paths under
+``build/flow/``.
+
+===================================  ========  ============================================
+view                                 corner    use
+===================================  ========  ============================================
+``final.gds``                        any       layout for the chip stream-out, with the
+                                               kit's LVT and RVT cells merged. The SRAM
+                                               cells are empty, and the chip must supply
+                                               their layout.
+``views/caliper_img.lef``            any       abstract for floorplan and routing
+                                               (``CLASS BLOCK``, pins of sections 2 and 6,
+                                               obstructions on every layer)
+``views/caliper_img_SS.lib``         SS        timing model for chip timing (0.63 V,
+                                               100 C)
+``views/caliper_img_TT.lib``         TT        as SS (0.70 V, 25 C)
+``views/caliper_img_FF.lib``         FF        as SS (0.77 V, 0 C)
+``views/caliper_img.v``              any       netlist without supply pins and without
+                                               tap and filler cells, for flat timing and
+                                               simulation
+``views/caliper_img_*.spef``         SS, TT,   parasitics of the routed block, read with
+                                     FF        the netlist and the kit's Liberty
+``views/caliper_img.sdc``            any       functional-mode constraints written by the
+                                               timer, for use with the netlist above
+``scan_chains.tsv``                  any       chain order for pattern generation
+===================================  ========  ============================================
+
+Note the following points before using the views.
+
+- The Liberty models describe functional mode and were written with ideal
+  input drivers, so the chip's drivers are timed against them. They
+  carry no ``pg_pin`` groups. The SRAM models are typical only, so the SS
+  and FF arcs through the SRAMs are estimates.
+- The kit has one extraction rule set, and the three SPEF files hold the
+  same parasitics.
+- The SDC refers to two register clock pins of the netlist by name
+  (``-reference_pin``), so it fits this netlist only. It keeps the derates
+  (5% on cells and nets, 10% on the SRAMs) and the case analysis of
+  ``scan_en`` and ``test_mode``.
+- No netlist with supply pins and no shift-mode SDC are written yet. The
+  shift constraints come from ``constraints/caliper_img.sdc`` with
+  ``CALIPER_MODE=shift``, which reads the sign-off tool's SDC helpers.
+- The netlist holds 9 ``fakeram_256x128`` and 1 ``fakeram7_256x32``
+  instances and LVT and RVT standard cells, whose kit views a flat run must
+  load.
+
+9. Status and open items
+========================
+
+The block is not signed off. The full ``signoff run`` in both modes at SS,
+TT and FF on the route-g database (run signoff-c, commit a201389) passes
+routing, DRC, LVS, the power grid, IR drop, power and gate-level
+simulation. Run again with the stale open rows removed (run signoff-d,
+commit cf3f4d1), it ended SIGNOFF OPEN with 25 checks passed. The table
+below lists the items that are still open.
+
+===========================  ==================================================  ===========
+item                         figure                                              run
+===========================  ==================================================  ===========
+setup at SS                  -47.0 ps, 144 of 14,376 endpoints, TNS -1.47 ns,    signoff-c
+                             worst from ``u_sequencer.iss_dst_b[7]`` into a
+                             multiplier operand of lane 1
+hold at FF                   -9.2 ps, 25 endpoints, TNS -0.063 ns, worst from    signoff-c
+                             ``u_sequencer.drop_count[4]`` (``clk``) to
+                             ``u_axil_regs.s_axil_rdata[4]`` (``lite_clk``)
+clock port skew              77.4 ps at SS against a limit of 50 ps              signoff-c
+                             (``core_rst_regfile``)
+clock slew                   106.7 ps at TT against a limit of 60 ps, on 19      signoff-c
+                             pins of ``u_image_acc.old_q``
+signal slew                  4 pins over 0.32 ns at SS (worst 0.368 ns), 3 at    signoff-c
+                             FF, no capacitance miss
+placement legality           fails on a fault of the detailed placer's region    signoff-c
+                             check (30 fence members in the fence's top row),
+                             and the project's floorplan check
+                             (``make final-floorplan``) passes in its place
+register-file write paths    -31.7 ps at SS on the extracted view, read paths    route-g
+                             +281.5 ps (project check)
+repair after routing         none yet, because the ECO round's detailed          eco-a,
+                             routing in a separate session routes the whole      eco-b
+                             block again
+far-leaf clock buffers       22 buffers named like their nets, renamed with the  route-g
+                             suffix ``_buf`` by the final stage
+mutants                      four mutants that no port can show, listed in the   signoff-c
+                             verification notes (the check passes)
+===========================  ==================================================  ===========
+
+Setup, hold and slew wait for a repair round after detailed routing, which
+must move into the routing session. The port skew and the clock slew need a
+repair of the tree branches concerned (the register file's reset synchronizer
+and the ``old_q`` leaves).

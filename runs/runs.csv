@@ -41,3 +41,21 @@ grt-f,e861fdc,global route and repair,2,,,-28,-0.24,+10,0,,,-70.7 ps before repa
 route-g,e861fdc,detailed route,2,104814,12571,,,,0,0 after iteration 19,0.521,14 threads; 1 h 47 min for the stage; peak 39.7 GB; 30917 7447 6606 1498 668 387 ... 8 6 6 0; 18 west-edge pin shorts to VSS cleared by iteration 19; 562307 fill cells
 signoff-c,a201389,full sign-off run (func and shift at SS TT FF),2,104814,12571,-47,-1.47,-9,0,drc passes (139 of 693 windows),0.521,SIGNOFF FAIL: routing drc lvs grid ir pass their items and fail only on their stale open rows; placement fails on the placer's region check (30 fence members in the fence's top row); open slack clocks electrical; power 74.6 mW; IR VDD 0.81% VSS 0.78%; own checks 4 passed 1 failed (register-file write -31.7 ps)
 signoff-d,cf3f4d1,full sign-off run again with the stale open rows removed,2,104814,12571,-47,-1.47,-9,0,drc passes,0.521,SIGNOFF OPEN: 25 passed; open placement (tool: the placer's region check) slack clocks electrical; record within its limits of runs/signoff.csv
+synth-c,a70494f (work tree),synthesis,2,96722,,,,,,,,SLVT views in the lists and SLVT kept from mapping; same cell count; drive strengths differ on 3893 netlist lines
+place-n,a70494f (work tree),detailed placement,2,108727,12161,+19.67,0.00,,,,,core inset by one row round the L; macros on the first grid line inside it; image-stream pins 115.7 to 155.9 um; 460 SLVT cells (0.4%)
+cts-h,a70494f (work tree),clock tree,2,,,,,,,,,stopped: the leaf step estimated parasitics for every candidate and was too slow
+cts-i,a70494f (work tree),clock tree,2,,,-22.66,-0.127,+13.6,,,,6 leaves moved; spoiled: the script was edited while it ran; database not used
+cts-k,a70494f (work tree),clock tree,2,,,,,,,,,grouped repeaters; spoiled: the script was edited while it ran; database not used
+cts-l,a70494f,clock tree,2,,,-26.32,-0.184,+13.45,,,,6 leaves and 33 clock gates moved; one repeater for 11 late leaves; 1830 hold buffers; 6 threads for the tree probe copy and 8 for this run
+cts-v0,a70494f (probe),tree and global route without repair,2,,,-305.6,-129.1,-101.6,,,,stock tree with grouped far sinks; clk arrivals p5 427.7 p95 485.5 max 547.5 ps
+cts-v1,a70494f (probe),tree and global route without repair,2,,,-305.6,-129.1,-101.6,,,,as cts-v0 with -balance_levels: no change
+cts-v2,a70494f (probe),tree and global route without repair,2,,,-367.5,-135.9,-106.4,,,,as cts-v0 with -distance_between_buffers 50; p5 421.1 p95 503.4 max 522.9 ps
+cts-v3,a70494f (probe),tree and global route without repair,2,,,-289.9,-112.6,-97.9,,,,as cts-l; p5 430.9 p95 484.2 max 527.9 ps
+grt-g,a70494f,global route,2,,,-78.74,-0.397,+10.02,0,,,on cts-l; -194.65 ps and hold -63.70 ps before repair; worst path launched at 543.8 ps from a leaf moved onto a delay-chain net
+cts-m,a70494f (probe),clock tree,2,,,-13.74,-0.022,+12.93,,,,as cts-l with the root's delay chains left out of the candidates
+grt-h,a70494f (probe),global route,2,,,-127.08,-0.909,-4.71,0,,,on cts-m; -131.37 ps before repair; not used
+extract-a,a70494f (probe),extraction on route-g,2,,,,,,,,,a DEF written after extract_parasitics kept 253 of 183205 patch rectangles: extraction stays out of the session that saves the database
+eco-c,a70494f (probe),ECO repair on route-g without routing,2,,,-10.26 (estimate),-0.016 (estimate),+8.01 (estimate),,,,463 new or changed cells; before repair -47.04 ps and hold -13.41 ps on the extracted block
+route-h,a70494f,detailed route,2,,,,,,0,46581 after iteration 2 (stopped),,on grt-g at 14 threads; 67854 46145 46581; 31462 of 33203 listed markers within the fence and 10 um round it; stopped after 51 min before its ECO round; peak 41.1 GB
+place-o,f0009cd (work tree),detailed placement,2,,,+19.67,0.00,,,,,fence members legalised with one site of padding each side: 17 bins over 0.70 and 3 over 0.85 (densest 0.92) over the fence and 10 um round it
+place-p,f0009cd (work tree),detailed placement,2,,,+19.67,0.00,,,,,two sites of padding: 11 bins over 0.70 and none over 0.85 (densest 0.75); place-n had 20 and 9 (0.99)

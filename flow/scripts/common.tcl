@@ -127,4 +127,22 @@ proc fence_adopt_buffers {} {
   }
   puts [format "fence_adopt_buffers: %d buffers (%.1f um2) joined the fence group, now %d cells" \
     $adopted $area [llength [$group getInsts]]]
+  fence_padding
 }
+
+# Register-file fence: padding
+# In run place-n the placer drew the members against the fence's west edge
+# and corners, where 14 bins of 5.4 um stood at 0.80 to 0.99 cell density
+# while the fence as a whole held 30%, and detailed routing kept 46,581
+# violations after three iterations, nearly all there (run route-h). Every
+# member is legalised with two sites of padding on each side. One site left
+# 3 bins over 0.85 (densest 0.92, probe place-o); two hold a bin of the
+# multiplexer cells under about 0.67 and spread the members over the fence.
+proc fence_padding {} {
+  set group [$::block findGroup regfile_fence]
+  if {$group eq "NULL"} return
+  foreach inst [$group getInsts] {
+    dpl::set_padding_inst $inst 2 2
+  }
+}
+fence_padding

@@ -1,0 +1,195 @@
+==========================================================
+Rows and core, clock-tree balance and the ECO round
+==========================================================
+
+These runs rebuilt the block from synthesis after the full sign-off of
+route-g (runs signoff-c and signoff-d). Four causes were worked on: the
+placer's region check, which the core and rows disagreed on; the late
+clock leaves and clock gates behind the port skew and the worst setup
+paths; the image-stream pins, whose span left a 142 um output net; and
+the missing repair after detailed routing. Stage times are at 8 threads up
+to global routing and 14 threads for detailed routing.
+
+Core and rows
+=============
+
+The die-edge rows had been removed while the core stayed on the die, so
+the lowest row lay 0.27 um above the core's lower edge. The detailed
+placer's check counts rows from that edge and read the fence's top row as
+outside the fence. The floorplan now makes the core the L inset by one row
+along the die's south and north edges and the notch's lower edge, and the
+rows fill it exactly::
+
+    [INFO IFP-1002] Added 750 polygon-aware rows for site asap7sc7p5t.
+    rows           750 from 0.27 to 202.77 um, core 0.27 to 202.77 um, 49163.8 um2
+
+The first floorplan attempt stopped because the macros stood on the die
+edges, outside the new core::
+
+    [ERROR MPL-0034] Cannot place u_grid0.u_ram at (26.352, 118.8) (43.072, 202.8),
+    outside of the core (0, 0.27) (324, 202.77).
+
+Each macro row now stands on the first grid line inside the core (south row
+at y = 2.16 um, north row 2.40 um below the die edge). The blocked anchor
+row of the earlier flow is gone.
+
+Synthesis and placement (synth-c, place-n)
+==========================================
+
+The SLVT LEF, Liberty and GDS are now part of the platform's lists, so that
+timing repair can swap cells to SLVT, while mapping may not use them
+(``*_ASAP7_75t_SL`` in the synthesis don't-use list). Synthesis gave the
+same 96,722 cells, with 3,893 lines of the netlist differing in drive
+strengths only. The image-stream pins now stand in one span centred on the
+cells of their nets after the placement without pins::
+
+    image stream pins from 115.7 to 155.9 um
+
+=====================  ==========  ==========
+item                   place-k     place-n
+=====================  ==========  ==========
+setup at SS            +5.53 ps    +19.67 ps
+SLVT cells             0           460 (0.4%)
+=====================  ==========  ==========
+
+Clock tree (cts-h to cts-m)
+===========================
+
+Sign-off of route-g found one leaf of the ungated tree 130 um from its
+branch, whose 12 registers arrived 77 ps after the mean: the register-file
+reset register (port skew 77.4 ps against 50) and the sequencer's issue
+registers that launched the worst setup path. Three steps were added after
+the tree. A leaf more than 60 um from its branch or more than 20 ps late
+moves to the tree net within 40 um whose arrival brings it nearest the
+mean. Late leaves left on one branch get a repeater at their centre if it
+helps. A clock gate whose flip-flops arrive more than 20 ps from the mean
+moves in the same way. The far-sink step now groups the far sinks of a leaf
+within 11 um and names each buffer ``<net>_far<n>_buffer`` on the net
+``<net>_far<n>``, so that no instance is named like a net.
+
+Run cts-h tried every candidate net with a full parasitic estimate and was
+stopped as too slow. Runs cts-i and cts-k were spoiled: the stage script
+was edited while it ran, and OpenROAD reads its script as it goes, so both
+stopped with an invalid command at the end (``invalid command name
+"tes_moved"``) and their databases were not used. Run cts-l, from a copy of
+the script, moved 6 leaves and 33 clock gates and kept one repeater for 11
+late leaves (57.2 ps from the mean on average, 24.6 with it)::
+
+    gate u_regfile.g_entry\[4\].u_gate.u_icg       32 registers  +58.5 ps from the mean, now  +16.4 ps
+    clock gates moved: 33, mean scan flop clock arrival 423.1 ps
+
+To judge the steps at global routing, four copies of the stage stopped
+after the tree, routed globally and read the ``clk`` arrivals with no
+repair (probes cts-v0 to cts-v3). The stock builder's ``-balance_levels``
+changed nothing, and ``-distance_between_buffers 50`` widened the spread.
+
+==========  ===========================  ========  =========  =========  =========
+probe       tree                         p5 (ps)   p95 (ps)   max (ps)   setup
+==========  ===========================  ========  =========  =========  =========
+cts-v0      stock, far sinks grouped     427.7     485.5      547.5      -305.6 ps
+cts-v1      as v0, ``-balance_levels``   427.7     485.5      547.5      -305.6 ps
+cts-v2      as v0, buffers every 50 um   421.1     503.4      522.9      -367.5 ps
+cts-v3      as cts-l                     430.9     484.2      527.9      -289.9 ps
+==========  ===========================  ========  =========  =========  =========
+
+Global routing of cts-l (grt-g) then read worse than grt-f of route-g.
+Its worst path was launched at 543.8 ps: three leaves had moved onto one
+net of the root's delay chain, whose buffer then drove four loads with
+95 ps of delay where 20 ps had been estimated. Run cts-m left the delay
+chains out of the candidates. It read better after the tree but worse at
+global routing (grt-h), where the worst path was a register-file write
+whose multiplexer cells drove 15 fF and 11 fF wires inside the fence.
+
+=======================  =========  =========  =========  =========  =========
+item                     cts-g      cts-l      cts-m      grt-g      grt-h
+=======================  =========  =========  =========  =========  =========
+setup at SS              -0.45 ps   -26.32 ps  -13.74 ps  -78.74 ps  -127.08 ps
+TNS                      n/a        -0.184 ns  -0.022 ns  -0.397 ns  -0.909 ns
+hold                     met        +13.45 ps  +12.93 ps  +10.02 ps  -4.71 ps
+hold buffers             1,834      1,830      n/a        n/a        n/a
+before repair            n/a        n/a        n/a        -194.65    -131.37
+=======================  =========  =========  =========  =========  =========
+
+Route-h takes grt-g, the better of the two. The cts-m change is kept out of
+the flow, since it read worse where it counts.
+
+ECO round in the routing session
+================================
+
+A fresh session that loads a routed database keeps each net's wires as
+initial routing, and the detailed router's first three passes route only
+nets without wires. The session that routed the block keeps the same
+state. The round therefore runs at the end of the routing stage
+(``eco.tcl``): it writes the routed database, extracts it in a session of
+its own, reads the SPEF for SS and FF, repairs slew, capacitance, setup
+and hold, legalises only new and changed cells, destroys the wires of every
+net on a changed cell or with a changed pin list, and routes again.
+
+Extraction rewrites the wires of the session's database. On route-g's
+routed database, a DEF written after ``extract_parasitics`` held 253 of the
+router's 183,205 patch rectangles and 248,154 of 2,177,065 path segments
+(probe extract-a), which is why extraction never runs in the session that
+saves the database.
+
+The repair part was tried on route-g's routed database with its fill
+removed and the detailed routing left out (probe eco-c, 4 threads, 278 s)::
+
+    ECO before repair   worst slack max -47.04   min -13.41   tns max -1500.98
+    [INFO RSZ-0034] Found 17 slew violations.
+    ECO: 463 new or changed cells
+    ECO after repair    worst slack max -10.26   min 8.01     tns max -16.13
+
+The setup figure before repair equals sign-off's -47.0 ps for that
+database. The figures after repair are estimates, with the rebuilt nets on
+global-route parasitics.
+
+Detailed routing of grt-g (route-h)
+===================================
+
+Route-h started from grt-g at 14 threads and did not converge, so it was
+stopped after three iterations (51 minutes, peak 41.1 GB), before its ECO
+round. The router's counts against route-g:
+
+=========  ==========  ==========  ==========
+iteration  route-g     route-h     elapsed
+=========  ==========  ==========  ==========
+0          30,917      67,854      15.6 min
+1          7,447       46,145      20.0 min
+2          6,606       46,581      15.3 min
+=========  ==========  ==========  ==========
+
+The report after iteration 1 (33,203 markers listed, shorts and end-of-line
+keep-out capped at 10,000 each) puts 31,462 of them within the fence and
+10 um round it, most in 10 um squares at its west edge and corners::
+
+    6260 at (60, 60)    5808 at (60, 30)    3199 at (60, 70)
+    2741 at (70, 70)    2260 at (60, 40)    2239 at (70, 30)
+
+The fence metric of the earlier probes (bins of 5.4 um over the fence and
+10 um round it, fill left out) shows that the placement, not the tree or
+the repair, had changed:
+
+=====================  ===========  ===========  ==========
+database               bins > 0.70  bins > 0.85  densest
+=====================  ===========  ===========  ==========
+route-g, routed        2            0            0.77
+place-n, placed        20           9            0.99
+grt-g, global route    22           15           1.00
+=====================  ===========  ===========  ==========
+
+The densest bins lie inside the fence along its west edge (x = 58.3 to
+70 um) and in its corners, and hold members only (write multiplexer cells
+and entry flip-flops at 0.94 to 0.99), while the fence as a whole is at 30%.
+Every member is now legalised with padding on each side
+(``fence_padding`` in the common stage script). The same global placement
+legalised with one and with two sites of padding gave:
+
+=====================  ===========  ===========  ==========
+placement              bins > 0.70  bins > 0.85  densest
+=====================  ===========  ===========  ==========
+place-n, no padding    20           9            0.99
+place-o, one site      17           3            0.92
+place-p, two sites     11           0            0.75
+=====================  ===========  ===========  ==========
+
+Setup after placement stayed at +19.67 ps. The flow keeps two sites.
