@@ -602,7 +602,9 @@ not exceed 12% of the core. Before each legalisation, every buffer or
 inverter that repair has added and whose loads are all members (other than
 clock pins) joins the group, so that the buffers of the split write nets
 stand inside the fence beside their loads. Other cells, clock gates and
-clock buffers included, stay outside it.
+clock buffers included, stay outside it. Every member is legalised with
+two sites of padding on each side, so that no 5.4 um bin of members is over
+about 0.75 cell density.
 
 A fence sized for 65% of the flip-flops alone (25.92 um) left the read and
 write logic piled along its edges at up to 0.97 local density; on that
@@ -616,7 +618,10 @@ the fence at 45% of the members (38.88 um), the placer drew the members
 against the fence edges (12 bins of 5.4 um over 0.85 density) and detailed
 routing kept 27,480 violations after two iterations, most along those
 edges (run route-f); at 30% (47.52 um) no bin over the fence and 10 um
-round it exceeds 0.70 (probe place-k).
+round it exceeds 0.70 (probe place-k). A later placement of the same fence
+(place-n) packed members against its west edge at up to 0.99, and detailed
+routing kept 46,581 violations there after three iterations (run route-h),
+which the padding above cures at placement (place-p, densest bin 0.75).
 
 =======================  ==============
 item                     value

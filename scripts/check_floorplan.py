@@ -475,10 +475,12 @@ def selftest(block):
             odb.dbBox_create(bpin, box.getTechLayer(), box.xMin() + shift_x, outline.mid_y // 2,
                              box.xMax() + shift_x, outline.mid_y // 2 + box.getDY())
     planted["pins"] = f"{bterm.getName()} given a shape on the east edge"
-    # The flow loads no SLVT views, so the self-test reads them to plant this.
+    # A database made before the flow kept the SLVT views lacks them, so the
+    # self-test then reads them to plant this.
     db = block.getDb()
-    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    odb.read_lef(db, f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef")
+    if db.findMaster("INVx1_ASAP7_75t_SL") is None:
+        flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+        odb.read_lef(db, f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef")
     for inst in block.getInsts():
         name = inst.getMaster().getName()
         if name.endswith("_ASAP7_75t_R") and not name.startswith(("TAPCELL", "FILLER", "DECAP")):
