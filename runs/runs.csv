@@ -59,3 +59,5 @@ eco-c,a70494f (probe),ECO repair on route-g without routing,2,,,-10.26 (estimate
 route-h,a70494f,detailed route,2,,,,,,0,46581 after iteration 2 (stopped),,on grt-g at 14 threads; 67854 46145 46581; 31462 of 33203 listed markers within the fence and 10 um round it; stopped after 51 min before its ECO round; peak 41.1 GB
 place-o,f0009cd (work tree),detailed placement,2,,,+19.67,0.00,,,,,fence members legalised with one site of padding each side: 17 bins over 0.70 and 3 over 0.85 (densest 0.92) over the fence and 10 um round it
 place-p,f0009cd (work tree),detailed placement,2,,,+19.67,0.00,,,,,two sites of padding: 11 bins over 0.70 and none over 0.85 (densest 0.75); place-n had 20 and 9 (0.99)
+cts-n,9e2bd48,clock tree,2,,,-23.65,-0.160,+14.67,,,,on place-p; 22 far or late leaves and 29 clock gates moved; no repeater kept
+grt-i,9e2bd48,global route,2,,,-61.25,-0.581,-4.79,0,,,on cts-n; -116.81 ps and hold -23.31 ps before repair; worst path a lane write enable into a register-file entry
