@@ -252,113 +252,80 @@ delays, so glitch power is left out.
 
 The notch (section 1) is left for the calibration memory that a pair of
 neighbouring engines share, and it carries no rows, cells, pins, routing or
-supply wires. In the route-g database it holds no row, instance, pin or
-supply wire, and the GDS has no shape there on any layer apart from two
-marker rectangles. One is ``DIEAREA`` (235/0), which covers the whole
-bounding box, and the other lies on 31/0, which is not in the kit's layer
-map. No pin lies on either notch edge (x = 162.00 from y 101.52 up, and
-y = 101.52 from x 162.00 east), and the M9 straps of the south arm stop
-1 um short of it.
+supply wires. No pin lies on either notch edge (x = 162.00 from y 101.52 up,
+and y = 101.52 from x 162.00 east), and the M9 straps of the south arm stop
+1 um short of it. Inside the block the notch is covered by a hard placement
+blockage and by routing obstructions on M1 to M9.
 
-Inside the block the notch is covered by a hard placement blockage and by
-routing obstructions on M1 to M9. The LEF abstract is a rectangle of the
-bounding box and keeps those obstructions, so the chip's tools see the
-notch as part of the block. A chip floorplan that places the calibration
-memory there must let it overlap the block's LEF box.
+The hand-off abstract states the L as an ``OVERLAP`` polygon and holds no
+pin and no obstruction in the notch, and the hand-off GDS holds no shape
+there, fill and markers included. ``make views-notch`` checks both. A tool
+whose technology has no ``OVERLAP`` layer reads only the abstract's
+bounding box (the ASAP7 technology LEF has none, and OpenROAD skips the
+polygon with warning ODB-0176), so a chip floorplan that places the
+calibration memory in the notch must let it overlap the block's box.
 
 8. Hand-off views
 =================
 
-``make views`` writes the LEF abstract, the Liberty models, the SPEF files,
-the netlist and the SDC to ``build/flow/views/`` from the final database,
-one session a corner. ``make gds`` writes the GDS. The table below lists
-the views, made from the route-g database, with paths under
-``build/flow/``.
+``make views`` writes the views below into ``build/flow/views/`` from the
+final database, one OpenROAD session for each corner in the functional mode
+and one at SS for the shift mode. The GDS comes from ``make gds`` and is cut
+free of the notch. The views of route-g were read back in fresh sessions
+(``make views-readback``, record ``runs/views_readback.rst``).
 
 ===================================  ========  ============================================
 view                                 corner    use
 ===================================  ========  ============================================
-``final.gds``                        any       layout for the chip stream-out, with the
-                                               kit's LVT and RVT cells merged. The SRAM
-                                               cells are empty, and the chip must supply
-                                               their layout.
-``views/caliper_img.lef``            any       abstract for floorplan and routing
-                                               (``CLASS BLOCK``, pins of sections 2 and 6,
-                                               obstructions on every layer)
-``views/caliper_img_SS.lib``         SS        timing model for chip timing (0.63 V,
-                                               100 C)
-``views/caliper_img_TT.lib``         TT        as SS (0.70 V, 25 C)
-``views/caliper_img_FF.lib``         FF        as SS (0.77 V, 0 C)
-``views/caliper_img.v``              any       netlist without supply pins and without
-                                               tap and filler cells, for flat timing and
-                                               simulation
-``views/caliper_img_*.spef``         SS, TT,   parasitics of the routed block, read with
-                                     FF        the netlist and the kit's Liberty
-``views/caliper_img.sdc``            any       functional-mode constraints written by the
-                                               timer, for use with the netlist above
-``scan_chains.tsv``                  any       chain order for pattern generation
+``caliper_img.gds``                  any       layout with the kit's LVT, RVT and SLVT
+                                               cells merged; the SRAM cells are empty, and
+                                               the chip must supply their layout
+``caliper_img.lef``                  any       abstract for floorplan and routing, with
+                                               the L as an ``OVERLAP`` polygon
+``caliper_img_SS.lib``               SS        timing model (0.63 V, 100 C)
+``caliper_img_TT.lib``               TT        timing model (0.70 V, 25 C)
+``caliper_img_FF.lib``               FF        timing model (0.77 V, 0 C)
+``caliper_img.v``                    any       netlist without supply pins, taps or fill
+``caliper_img_pg.v``                 any       netlist with supply pins, taps and fill
+``caliper_img_*.spef``               SS, TT,   parasitics of the routed block
+                                     FF
+``caliper_img_func.sdc``             any       functional-mode constraints, plain numbers
+``caliper_img_shift.sdc``            any       scan-shift constraints (10 ns clocks,
+                                               ``scan_en`` and ``test_mode`` at 1)
+``scan_chains.tsv`` (flow folder)    any       chain order for pattern generation
 ===================================  ========  ============================================
 
 Note the following points before using the views.
 
-- The Liberty models describe functional mode and were written with ideal
-  input drivers, so the chip's drivers are timed against them. They
-  carry no ``pg_pin`` groups. The SRAM models are typical only, so the SS
-  and FF arcs through the SRAMs are estimates.
+- The Liberty models describe functional mode, with no driving cell on the
+  inputs, and carry no ``pg_pin`` groups. The SRAM models are typical only,
+  so the SS and FF arcs through the SRAMs are estimates. Read against the
+  netlist with its SPEF, the SS model was up to 46 ps optimistic on input
+  setup and hold and 18 ps pessimistic on output setup at the ports (26 ps
+  at FF), which the read-back record gives in full.
 - The kit has one extraction rule set, and the three SPEF files hold the
   same parasitics.
-- The SDC refers to two register clock pins of the netlist by name
-  (``-reference_pin``), so it fits this netlist only. It keeps the derates
-  (5% on cells and nets, 10% on the SRAMs) and the case analysis of
-  ``scan_en`` and ``test_mode``.
-- No netlist with supply pins and no shift-mode SDC are written yet. The
-  shift constraints come from ``constraints/caliper_img.sdc`` with
-  ``CALIPER_MODE=shift``, which reads the sign-off tool's SDC helpers.
-- The netlist holds 9 ``fakeram_256x128`` and 1 ``fakeram7_256x32``
-  instances and LVT and RVT standard cells, whose kit views a flat run must
-  load.
+- The SDC files refer to register clock pins of the netlist by name
+  (``-reference_pin``), so they fit this netlist only.
+- In the shift-mode reading, OpenSTA passes no clock edge through a clock
+  gate whose test enable is held at 1, so registers behind clock gates are
+  untimed there. Sign-off times them.
+- The M9 straps and their pins reach 9 nm past the south and north die
+  edges in the GDS.
+- The timing models do not show the paths between the two clock pins
+  (section 3).
 
 9. Status and open items
 ========================
 
-The block is not signed off. The full ``signoff run`` in both modes at SS,
-TT and FF on the route-g database (run signoff-c, commit a201389) passes
-routing, DRC, LVS, the power grid, IR drop, power and gate-level
-simulation. Run again with the stale open rows removed (run signoff-d,
-commit cf3f4d1), it ended SIGNOFF OPEN with 25 checks passed. The table
-below lists the items that are still open.
-
-===========================  ==================================================  ===========
-item                         figure                                              run
-===========================  ==================================================  ===========
-setup at SS                  -47.0 ps, 144 of 14,376 endpoints, TNS -1.47 ns,    signoff-c
-                             worst from ``u_sequencer.iss_dst_b[7]`` into a
-                             multiplier operand of lane 1
-hold at FF                   -9.2 ps, 25 endpoints, TNS -0.063 ns, worst from    signoff-c
-                             ``u_sequencer.drop_count[4]`` (``clk``) to
-                             ``u_axil_regs.s_axil_rdata[4]`` (``lite_clk``)
-clock port skew              77.4 ps at SS against a limit of 50 ps              signoff-c
-                             (``core_rst_regfile``)
-clock slew                   106.7 ps at TT against a limit of 60 ps, on 19      signoff-c
-                             pins of ``u_image_acc.old_q``
-signal slew                  4 pins over 0.32 ns at SS (worst 0.368 ns), 3 at    signoff-c
-                             FF, no capacitance miss
-placement legality           fails on a fault of the detailed placer's region    signoff-c
-                             check (30 fence members in the fence's top row),
-                             and the project's floorplan check
-                             (``make final-floorplan``) passes in its place
-register-file write paths    -31.7 ps at SS on the extracted view, read paths    route-g
-                             +281.5 ps (project check)
-repair after routing         none yet, because the ECO round's detailed          eco-a,
-                             routing in a separate session routes the whole      eco-b
-                             block again
-far-leaf clock buffers       22 buffers named like their nets, renamed with the  route-g
-                             suffix ``_buf`` by the final stage
-mutants                      four mutants that no port can show, listed in the   signoff-c
-                             verification notes (the check passes)
-===========================  ==================================================  ===========
-
-Setup, hold and slew wait for a repair round after detailed routing, which
-must move into the routing session. The port skew and the clock slew need a
-repair of the tree branches concerned (the register file's reset synchronizer
-and the ``old_q`` leaves).
+The block is not signed off. The last full ``signoff run`` in both modes
+at SS, TT and FF was made on the route-g database (run signoff-c, commit
+a201389) and passes routing, DRC, LVS, the power grid, IR drop, power and
+gate-level simulation. The flow has since changed (core on the rows, clock
+leaf and gate balance, image-stream pin span, a repair round after detailed
+routing, fence padding), and no routed database of the changed flow has
+been signed off yet. The items open on route-g are listed in
+``signoff/pending`` and in the README's table of targets, with their
+figures: setup -47.0 ps at SS, hold -9.2 ps at FF, port skew 77.4 ps,
+clock slew 106.7 ps at TT, 4 slew misses, placement legality, and the
+register-file read and write paths (-47.0 and -31.7 ps).
