@@ -193,3 +193,38 @@ place-p, two sites     11           0            0.75
 =====================  ===========  ===========  ==========
 
 Setup after placement stayed at +19.67 ps. The flow keeps two sites.
+
+Detailed routing with the fence padding (route-i)
+=================================================
+
+Route-i started from grt-i (place-p with the padding, tree cts-n with 22
+leaves and 29 clock gates moved; setup -61.25 ps, TNS -0.581 ns and hold
+-4.79 ps after repair at global routing). It converged no better than
+route-h and was stopped after two iterations (51 minutes, peak 40.5 GB),
+before its ECO round:
+
+=========  ==========  ==========  ==========
+iteration  route-g     route-h     route-i
+=========  ==========  ==========  ==========
+0          30,917      67,854      54,955
+1          7,447       46,145      34,097
+=========  ==========  ==========  ==========
+
+The report after iteration 1 still puts 26,544 of the 28,504 listed
+markers within the fence and 10 um round it, most at its west edge::
+
+    5236 at (60, 60)    4389 at (60, 30)    3311 at (60, 40)
+    1992 at (60, 50)    1846 at (70, 70)    1699 at (70, 30)
+
+The padding thus cured the packed bins but not the routing at the fence's
+west edge. Global routing of grt-i had the same capacity as grt-f of
+route-g on every layer but 6.4% more demand (1,533,068 against 1,440,887),
+most of it on the clock layers: M5 +26% and M7 3.9 times route-g's, which
+points at the clock-tree steps that move leaves and gates onto distant tree
+nets. This was not yet confirmed. A probe with the same placement and the
+stock tree (no leaf or gate moves), routed for two iterations, was started
+to tell the two apart (probe route-j).
+
+No routed database of the changed flow exists yet, so the ECO round has not
+run with its routing, and the sign-off figures stay those of signoff-c on
+route-g.

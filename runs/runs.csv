@@ -61,3 +61,4 @@ place-o,f0009cd (work tree),detailed placement,2,,,+19.67,0.00,,,,,fence members
 place-p,f0009cd (work tree),detailed placement,2,,,+19.67,0.00,,,,,two sites of padding: 11 bins over 0.70 and none over 0.85 (densest 0.75); place-n had 20 and 9 (0.99)
 cts-n,9e2bd48,clock tree,2,,,-23.65,-0.160,+14.67,,,,on place-p; 22 far or late leaves and 29 clock gates moved; no repeater kept
 grt-i,9e2bd48,global route,2,,,-61.25,-0.581,-4.79,0,,,on cts-n; -116.81 ps and hold -23.31 ps before repair; worst path a lane write enable into a register-file entry
+route-i,29c8239,detailed route,2,,,,,,0,34097 after iteration 1 (stopped),,on grt-i at 14 threads; 54955 34097; 26544 of 28504 listed markers within the fence and 10 um round it; global-route demand 6.4% over grt-f (M5 +26%; M7 3.9x); stopped after 51 min before its ECO round; peak 40.5 GB

@@ -39,8 +39,11 @@ routed database or a sign-off run (`runs/eco_round.rst`):
 
 The first route of the changed flow (route-h) kept 46,581 router violations
 at the fence's west edge after three iterations and was stopped; the fence
-padding is its fix (place-p holds every bin under 0.75). Route-i, with the
-padding, was still running when this was written.
+padding cured the packed bins there (place-p holds every bin under 0.75). Route-i, with the
+padding, kept 34,097 violations after two iterations at the same place and was
+stopped; a probe without the clock leaf and gate moves (route-j) tests
+whether those moves, which raised the demand on the clock layers, are the
+cause.
 
 RTL freeze: the RTL is frozen at commit 4647137. The outline is an L in a
 324.00 x 203.04 um box (65,785 um2, the locked goal `die_area_um2`), the L
