@@ -185,31 +185,35 @@ showed each and the run or check that covers the fix.
      - moderate
      - As I1: rows and core agree, and the blocked anchor row of the
        earlier flow is gone.
-     - placement item of the full sign-off (run signoff-e)
+     - placement item of the full sign-off, once a routed database of the
+       changed floorplan is signed off
    * - I3
      - One leaf of the ungated ``clk`` tree lay 130 um from its branch and
        clocked a port register 77 ps after the mean (port skew 77.4 ps
        against 50 ps) and the issue registers of the worst setup path (run
        signoff-c).
      - moderate
-     - After the tree, far or late leaves move to a nearer tree net, late
-       leaves left on one branch get a repeater, and clock gates whose
-       flip-flops arrive more than 20 ps from the mean move.
-     - clocks item of the full sign-off (run signoff-e)
+     - None yet. Moving far or late leaves and unbalanced clock gates to
+       nearer tree nets after the tree (runs cts-l and cts-n) left setup at
+       -61 to -79 ps at global routing, against -11.8 ps without the moves
+       on the same placement (probe grt-j), and was taken out again.
+     - clocks item of the full sign-off, still open (run signoff-c)
    * - I4
      - One gated leaf's far sinks lay on both sides of it, so one buffer at
        their centre left 19 of them up to 108 um away (clock slew 106.7 ps
        against 60 ps at TT, run signoff-c).
      - moderate
      - Far sinks are grouped within 11 um, one buffer a group.
-     - clocks item of the full sign-off (run signoff-e)
+     - clocks item of the full sign-off, once a routed database of the
+       changed flow is signed off
    * - I5
      - The image-stream pins spread over 154 um while the output registers
        stood at its east end, and ``m_axis_tdata[3]`` was driven over 142 um
        (0.368 ns slew against 0.32 ns, run signoff-c).
      - moderate
      - The pins stand in one span centred on the cells of their nets.
-     - electrical item of the full sign-off (run signoff-e)
+     - electrical item of the full sign-off, once a routed database of
+       the changed flow is signed off
    * - I6
      - No repair ran after detailed routing, and a new session's detailed
        router treated the ECO as a full routing (runs eco-a and eco-b).
@@ -217,7 +221,8 @@ showed each and the run or check that covers the fix.
      - The ECO round runs at the end of the routing session, on a SPEF
        written in a session of its own, and routes again only the nets that
        it destroyed.
-     - route-h and the slack item of the full sign-off (run signoff-e)
+     - probe eco-c (repair on route-g's extracted block); the slack item
+       of the full sign-off once the round has run with its routing
    * - I7
      - Extraction in a session rewrote the routed wires of its database,
        keeping 253 of 183,205 patch rectangles (probe extract-a).

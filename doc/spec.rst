@@ -373,13 +373,6 @@ tree net that brings it nearest the mean flip-flop arrival. The ``lite_clk``
 root is delayed by buffers until its mean arrival is within 10 ps of that of
 ``clk``.
 
-The tree of the ungated ``clk`` registers has few leaves, and its last
-branches run up to 125 um to them. A leaf more than 60 um from its branch,
-or whose registers arrive more than 20 ps after the mean, moves to the tree
-net of ``clk`` within 40 um whose arrival brings it closest to the mean (a
-far leaf only when that leaves it within 25 ps). Late leaves that stay on
-one branch are grouped within 50 um, and each group gets a repeater at its
-centre, which is kept only when the group then arrives closer to the mean.
 Sinks more than 45 um from their leaf buffer are grouped within 11 um of
 each other, and each group gets a buffer of its own at its centre, which
 holds the clock slew at the far sinks.

@@ -228,3 +228,26 @@ to tell the two apart (probe route-j).
 No routed database of the changed flow exists yet, so the ECO round has not
 run with its routing, and the sign-off figures stay those of signoff-c on
 route-g.
+
+Clock tree without the moves (cts-o, grt-j)
+===========================================
+
+The same placement (place-p) with the stock tree, the SRAM and lite_clk
+steps and the grouped far sinks, but no leaf or gate moves:
+
+=======================  ==========  ==========
+item                     grt-i       grt-j
+=======================  ==========  ==========
+setup before repair      -116.81 ps  -96.20 ps
+setup after repair       -61.25 ps   -11.81 ps
+TNS after repair         -0.581 ns   -0.063 ns
+hold after repair        -4.79 ps    +8.13 ps
+routing demand           1,533,068   1,534,606
+=======================  ==========  ==========
+
+The demand is the same, so the extra demand over route-g does not come
+from the moves, but the moves cost 50 ps of setup at global routing here
+and 67 ps on place-n (grt-g). They were taken out of the tree stage. The
+far-sink groups stay. After the tree, cts-o read -29.22 ps setup and
+-8.20 ps hold (TNS -0.246 ns); hold repair at global routing brought hold
+to +8.13 ps.

@@ -62,3 +62,5 @@ place-p,f0009cd (work tree),detailed placement,2,,,+19.67,0.00,,,,,two sites of 
 cts-n,9e2bd48,clock tree,2,,,-23.65,-0.160,+14.67,,,,on place-p; 22 far or late leaves and 29 clock gates moved; no repeater kept
 grt-i,9e2bd48,global route,2,,,-61.25,-0.581,-4.79,0,,,on cts-n; -116.81 ps and hold -23.31 ps before repair; worst path a lane write enable into a register-file entry
 route-i,29c8239,detailed route,2,,,,,,0,34097 after iteration 1 (stopped),,on grt-i at 14 threads; 54955 34097; 26544 of 28504 listed markers within the fence and 10 um round it; global-route demand 6.4% over grt-f (M5 +26%; M7 3.9x); stopped after 51 min before its ECO round; peak 40.5 GB
+cts-o,119227f (probe),clock tree,2,,,-29.22,-0.246,-8.20,,,,on place-p; stock tree with grouped far sinks; no leaf or gate moves
+grt-j,119227f (probe),global route,2,,,-11.81,-0.063,+8.13,0,,,on cts-o; -96.20 ps before repair; demand 1534606 as grt-i: the moves cost setup but not demand

@@ -30,9 +30,9 @@ routed database or a sign-off run (`runs/eco_round.rst`):
 - SLVT views are in the database for timing repair only (0.5% SLVT after
   placement, run place-p);
 - the image-stream pins stand in one span over the output registers;
-- after the clock tree, far and late leaves and unbalanced clock gates move
-  to nearer tree nets, and far sinks are grouped, each group with its own
-  named buffer;
+- far sinks of a clock leaf are grouped, each group with its own named
+  buffer (moving far leaves and clock gates after the tree was tried and
+  taken out again, since it cost 50 to 67 ps of setup at global routing);
 - a repair round (ECO) runs at the end of the detailed-routing session, on
   parasitics extracted in a session of its own;
 - the register-file fence's members are legalised with two sites of padding.
@@ -41,9 +41,10 @@ The first route of the changed flow (route-h) kept 46,581 router violations
 at the fence's west edge after three iterations and was stopped; the fence
 padding cured the packed bins there (place-p holds every bin under 0.75). Route-i, with the
 padding, kept 34,097 violations after two iterations at the same place and was
-stopped; a probe without the clock leaf and gate moves (route-j) tests
-whether those moves, which raised the demand on the clock layers, are the
-cause.
+stopped. Global routing without the clock leaf and gate moves (probe grt-j)
+read -11.8 ps setup and +8.1 ps hold after repair, against -61.3 ps and
+-4.8 ps with them, at the same routing demand; its detailed routing (probe
+route-j) tests whether the fence's west edge then routes.
 
 RTL freeze: the RTL is frozen at commit 4647137. The outline is an L in a
 324.00 x 203.04 um box (65,785 um2, the locked goal `die_area_um2`), the L
