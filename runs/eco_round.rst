@@ -251,3 +251,30 @@ and 67 ps on place-n (grt-g). They were taken out of the tree stage. The
 far-sink groups stay. After the tree, cts-o read -29.22 ps setup and
 -8.20 ps hold (TNS -0.246 ns); hold repair at global routing brought hold
 to +8.13 ps.
+
+Detailed routing without the moves (probe route-j)
+==================================================
+
+Probe route-j routed grt-j at 14 threads for two iterations:
+
+=========  ==========  ==========  ==========
+iteration  route-g     route-i     route-j
+=========  ==========  ==========  ==========
+0          30,917      54,955      44,119
+1          7,447       34,097      21,450
+=========  ==========  ==========  ==========
+
+Its report after iteration 1 still puts 19,089 of the 21,329 listed
+markers within the fence and 10 um round it, most at the west edge::
+
+    4472 at (60, 60)    2734 at (60, 40)    2420 at (60, 50)
+    2092 at (60, 30)     911 at (60, 70)
+
+Taking the moves out helped the router but did not cure the fence's west
+edge. The cause therefore lies in what changed between place-k (route-g)
+and place-n: the resynthesized netlist (3,893 lines of other drive
+strengths, 3,500 more LVT cells after placement), SLVT repair, the core
+inset and the macros 2.16 um higher, or the image-stream pins. The next
+step is to compare the two placements cell by cell along that edge (pin
+density, members and the nets crossing it) and to route the one change at
+a time that the comparison points to.

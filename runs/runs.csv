@@ -64,3 +64,4 @@ grt-i,9e2bd48,global route,2,,,-61.25,-0.581,-4.79,0,,,on cts-n; -116.81 ps and 
 route-i,29c8239,detailed route,2,,,,,,0,34097 after iteration 1 (stopped),,on grt-i at 14 threads; 54955 34097; 26544 of 28504 listed markers within the fence and 10 um round it; global-route demand 6.4% over grt-f (M5 +26%; M7 3.9x); stopped after 51 min before its ECO round; peak 40.5 GB
 cts-o,119227f (probe),clock tree,2,,,-29.22,-0.246,-8.20,,,,on place-p; stock tree with grouped far sinks; no leaf or gate moves
 grt-j,119227f (probe),global route,2,,,-11.81,-0.063,+8.13,0,,,on cts-o; -96.20 ps before repair; demand 1534606 as grt-i: the moves cost setup but not demand
+route-j,8fe5503 (probe),detailed route (2 iterations),2,,,,,,0,21450 after iteration 1,,on grt-j at 14 threads; 44119 21450; 19089 of 21329 listed markers within the fence and 10 um round it, most at its west edge

@@ -43,8 +43,11 @@ padding cured the packed bins there (place-p holds every bin under 0.75). Route-
 padding, kept 34,097 violations after two iterations at the same place and was
 stopped. Global routing without the clock leaf and gate moves (probe grt-j)
 read -11.8 ps setup and +8.1 ps hold after repair, against -61.3 ps and
--4.8 ps with them, at the same routing demand; its detailed routing (probe
-route-j) tests whether the fence's west edge then routes.
+-4.8 ps with them, at the same routing demand, and the moves were taken
+out. Its detailed routing (probe route-j) still kept 21,450 violations at
+the fence's west edge after two iterations (route-g: 7,447), so the cause
+lies in the placement change since route-g, which the next round compares
+along that edge.
 
 RTL freeze: the RTL is frozen at commit 4647137. The outline is an L in a
 324.00 x 203.04 um box (65,785 um2, the locked goal `die_area_um2`), the L
