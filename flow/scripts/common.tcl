@@ -82,6 +82,19 @@ proc flow_design_rules {} {
 # router kept 2,683 violations). A buffer or inverter whose every load is a
 # fence member, other than a clock pin, joins the fence group before each
 # legalisation, so that it is placed inside the fence beside its loads.
+#
+# Each buffer that joins is first moved to the mean position of its loads,
+# inside the fence. Repair leaves a new buffer beside its driver, often
+# outside the fence (127 of 463 after the placement repair of run place-p).
+# The detailed placer places a group's cells one by one near where they
+# stand, and when one of them finds no site it unplaces the whole group and
+# packs it toward the fence's edges. In runs place-n and place-p that moved
+# 1,823 of 3,131 members by more than 5 um, to 0.81 cell density along the
+# fence's west edge and under 0.2 in its middle (global placement had left
+# 0.36 to 0.67 there), and detailed routing stalled at that edge (runs
+# route-h, route-i, route-j). With the buffers moved first, no member moved
+# more than 5 um (probe dpl-a). fence_legalise checks this at every
+# legalisation.
 proc fence_adopt_buffers {} {
   set group [$::block findGroup regfile_fence]
   if {$group eq "NULL"} {
@@ -119,6 +132,7 @@ proc fence_adopt_buffers {} {
       if {!$inside || $outputs == 0} continue
       $group addInst $inst
       dict set members $inst 1
+      fence_move_to_loads $inst
       incr added
       set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
@@ -128,6 +142,66 @@ proc fence_adopt_buffers {} {
   puts [format "fence_adopt_buffers: %d buffers (%.1f um2) joined the fence group, now %d cells" \
     $adopted $area [llength [$group getInsts]]]
   fence_padding
+}
+
+# Moves a buffer to the mean position of its loads, inside the fence box,
+# on the site and row grid.
+proc fence_move_to_loads {inst} {
+  set box [lindex [[$::block findRegion regfile_fence] getBoundaries] 0]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} continue
+      set bbox [[$load getInst] getBBox]
+      incr sum_x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+      incr sum_y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} return
+  set master [$inst getMaster]
+  set site   [[$master getSite] getWidth]
+  set row    [$master getHeight]
+  set x [expr {$sum_x / $count - [$master getWidth] / 2}]
+  set y [expr {$sum_y / $count - $row / 2}]
+  set x [expr {max([$box xMin], min($x, [$box xMax] - [$master getWidth]))}]
+  set y [expr {max([$box yMin], min($y, [$box yMax] - $row))}]
+  set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+  set y [expr {[$box yMin] + (($y - [$box yMin]) / $row) * $row}]
+  $inst setLocation $x $y
+}
+
+# Legalisation with a check on the fence. The members' positions are noted
+# before detailed_placement; if more than 1% of them then stand more than
+# 5 um from where they were, the placer has packed the group toward the
+# fence's edges (see fence_adopt_buffers), and the stage stops.
+proc fence_legalise {args} {
+  set group [$::block findGroup regfile_fence]
+  if {$group eq "NULL"} {
+    error "fence_legalise: no group regfile_fence"
+  }
+  set before {}
+  foreach inst [$group getInsts] {
+    dict set before $inst [$inst getLocation]
+  }
+  detailed_placement {*}$args
+  set limit [dbu 5.0]
+  set moved 0
+  dict for {inst location} $before {
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $limit} {
+      incr moved
+    }
+  }
+  set members [dict size $before]
+  puts [format "fence_legalise: %d of %d fence members moved more than 5 um" $moved $members]
+  if {$moved > 0.01 * $members} {
+    error "fence_legalise: the detailed placer packed the fence members toward the fence edges ($moved of $members moved more than 5 um)"
+  }
 }
 
 # Register-file fence: padding

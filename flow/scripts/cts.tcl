@@ -189,13 +189,13 @@ report_clock_skew
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-detailed_placement
+fence_legalise
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
 fence_adopt_buffers
-detailed_placement
+fence_legalise
 check_placement -verbose
 estimate_parasitics -placement
 

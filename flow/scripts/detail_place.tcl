@@ -29,13 +29,13 @@ fence_adopt_buffers
 # ----------------------------------------------------------------------------
 # Legalisation and setup repair
 # ----------------------------------------------------------------------------
-detailed_placement
+fence_legalise
 estimate_parasitics -placement
 # Repair every failing endpoint with 20 ps to spare, because wires and the
 # clock tree still take slack after this stage.
 repair_timing -setup -setup_margin 20 -repair_tns 100
 fence_adopt_buffers
-detailed_placement
+fence_legalise
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

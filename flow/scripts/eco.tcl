@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
   }
 }
 fence_adopt_buffers
-detailed_placement
+fence_legalise
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

@@ -46,7 +46,7 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 fence_adopt_buffers
-detailed_placement
+fence_legalise
 
 # The rerouted nets of the repair can leave a gcell or two over by one track
 # (one in the register-file fence after the fanout limit came in), which

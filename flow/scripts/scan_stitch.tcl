@@ -240,7 +240,7 @@ foreach inst [$block getInsts] {
 # Legalise and save
 # ----------------------------------------------------------------------------
 global_connect
-detailed_placement
+fence_legalise
 check_placement -verbose
 
 save_stage
