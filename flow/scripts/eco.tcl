@@ -114,5 +114,48 @@ dict for {name net} $nets {
 puts [format "ECO: %d new or changed cells, %d nets rerouted" [llength $changed] [dict size $nets]]
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# The detailed router can stop with DRT-1231 (a pin without an access point)
+# on a net that the round did not touch, since its old wires block the pin's
+# access. The router's messages go to a file as well; on that error, every
+# net of the named instance loses its wires and the route runs again, up to
+# three times.
+proc eco_detailed_route {reports} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set log [file join $reports eco_route_$attempt.log]
+    if {![catch {tee -file $log {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1}} message]} {
+      return
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $text]
+    if {[llength $pins] == 0} {
+      error "eco_detailed_route: the detailed router stopped ($message) without a pin to free"
+    }
+    foreach {match name} $pins {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco_detailed_route: no instance $name"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        puts "ECO: wires of [$net getName] destroyed for the access of $name"
+      }
+    }
+  }
+  error "eco_detailed_route: the detailed router still stopped after three attempts"
+}
+eco_detailed_route $reports
 check_antennas -report_file $reports/eco_antenna.rpt
