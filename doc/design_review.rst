@@ -229,3 +229,15 @@ showed each and the run or check that covers the fix.
      - serious
      - No session that saves a database extracts it.
      - drc item of the full sign-off
+   * - I8
+     - Repair left buffers that joined the fence group outside the fence
+       (127 of 463); the detailed placer then packed the whole group toward
+       the fence's edges (1,823 of 3,131 members moved more than 5 um, 0.81
+       density at the west edge), and detailed routing stalled there (runs
+       route-h, route-i and route-j).
+     - serious
+     - Each buffer that joins the group is moved to its loads first, and
+       every legalisation stops the stage if more than 1% of the members
+       moved more than 5 um.
+     - probe dpl-b (the check stops on the bad input); place-q and the
+       legalisations of every later stage (0 members moved)

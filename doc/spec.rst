@@ -594,10 +594,12 @@ flip-flops counted as scan flip-flops, rounded up to 2.16 um, and it must
 not exceed 12% of the core. Before each legalisation, every buffer or
 inverter that repair has added and whose loads are all members (other than
 clock pins) joins the group, so that the buffers of the split write nets
-stand inside the fence beside their loads. Other cells, clock gates and
-clock buffers included, stay outside it. Every member is legalised with
+stand inside the fence beside their loads. Such a buffer is first moved to
+the mean position of its loads inside the fence. Other cells, clock gates
+and clock buffers included, stay outside it. Every member is legalised with
 two sites of padding on each side, so that no 5.4 um bin of members is over
-about 0.75 cell density.
+about 0.75 cell density. Every legalisation notes the members' positions
+and stops the stage if more than 1% of them moved more than 5 um.
 
 A fence sized for 65% of the flip-flops alone (25.92 um) left the read and
 write logic piled along its edges at up to 0.97 local density; on that
@@ -613,8 +615,17 @@ routing kept 27,480 violations after two iterations, most along those
 edges (run route-f); at 30% (47.52 um) no bin over the fence and 10 um
 round it exceeds 0.70 (probe place-k). A later placement of the same fence
 (place-n) packed members against its west edge at up to 0.99, and detailed
-routing kept 46,581 violations there after three iterations (run route-h),
-which the padding above cures at placement (place-p, densest bin 0.75).
+routing kept 46,581 violations there after three iterations (run route-h).
+The padding above lowered the densest bin to 0.75 (place-p), but routing
+still stalled at that edge (runs route-i and route-j). The cause was the
+detailed placer: repair had left 127 of the 463 buffers that joined the
+group outside the fence, and when a group cell finds no site near where it
+stands, the placer unplaces the whole group and packs it toward the edges
+of its region. 1,823 of 3,131 members moved more than 5 um, to 0.81 cell
+density in the westmost 2.16 um of the fence and under 0.2 in its middle.
+With each joining buffer moved to its loads first, no member moved more
+than 5 um and the strips over the fence hold 0.30 to 0.55 (place-q; run
+record "The cause: the detailed placer packed the fence group").
 
 =======================  ==============
 item                     value

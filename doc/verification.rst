@@ -197,6 +197,10 @@ check                      what it holds                                       s
                            SDC, SPEF and Liberty in OpenSTA, each in a fresh   functional SDC: the reading stops on
                            session, with the port timing of the model against  warning 366
                            that of the netlist
+``fence_legalise``         in every legalisation of the flow, no more than 1%  place-p's placement stage with the move of
+(flow step)                of the register-file fence members moved more than  joining buffers to their loads left out:
+                           5 um (the placer did not pack the group toward the  2,132 of 3,594 moved, the stage stopped
+                           fence's edges)                                      (probe dpl-b)
 ``make mutant-proofs``     the four surviving mutants equivalent to the        a second, visibly different change for
                            original design (section 3), every proof decided    each proof, each failing with a
                            within its time limit                               counterexample; a 5 s limit, under which

@@ -278,3 +278,71 @@ inset and the macros 2.16 um higher, or the image-stream pins. The next
 step is to compare the two placements cell by cell along that edge (pin
 density, members and the nets crossing it) and to route the one change at
 a time that the comparison points to.
+
+The cause: the detailed placer packed the fence group (dpl-a, dpl-b, place-q)
+=============================================================================
+
+Cell density in strips 2.16 um wide over the fence's full height (47.52 um),
+from a scratch script that sums cell area per strip, showed that global
+placement had spread the members, and that the legalisation of the
+placement stage had packed them against the fence's west and east edges:
+
+==========  =================  ============  ============  ===========
+strip x um  place-p global     place-p       place-q       route-g
+            placement          legalised     legalised     routed
+==========  =================  ============  ============  ===========
+58.96       0.36               0.81          0.38          0.43
+61.12       0.67               0.70          0.55          0.38
+63.28       0.52               0.61          0.50          0.36
+67.60       0.46               0.48          0.45          0.63
+74.08       0.37               0.21          0.38          0.44
+80.56       0.39               0.17          0.42          0.41
+84.88       0.53               0.18          0.50          0.54
+89.20       0.31               0.04          0.30          0.40
+==========  =================  ============  ============  ===========
+
+1,823 of the 3,131 members of place-p's global placement stood more than
+5 um from their place after the stage: those west of about x = 80 um had
+moved west and those east of it had moved east. The detailed placer alone
+on the global placement moved none. With the placement stage's repair first,
+463 repair buffers joined the fence group and 127 of them stood outside the
+fence, where repair had left them beside their drivers. The detailed placer
+places a group's cells one by one near where they stand; when one finds no
+site, it unplaces the whole group and packs it toward the edges of the
+group's region (the brick placement of the OpenROAD detailed placer, read in
+its source). That is the pile that route-h, route-i and route-j could not
+route, and the padding of place-p only softened it.
+
+Fix (commit 9ff5bcf): each buffer that joins the fence group is first moved
+to the mean position of its loads inside the fence, and every legalisation
+(fence_legalise) notes the members' positions and stops the stage if more
+than 1% of them moved more than 5 um.
+
+- Probe dpl-a, place-p's inputs with the move: 0 members moved more than 5 um.
+- Probe dpl-b, the same with the move left out (a bad input for the check):
+  ``fence_legalise: the detailed placer packed the fence members toward the
+  fence edges (2132 of 3594 moved more than 5 um)``, and the stage stopped.
+- place-q, the flow at commit 9ff5bcf, 8 threads: every legalisation of the
+  placement, stitching, tree and global-route stages reported 0 members
+  moved; setup +19.67 ps after placement; over the fence and 10 um round it
+  2 bins of 5.4 um over 0.70, none over 0.85, densest 0.77.
+
+Global routing on the unpacked fence (cts-p, grt-k)
+===================================================
+
+=======================  ==========  ==========  ==========
+item                     grt-f       grt-j       grt-k
+                         (route-g)
+=======================  ==========  ==========  ==========
+setup after repair       -28 ps      -11.81 ps   +4.38 ps
+TNS after repair         -0.24 ns    -0.063 ns   0.000 ns
+hold after repair        +10 ps      +8.13 ps    +10.10 ps
+routing demand           1,440,887   1,534,606   1,471,317
+overflow                 0           0           0
+=======================  ==========  ==========  ==========
+
+The demand came back to within 2.1% of route-g's. The tree stage (cts-p)
+split 26 leaves and added 48 far-sink buffers, and its repair left -14.65 ps
+of setup with 1,872 hold buffers; repair at global routing met setup and hold
+on estimated wires. The full flow from a clean checkout was then started
+from this state (run signoff-e).

@@ -65,3 +65,8 @@ route-i,29c8239,detailed route,2,,,,,,0,34097 after iteration 1 (stopped),,on gr
 cts-o,119227f (probe),clock tree,2,,,-29.22,-0.246,-8.20,,,,on place-p; stock tree with grouped far sinks; no leaf or gate moves
 grt-j,119227f (probe),global route,2,,,-11.81,-0.063,+8.13,0,,,on cts-o; -96.20 ps before repair; demand 1534606 as grt-i: the moves cost setup but not demand
 route-j,8fe5503 (probe),detailed route (2 iterations),2,,,,,,0,21450 after iteration 1,,on grt-j at 14 threads; 44119 21450; 19089 of 21329 listed markers within the fence and 10 um round it, most at its west edge
+dpl-a,a837fa8 (probe),detailed placement (probe),2,,,,,,,,,place-p's global placement and repair; each adopted buffer moved to its loads before legalisation: 0 of 3131 members moved more than 5 um (without the move 1823; 127 of the 463 adopted buffers stood outside the fence)
+dpl-b,9ff5bcf (probe),detailed placement (probe),2,,,,,,,,,fence_legalise on a bad input (the move to the loads left out): stopped with 2132 of 3594 members moved more than 5 um
+place-q,9ff5bcf (work tree),detailed placement,2,,,+19.67,0.00,,,,,8 threads; no fence member moved more than 5 um in any legalisation; 5.4 um bins over the fence and 10 um round it: 2 over 0.70, none over 0.85 (densest 0.77); 2456 nets cross the fence edge
+cts-p,9ff5bcf (work tree),clock tree and repair,2,,,-14.65,-0.036,+14.76,,,,26 leaves split and 48 far-sink buffers; 1872 hold buffers; 111 buffers joined the fence
+grt-k,9ff5bcf (work tree),global route and repair,2,101656,,+4.38,0.00,+10.10,0,,,before repair -62.50 ps; demand 1471317 (route-g's grt-f 1440887; grt-j 1534606); wirelength 1031200 um; 3711 fence members
