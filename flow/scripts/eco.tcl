@@ -123,7 +123,8 @@ global_route -end_incremental -allow_congestion \
 proc eco_detailed_route {reports} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set log [file join $reports eco_route_$attempt.log]
-    if {![catch {tee -file $log {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1}} message]} {
+    set command [list detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
       return
     }
     set handle [open $log]
