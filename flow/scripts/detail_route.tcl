@@ -46,8 +46,10 @@ source [file join [file dirname [info script]] eco.tcl]
 # Fill goes in after routing, and only cells without metal, since decap M1
 # can break spacing to the wires. With decap and fill placed before routing,
 # run route-a still had 14,363 violations after three iterations.
+# SLVT cells need SLVT fillers: with L and R alone, the filler placement
+# stopped with DPL-0050 (no fillers for SLVTN) on run signoff-e's routing.
 set fill {}
-foreach vt {L R} {
+foreach vt {L R SL} {
   lappend fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill
