@@ -346,3 +346,62 @@ split 26 leaves and added 48 far-sink buffers, and its repair left -14.65 ps
 of setup with 1,872 hold buffers; repair at global routing met setup and hold
 on estimated wires. The full flow from a clean checkout was then started
 from this state (run signoff-e).
+
+Full run from a clean checkout (signoff-e, signoff-f)
+=====================================================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` was started on a fresh
+clone of main with ``build/`` linked to an empty folder under /var/cache
+(run signoff-e, commit aef0d4c). Its placement, stitched, tree and
+global-route databases were byte for byte those of place-q, cts-p and
+grt-k (compared with ``cmp``).
+
+Detailed routing (route-k) at 14 threads reached no violation after
+iteration 11 in 67 minutes, against route-g's 19 iterations:
+
+=========  ==========  ==========
+iteration  route-g     route-k
+=========  ==========  ==========
+0          30,917      30,261
+1          7,447       6,163
+2          6,606       5,355
+3          1,498       578
+4          668         155
+last       0 (19)      0 (11)
+=========  ==========  ==========
+
+The ECO round then ran in the same session on the extracted block:
+
+=====================  ============  ============================
+item                   before        after repair (estimated)
+=====================  ============  ============================
+setup at SS            -43.13 ps     +10.41 ps
+TNS                    -1.517 ns     0
+hold at FF             -11.53 ps     +8.06 ps
+slew over 320 ps       22 nets       0
+=====================  ============  ============================
+
+168 cells were new or changed and 421 nets lost their wires. The
+incremental detailed route went 5,168, 300, 135, 17, 3, 3, 0 violations.
+The stage then stopped: the command that the round passes to ``tee`` (to
+keep the router's messages for a DRT-1231 retry) was written in braces, so
+``$reports`` reached the router unsubstituted, and writing its report failed
+(ODB-0269). Nothing of the round was saved. The command is now built as a
+list (commit b987120), tried first in a scratch session with a variable
+path.
+
+Before restarting, the steps after the round were run in scratch sessions
+on the routed block that signoff-e had saved before its round
+(``10_routed_first.odb``): the filler placement stopped with
+``[ERROR DPL-0050] No fillers found for SLVTN``, since repair now places
+SLVT cells and the filler list held only LVT and RVT fillers. SLVT fillers
+were added (commit 63beca5). With them, the fill, the finish stage, the SS
+views, the floorplan check, the scan shift simulation, the four-state check
+and the notch check on the cut GDS passed on that block, and the platform's
+stream step wrote the merged GDS with no orphan cell (its make target then
+failed on a log folder that the scratch work area lacked). Its register-file report read -43.1 ps on the read
+group and -27.4 ps on the write group before the round.
+
+Run signoff-f repeated ``make signoff`` in the same clone after pulling
+those two commits; the stages before routing were reused by their content
+stamps.

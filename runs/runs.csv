@@ -70,3 +70,5 @@ dpl-b,9ff5bcf (probe),detailed placement (probe),2,,,,,,,,,fence_legalise on a b
 place-q,9ff5bcf (work tree),detailed placement,2,,,+19.67,0.00,,,,,8 threads; no fence member moved more than 5 um in any legalisation; 5.4 um bins over the fence and 10 um round it: 2 over 0.70, none over 0.85 (densest 0.77); 2456 nets cross the fence edge
 cts-p,9ff5bcf (work tree),clock tree and repair,2,,,-14.65,-0.036,+14.76,,,,26 leaves split and 48 far-sink buffers; 1872 hold buffers; 111 buffers joined the fence
 grt-k,9ff5bcf (work tree),global route and repair,2,101656,,+4.38,0.00,+10.10,0,,,before repair -62.50 ps; demand 1471317 (route-g's grt-f 1440887; grt-j 1534606); wirelength 1031200 um; 3711 fence members
+route-k,aef0d4c,detailed route and ECO round (in signoff-e),2,,,-43.13 before the round; +10.41 estimated after,-1.517 before the round,-11.53 before; +8.06 estimated,0,0 after iteration 11; ECO route 0,,14 threads; 30261 6163 5355 578 155 52 41 41 2 2 2 0 in 67 min; 168 ECO cells and 421 nets; ECO route 5168 300 135 17 3 3 0; then stopped on ODB-0269 (unsubstituted report path in the retry wrapper); nothing of the round saved; peak 44.0 GB
+signoff-e,aef0d4c,full make signoff from a clean checkout,2,,,,,,,,,stopped in the routing stage (route-k); place-q cts-p and grt-k reproduced byte for byte; the scratch fill on its routed block then stopped on DPL-0050 (no SLVT fillers)
