@@ -62,13 +62,20 @@ repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 8 -skip_buffer_removal
 
+# Unchanged movable cells are locked for the legalisation and set PLACED
+# again after it. Only the cells locked here are released: the taps are
+# LOCKED from the floorplan on, and releasing every LOCKED cell left all
+# 4,396 of them PLACED in run signoff-f, which the floorplan check read as
+# non-members standing in the fence.
 set changed {}
+set locked  {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   } else {
     lappend changed $inst
@@ -76,10 +83,8 @@ foreach inst [$block getInsts] {
 }
 fence_adopt_buffers
 fence_legalise
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 eco_report "after repair"
 
