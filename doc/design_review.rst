@@ -185,35 +185,36 @@ showed each and the run or check that covers the fix.
      - moderate
      - As I1: rows and core agree, and the blocked anchor row of the
        earlier flow is gone.
-     - placement item of the full sign-off, once a routed database of the
-       changed floorplan is signed off
+     - placement item of the full sign-off: passes in run signoff-f
    * - I3
      - One leaf of the ungated ``clk`` tree lay 130 um from its branch and
        clocked a port register 77 ps after the mean (port skew 77.4 ps
        against 50 ps) and the issue registers of the worst setup path (run
        signoff-c).
      - moderate
-     - None yet. Moving far or late leaves and unbalanced clock gates to
-       nearer tree nets after the tree (runs cts-l and cts-n) left setup at
-       -61 to -79 ps at global routing, against -11.8 ps without the moves
-       on the same placement (probe grt-j), and was taken out again.
-     - clocks item of the full sign-off, still open (run signoff-c)
+     - Moving far or late leaves and unbalanced clock gates to nearer tree
+       nets after the tree (runs cts-l and cts-n) left setup at -61 to
+       -79 ps at global routing, against -11.8 ps without the moves on the
+       same placement (probe grt-j), and was taken out again. With the
+       stock tree, grouped far sinks and the unpacked fence, port skew
+       passes.
+     - clocks item of the full sign-off: port skew passes in run signoff-f
    * - I4
      - One gated leaf's far sinks lay on both sides of it, so one buffer at
        their centre left 19 of them up to 108 um away (clock slew 106.7 ps
        against 60 ps at TT, run signoff-c).
      - moderate
      - Far sinks are grouped within 11 um, one buffer a group.
-     - clocks item of the full sign-off, once a routed database of the
-       changed flow is signed off
+     - clocks item of the full sign-off: the far sinks of leaves no longer
+       show in run signoff-f, but four registers that the tree builder left
+       on a branch net read 188.85 ps (open, see I9)
    * - I5
      - The image-stream pins spread over 154 um while the output registers
        stood at its east end, and ``m_axis_tdata[3]`` was driven over 142 um
        (0.368 ns slew against 0.32 ns, run signoff-c).
      - moderate
      - The pins stand in one span centred on the cells of their nets.
-     - electrical item of the full sign-off, once a routed database of
-       the changed flow is signed off
+     - electrical item of the full sign-off: passes in run signoff-f
    * - I6
      - No repair ran after detailed routing, and a new session's detailed
        router treated the ECO as a full routing (runs eco-a and eco-b).
@@ -221,8 +222,9 @@ showed each and the run or check that covers the fix.
      - The ECO round runs at the end of the routing session, on a SPEF
        written in a session of its own, and routes again only the nets that
        it destroyed.
-     - probe eco-c (repair on route-g's extracted block); the slack item
-       of the full sign-off once the round has run with its routing
+     - probe eco-c; run signoff-f: setup -47.0 to -12.7 ps and hold -9.2
+       to +7.9 ps; setup still open (the round times rebuilt nets with
+       wire-load models, so its estimate read 23 ps high)
    * - I7
      - Extraction in a session rewrote the routed wires of its database,
        keeping 253 of 183,205 patch rectangles (probe extract-a).
@@ -241,3 +243,29 @@ showed each and the run or check that covers the fix.
        moved more than 5 um.
      - probe dpl-b (the check stops on the bad input); place-q and the
        legalisations of every later stage (0 members moved)
+   * - I9
+     - The tree builder left ``u_gridder.s3_read_sel[3]`` and three other
+       registers on a second-level branch net of the register tree, 91 um
+       from its driver beside 11 leaf buffers: clock slew 188.85 ps at TT
+       against 60 ps (run signoff-f).
+     - moderate
+     - None yet: registers on a branch net are to move to the nearest leaf
+       net after the tree.
+     - clocks item of the full sign-off, open
+   * - I10
+     - The ECO round set every LOCKED cell PLACED after its legalisation,
+       the floorplan's 4,396 taps included; the floorplan check then read
+       176 taps inside the fence as non-members (run signoff-f).
+     - minor
+     - The round releases only the cells it locked (commit fd28dff).
+     - the floorplan check on the final database, once rerun
+   * - I11
+     - With SLVT cells placed by repair, the filler placement stopped with
+       DPL-0050, no fillers for SLVT (scratch session on signoff-e's routed
+       block); the round's retry wrapper passed the router an unsubstituted
+       report path and stopped the stage after a clean ECO route (run
+       signoff-e).
+     - serious
+     - SLVT fillers in the filler list (commit 63beca5); the command built
+       as a list (commit b987120).
+     - run signoff-f, whose routing stage finished with fill

@@ -318,14 +318,21 @@ Note the following points before using the views.
 9. Status and open items
 ========================
 
-The block is not signed off. The last full ``signoff run`` in both modes
-at SS, TT and FF was made on the route-g database (run signoff-c, commit
-a201389) and passes routing, DRC, LVS, the power grid, IR drop, power and
-gate-level simulation. The flow has since changed (core on the rows, clock
-leaf and gate balance, image-stream pin span, a repair round after detailed
-routing, fence padding), and no routed database of the changed flow has
-been signed off yet. The items open on route-g are listed in
-``signoff/pending`` and in the README's table of targets, with their
-figures: setup -47.0 ps at SS, hold -9.2 ps at FF, port skew 77.4 ps,
-clock slew 106.7 ps at TT, 4 slew misses, placement legality, and the
-register-file read and write paths (-47.0 and -31.7 ps).
+The block is not signed off. The last full run, ``make signoff`` from a
+clean checkout of commit 63beca5 (run signoff-f), passes routing, DRC, LVS,
+the power grid, IR drop (0.81%), power (74.6 mW), gate-level simulation,
+hold at every corner (+7.9 ps at FF), port skew, electrical limits and
+placement legality. Open, with their figures in ``signoff/pending`` and the
+README's table of targets:
+
+- setup at SS, -12.7 ps on ten register-file read paths into lane 1's
+  multiplier operands (0.073 ns in all);
+- clock slew at TT, 188.85 ps on four clock pins of registers left on a
+  branch net of the register tree;
+- the register-file read group of the own slack check (-12.7 ps; the write
+  group reads +10.1 ps);
+- the own floorplan check on the final database, which read the taps as
+  movable after the repair round (fixed in the flow, not yet rerouted).
+
+The views in ``build/flow/views/`` of that run were built from its final
+database. Release 1.0 has not been made.

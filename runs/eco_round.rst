@@ -405,3 +405,63 @@ group and -27.4 ps on the write group before the round.
 Run signoff-f repeated ``make signoff`` in the same clone after pulling
 those two commits; the stages before routing were reused by their content
 stamps.
+
+Result of signoff-f (route-l)
+=============================
+
+Route-l repeated route-k's iterations exactly (30,261 to 0 in twelve
+iterations) and its ECO round (-43.13 ps and -11.53 ps before, an
+estimated +10.41 ps and +8.06 ps after, 168 cells, 421 nets). The ECO route
+went 5,168, 300, 135, 17, 3, 3, 0, and the router's antenna check found no
+net and no pin violation after either route. The stage took 98.8 minutes
+at 14 threads, peak 43.5 GB. 544,493 fillers went in.
+
+The full run then read::
+
+    SIGNOFF FAIL caliper_img (not signed off): 24 passed; failed: placement,
+    electrical; open: slack, clocks
+    fail pending/*: nothing fails under the pending row caliper_img:placement: remove the row
+    fail pending/*: nothing fails under the pending row caliper_img:electrical: remove the row
+    fail setup/func/SS: -0.012683 ns (at least 0), u_sequencer.iss_dst_b[5]$_DFF_P_/QN to
+      g_lane[1].u_lane.g_mult[1].x_im[14]$_DFF_P_/D; 10 of 14376 endpoints miss, by 0.07262 ns in all
+    fail slew/func/TT: 188.85 ps (at most 60), u_gridder.s3_read_sel[3]$_SDFF_PP0_/CLK; 4 of 6507 pins over
+
+==========================  ===================  ===================
+item                        signoff-c (route-g)  signoff-f (route-l)
+==========================  ===================  ===================
+setup at SS                 -47.0 ps, 144 ends   -12.7 ps, 10 ends
+TNS                         -1.47 ns             -0.073 ns
+hold at FF                  -9.2 ps, 25 ends     +7.9 ps
+port skew                   77.4 ps              passes
+clock slew at TT            106.7 ps, 19 pins    188.85 ps, 4 pins
+electrical                  4 pins at SS, 3 FF   passes
+placement legality          30 cells             passes
+drc, lvs, grid, ir, power   pass                 pass (IR 0.81%)
+register-file read / write  -47.0 / -31.7 ps     -12.7 / +10.1 ps
+wire length                 833,539 um           850,960 um
+==========================  ===================  ===================
+
+Causes of what is left, read from the reports and the database:
+
+- Setup: the ten failing endpoints are the register-file read paths of
+  lane 1's multiplier operands, launched by the sequencer's issue
+  registers through the read multiplexer selects. The round's estimate
+  (+10.41 ps) was 23 ps above sign-off's figure: after ``read_spef`` the
+  nets that repair rebuilds have no parasitics, and repair timed them with
+  wire-load models (EST-0027 in the log), so its margin of 10 ps did not
+  cover them. A second round on a fresh extraction, or per-lane copies of
+  the issue registers beside their lanes, are the next steps.
+- Clock slew: ``u_gridder.s3_read_sel[3]`` hangs directly on
+  ``clknet_2_1_0_clk_regs``, a second-level branch net of the register
+  tree that drives 11 leaf buffers, 91 um from its driver; the far-sink
+  step handles only leaf nets. A scratch scan of the final database lists
+  the registers that share a net with clock buffers; registers on a branch
+  net need to move to the nearest leaf net after the tree.
+- Own floorplan check: the ECO round set every LOCKED cell PLACED after its
+  legalisation, including the 4,396 taps, which the floorplan locks; the
+  check then read 176 taps in the fence as non-members standing in it
+  (``TAP_TAPCELL_ROW_103_1_2832 is not a member but stands in the fence``).
+  The round now releases only the cells it locked (commit fd28dff); that
+  has not yet run through routing.
+- Placement and electrical failed only on their stale open rows; the rows
+  are removed.

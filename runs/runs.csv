@@ -72,3 +72,5 @@ cts-p,9ff5bcf (work tree),clock tree and repair,2,,,-14.65,-0.036,+14.76,,,,26 l
 grt-k,9ff5bcf (work tree),global route and repair,2,101656,,+4.38,0.00,+10.10,0,,,before repair -62.50 ps; demand 1471317 (route-g's grt-f 1440887; grt-j 1534606); wirelength 1031200 um; 3711 fence members
 route-k,aef0d4c,detailed route and ECO round (in signoff-e),2,,,-43.13 before the round; +10.41 estimated after,-1.517 before the round,-11.53 before; +8.06 estimated,0,0 after iteration 11; ECO route 0,,14 threads; 30261 6163 5355 578 155 52 41 41 2 2 2 0 in 67 min; 168 ECO cells and 421 nets; ECO route 5168 300 135 17 3 3 0; then stopped on ODB-0269 (unsubstituted report path in the retry wrapper); nothing of the round saved; peak 44.0 GB
 signoff-e,aef0d4c,full make signoff from a clean checkout,2,,,,,,,,,stopped in the routing stage (route-k); place-q cts-p and grt-k reproduced byte for byte; the scratch fill on its routed block then stopped on DPL-0050 (no SLVT fillers)
+route-l,63beca5,detailed route and ECO round (in signoff-f),2,105424,12608,-12.7 (sign-off),-0.073 (sign-off),+7.9 (sign-off),0,0 after iteration 11; ECO route 0,0.523,14 threads; same iterations as route-k; ECO -43.13 to +10.41 ps estimated (168 cells; 421 nets); ECO route 5168 300 135 17 3 3 0; antenna 0; stage 98.8 min; peak 43.5 GB; 544493 fillers; taps left PLACED by the round
+signoff-f,63beca5,full make signoff from a clean checkout,2,105424,12608,-12.7,-0.073,+7.9,0,drc passes,0.523,SIGNOFF FAIL: 24 passed; failed placement and electrical only on stale open rows; open slack (setup at SS -12.7 ps on 10 register-file read paths) and clocks (clock slew 188.85 ps at TT on 4 pins); die area goal 65785 passes; own checks: floorplan fails (taps PLACED); register-file slack fails (read -12.7 ps; write +10.1); scan shift; four-state and notch pass

@@ -11,43 +11,37 @@ outline.
 
 ![routed layout](doc/routed.png)
 
-The picture is the routed design (`make picture`, copied to
-`doc/routed.png`, run route-g); `doc/placed.png` is the placed one.
+The picture is the routed design of run signoff-f (`make picture`, copied
+to `doc/routed.png`); `doc/placed.png` is an earlier placement.
 
-**The block is not signed off.** The last full `signoff run` in both
-modes at SS, TT and FF (run signoff-c, commit a201389, on the routed
-database of run route-g) passes routing, drc, lvs, grid, ir, power and
-gate-level simulation, and stays open on slack, clocks, electrical and
-placement. A second run with the stale open rows removed (run signoff-d,
-commit cf3f4d1) ended SIGNOFF OPEN with 25 checks passed.
+**The block is not signed off.** The last full run, `make signoff` from a
+clean checkout of commit 63beca5 with `build/` linked to an empty folder
+(run signoff-f, `runs/eco_round.rst`), ended SIGNOFF FAIL with 24 checks
+passed. Its two failed checks, placement and electrical, failed only
+because their open rows had become stale: both items now pass, and the rows
+are removed. Still open are setup at SS (-12.7 ps on ten register-file read
+paths) and clock slew at TT (188.85 ps on four clock pins of registers that
+the tree builder left on a branch net). Of the own checks, the register-file
+slack check fails on the same read paths, and the floorplan check fails
+because the ECO round left the taps unlocked (fixed since, commit fd28dff,
+not yet rerun through routing). Release 1.0 has not been made.
 
-Since then the flow has changed, and the changed flow has not yet finished a
-routed database or a sign-off run (`runs/eco_round.rst`):
+What changed since the previous full run (signoff-c, route-g):
 
-- the core is the L inset by one row, so that rows and core agree and the
-  detailed placer's region check can pass without the anchor row of the
-  earlier flow;
-- SLVT views are in the database for timing repair only (0.5% SLVT after
-  placement, run place-p);
-- the image-stream pins stand in one span over the output registers;
+- the detailed placer no longer packs the register-file fence group toward
+  the fence's edges: each repair buffer that joins the group is first moved
+  to its loads, and every legalisation stops the stage if the members moved
+  (this was why routes route-h to route-j stalled at the fence's west edge);
+- the core is the L inset by one row, so that rows and core agree
+  (placement legality now passes);
+- SLVT views are in the database for timing repair only (1.4% SLVT cells);
+- the image-stream pins stand in one span over the output registers
+  (electrical now passes);
 - far sinks of a clock leaf are grouped, each group with its own named
-  buffer (moving far leaves and clock gates after the tree was tried and
-  taken out again, since it cost 50 to 67 ps of setup at global routing);
+  buffer (port skew now passes);
 - a repair round (ECO) runs at the end of the detailed-routing session, on
-  parasitics extracted in a session of its own;
-- the register-file fence's members are legalised with two sites of padding.
-
-The first route of the changed flow (route-h) kept 46,581 router violations
-at the fence's west edge after three iterations and was stopped; the fence
-padding cured the packed bins there (place-p holds every bin under 0.75). Route-i, with the
-padding, kept 34,097 violations after two iterations at the same place and was
-stopped. Global routing without the clock leaf and gate moves (probe grt-j)
-read -11.8 ps setup and +8.1 ps hold after repair, against -61.3 ps and
--4.8 ps with them, at the same routing demand, and the moves were taken
-out. Its detailed routing (probe route-j) still kept 21,450 violations at
-the fence's west edge after two iterations (route-g: 7,447), so the cause
-lies in the placement change since route-g, which the next round compares
-along that edge.
+  parasitics extracted in a session of its own, and routes only the nets it
+  changed (setup -47.0 to -12.7 ps, hold -9.2 to +7.9 ps).
 
 RTL freeze: the RTL is frozen at commit 4647137. The outline is an L in a
 324.00 x 203.04 um box (65,785 um2, the locked goal `die_area_um2`), the L
@@ -59,36 +53,39 @@ assume that the chip feeds every M9 strap of `VDD` and `VSS`.
 
 ## Targets and measured results
 
-Sign-off figures are those of run signoff-c on route-g; the table names the
-run of every other figure.
+Sign-off figures are those of run signoff-f (clean checkout of commit
+63beca5, routed database of route-l); the table names the run of every
+other figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, slack >= 0 | -47.0 ps, 144 of 14,376 endpoints, TNS -1.47 ns, extracted | signoff-c, commit a201389 |
-| hold at FF | slack >= 0 | -9.2 ps, 25 endpoints (u_sequencer.drop_count to s_axil_rdata) | signoff-c |
-| repair after routing | setup and hold met | on route-g's extracted block, repair alone estimated -47.0 to -10.3 ps setup and -13.4 to +8.0 ps hold (463 cells); not yet run with its routing | probe eco-c |
-| detailed routing | no violation | 0 router violations after 20 iterations | route-g |
-| DRC (kit deck) | none | passes | signoff-c |
-| LVS (pins and nets) | clean | passes | signoff-c |
-| IR drop, static | at most 3% | VDD 0.81%, VSS 0.78% | signoff-c |
-| power | reported | 74.6 mW on the workload | signoff-c |
-| electrical | Liberty and SDC limits | 4 pins over 0.32 ns slew at SS (worst 0.368 ns on a 142 um output net), 3 at FF | signoff-c |
-| clocks | port skew 50 ps, clock slew 60 ps | 77.4 ps skew at SS (core_rst_regfile); 106.7 ps slew at TT on 19 pins | signoff-c |
-| placement legality | legal | fails on 30 fence members in the fence's top row (core and rows disagreed); the changed floorplan puts the core on the rows | signoff-c |
-| gate-level simulation | every test, every start | passes | signoff-c |
-| equivalence, RTL, structure, crossings, size | pass | pass | signoff-c |
-| cycles per sample | at most 19,500 | 18,604 | signoff-c |
-| die area | at most 65,785 um2 | 324.00 x 203.04 um box | floorplan of place-p |
-| cells | 100,000 planned | 96,722 at synthesis | synth-c |
-| starting utilisation | 50% | 0.498 over the core at the floorplan; 0.506 stitched | place-p (own floorplan check) |
-| SLVT share | at most 35% of cells | 0.5% | place-p (own floorplan check) |
-| register-file region | at most 12% of the core | 4.6% (47.52 um fence) | place-p (own floorplan check) |
-| register-file read / write slack | >= 0, no exception | widened own check at SS: read -47.0 ps (33 endpoints), write -31.7 ps (75 endpoints), clock-gate enables +79.7 ps; no exception | route-g views, `make regfile-slack` |
-| scan chains | 8, no clock mixed | 7 on clk (911 or 912 flops), 1 on lite_clk (125) | place-p (own floorplan check); shift simulation on route-g |
-| four-state reset check | no unknown control output | passes | synth-c netlist; route-g netlist |
-| coverage | 90% lines and branches | passes | signoff-c |
-| mutants | 26 of 30, 14 of 20 | passes (28 of 30, 18 of 20); the four survivors are proved equivalent, one within an assumed range (`make mutant-proofs`) | signoff-c; proofs at commit f0009cd |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; abstract and GDS free of the notch; read back in fresh sessions | route-g views (`runs/views_readback.rst`) |
+| core clock at SS, setup | 1.0 ns, slack >= 0 | -12.7 ps, 10 of 14,376 endpoints, 0.073 ns in all, all on register-file read paths; open | signoff-f, commit 63beca5 |
+| hold at FF | slack >= 0 | +7.9 ps; met at every corner | signoff-f |
+| repair after routing | setup and hold met | ECO round in the routing session: -43.1 ps to an estimated +10.4 ps setup, -11.5 to +8.1 ps hold, 168 cells, 421 nets rerouted to 0 violations; sign-off then read -12.7 ps setup | route-l in signoff-f |
+| detailed routing | no violation | 0 router violations after 12 iterations (67 min at 14 threads in route-k, the same sequence in route-l), 0 after the ECO route | route-l |
+| DRC (kit deck) | none | passes | signoff-f |
+| LVS (pins and nets) | clean | passes | signoff-f |
+| antennas | none | 0 net and 0 pin violations (router's check; the kit has no antenna rules for sign-off) | route-l |
+| IR drop, static | at most 3% | 0.81% (5.66 mV), worst of VDD and VSS | signoff-f |
+| power | reported | 74.6 mW on the workload | signoff-f |
+| electrical | Liberty and SDC limits | passes | signoff-f |
+| clocks | port skew 50 ps, clock slew 60 ps | port skew passes; clock slew 188.85 ps at TT on 4 of 6,507 pins (u_gridder.s3_read_sel[3] on a branch net); open | signoff-f |
+| placement legality | legal | passes | signoff-f |
+| gate-level simulation | every test, every start | passes | signoff-f |
+| equivalence, RTL, structure, crossings, size, macros, grid, corners, parasitics, constraints | pass | pass | signoff-f |
+| cycles per sample | at most 19,500 | 18,604 | signoff-f |
+| die area | at most 65,785 um2 | 65,785 um2 box (324.00 x 203.04 um); the goal passes | signoff-f |
+| cells | 100,000 planned | 96,722 at synthesis; 105,424 placed cells without fill | signoff-f; own floorplan check on its final database |
+| starting utilisation | 50% | 0.498 over the core at the floorplan | place-q (own floorplan check) |
+| SLVT share | at most 35% of cells | 1.4% | signoff-f (own floorplan check) |
+| register-file region | at most 12% of the core | 4.6% (47.52 um fence) | signoff-f (own floorplan check) |
+| register-file read / write slack | >= 0, no exception | widened own check at SS: read -12.7 ps (10 endpoints), write +10.1 ps, clock-gate enables +41.1 ps; no exception; open | signoff-f views, `make regfile-slack` |
+| floorplan, fence and chain check on the final database | pass | fails: the ECO round left the 4,396 taps PLACED, and 176 inside the fence read as non-members; fixed in commit fd28dff, not yet rerun | signoff-f, `make final-floorplan` |
+| scan chains | 8, no clock mixed | 7 on clk (911 or 912 flops), 1 on lite_clk (125); shift simulation passes with its self-test | signoff-f |
+| four-state reset check | no unknown control output | passes | signoff-f netlist |
+| coverage | 90% lines and branches | passes | signoff-f |
+| mutants | 26 of 30, 14 of 20 | passes (28 of 30, 18 of 20); the four survivors are proved equivalent, one within an assumed range (`make mutant-proofs`) | signoff-f; proofs at commit f0009cd |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written from the final database; abstract and GDS free of the notch (`make views-notch` passes) | signoff-f |
 
 Run names refer to `runs/runs.csv`; the records in `runs/` give the causes
 and fixes.
@@ -96,18 +93,18 @@ and fixes.
 Closed: the datasheet, interface and review table; the reference model; the
 RTL at full size with `LANES` = 2, frozen; the testbench with coverage and
 mutants above their bars, and proofs of the four surviving mutants; the
-constraints by mode; the flow from synthesis to GDS and views, now with a
-repair round in the routing session; routing, drc, lvs, grid, ir, power and
-gate-level simulation on route-g; the hand-off views with the notch rules.
+constraints by mode; the flow from synthesis to GDS and views with a repair
+round in the routing session; on signoff-f: routing, drc, lvs, grid, ir,
+power, gate-level simulation, hold, port skew, electrical and placement
+legality; the hand-off views with the notch rules.
 
-Open (`signoff/pending` and the table above): setup and hold; the clock
-port skew and slew; the slew misses; placement legality until a routed
-database of the changed floorplan is signed off; the register-file read
-and write paths; a routed, repaired and signed-off database of the changed
-flow; a clean-checkout `make signoff` and release 1.0. The weaknesses found
-on the way are listed in `runs/eco_round.rst`, `runs/views_readback.rst`,
-the verification notes (mutant 8 rests on an assumed range) and the
-integration notes.
+Open (`signoff/pending` and the table above): setup at SS on ten
+register-file read paths from the sequencer's issue registers; clock slew
+on four registers left on a branch net; the register-file slack check on
+the same read paths; the floorplan check on the final database until the
+tap fix is routed again; release 1.0. The weaknesses found on the way are
+listed in `runs/eco_round.rst`, `runs/views_readback.rst`, the verification
+notes (mutant 8 rests on an assumed range) and the integration notes.
 
 ## Building
 
@@ -143,8 +140,9 @@ routing run on `THREADS` (8); detailed routing and the ECO round on
 `ROUTE_THREADS` (14), since the router repeats exactly only at a fixed
 count. Detailed routing alone took 3 h 44 min and 38 GB at 10 threads (run
 route-d), an iteration 15 to 25 minutes and up to 39 GB at 14 (run
-route-e), and the whole stage 1 h 47 min at 14 threads, peak 39.7 GB (run
-route-g). The routing stage ends with its repair round.
+route-e), the whole stage 1 h 47 min at 14 threads, peak 39.7 GB (run
+route-g), and 1 h 39 min with its repair round, peak 43.5 GB (run route-l,
+in signoff-f). The routing stage ends with its repair round.
 
 ## Layout of the repository
 
