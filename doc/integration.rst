@@ -12,7 +12,7 @@ quarter is left to the chip (section 7).
 
 The block is not signed off. The open items are listed in section 9, and
 the views of section 8 come from the best routed database so far (run
-route-g).
+route-l, made in the clean-checkout run signoff-f).
 
 The table below gives the outline as the chip sees it. Coordinates in this
 chapter are in um from the block's southwest corner.
@@ -124,7 +124,8 @@ datasheet, section 7, Clocks, resets and modes). The chip must therefore
 balance the two pins against each other and must not offset one pin by the
 difference of the insertion delays. The table below gives the insertion
 delays from each pin to the register clock pins as the models of run
-route-g state them (rising edge).
+route-g state them (rising edge); they were not read again from the views
+of run signoff-f.
 
 ======  ===============  ===============  =====================  =====================
 corner  ``clk`` min      ``clk`` max      ``s_axil_aclk`` min    ``s_axil_aclk`` max
@@ -134,8 +135,9 @@ TT      277 ps           407 ps           329 ps                 354 ps
 FF      223 ps           341 ps           259 ps                 280 ps
 ======  ===============  ===============  =====================  =====================
 
-The worst hold path of run signoff-c runs from ``clk`` to ``lite_clk``
-(section 9), with the 25 ps already included.
+In run signoff-c the worst hold path ran from ``clk`` to ``lite_clk``, with
+the 25 ps already included; in run signoff-f hold is met at every corner
+(+7.9 ps at FF).
 
 4. Resets
 =========
@@ -165,7 +167,7 @@ Until the first reset of each domain has reached its registers, two rising
 edges of its clock after it is asserted, the outputs are undefined and no
 transfer may be taken from them. Both resets must therefore be asserted
 after power-up. The four-state check on the routed netlist (``make checks``
-after run route-g) finds no control output unknown after both resets.
+after runs route-g and signoff-f) finds no control output unknown after both resets.
 Accesses that meet a reset are given in the interface description, section
 6 (Shared resources).
 
@@ -175,7 +177,7 @@ Accesses that meet a reset are given in the interface description, section
 Full scan uses eight chains from ``scan_in[c]`` to ``scan_out[c]``. Chains
 0 to 6 hold the ``clk`` flip-flops and chain 7 the ``lite_clk`` flip-flops,
 so no chain mixes the clocks. The table below gives the lengths stitched in
-the route-g database. A pattern leaves ``scan_out[c]`` after as many shift
+the route-g and signoff-f databases. A pattern leaves ``scan_out[c]`` after as many shift
 cycles as the chain has flip-flops, inverted when that number is odd
 (datasheet, section 7).
 
@@ -207,7 +209,7 @@ stays low in functional mode. The constraints define no capture
 mode. The order of every chain is written by ``make stitch`` to
 ``build/flow/scan_chains.tsv`` (chain, position, instance, clock). The scan
 shift simulation through every chain passes on the routed netlist
-(``make checks`` after run route-g).
+(``make checks`` after runs route-g and signoff-f).
 
 6. Supply and power
 ===================
@@ -237,7 +239,8 @@ sign-off run.
 =======================  ======================  ==========  ==========
 figure                   value                   limit       run
 =======================  ======================  ==========  ==========
-power, workload          74.6 mW                 none        signoff-c
+power, workload          74.6 mW                 none        signoff-f
+static IR drop, worst    0.81% (5.7 mV)          3%          signoff-f
 static IR drop, ``VDD``  0.81% (5.7 mV)          3%          signoff-c
 static IR drop, ``VSS``  0.78% (5.5 mV)          3%          signoff-c
 =======================  ======================  ==========  ==========
@@ -272,7 +275,8 @@ calibration memory in the notch must let it overlap the block's box.
 final database, one OpenROAD session for each corner in the functional mode
 and one at SS for the shift mode. The GDS comes from ``make gds`` and is cut
 free of the notch. The views of route-g were read back in fresh sessions
-(``make views-readback``, record ``runs/views_readback.rst``).
+(``make views-readback``, record ``runs/views_readback.rst``), and those of
+run signoff-f again by its ``make checks``, which passed.
 
 ===================================  ========  ============================================
 view                                 corner    use

@@ -85,7 +85,7 @@ other figure.
 | four-state reset check | no unknown control output | passes | signoff-f netlist |
 | coverage | 90% lines and branches | passes | signoff-f |
 | mutants | 26 of 30, 14 of 20 | passes (28 of 30, 18 of 20); the four survivors are proved equivalent, one within an assumed range (`make mutant-proofs`) | signoff-f; proofs at commit f0009cd |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written from the final database; abstract and GDS free of the notch (`make views-notch` passes) | signoff-f |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written from the final database; abstract and GDS free of the notch (`make views-notch` passes); read back in fresh sessions (`make views-readback` passes) | signoff-f |
 
 Run names refer to `runs/runs.csv`; the records in `runs/` give the causes
 and fixes.
