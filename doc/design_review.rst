@@ -249,9 +249,10 @@ showed each and the run or check that covers the fix.
        from its driver beside 11 leaf buffers: clock slew 188.85 ps at TT
        against 60 ps (run signoff-f).
      - moderate
-     - None yet: registers on a branch net are to move to the nearest leaf
-       net after the tree.
-     - clocks item of the full sign-off, open
+     - The far-sink step splits register sinks off branch nets too, each
+       group with its own buffer.
+     - probes cts-q and grt-l (no register more than 45 um from its clock
+       driver); clocks item of the full sign-off, open until routed
    * - I10
      - The ECO round set every LOCKED cell PLACED after its legalisation,
        the floorplan's 4,396 taps included; the floorplan check then read

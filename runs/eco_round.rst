@@ -465,3 +465,31 @@ Causes of what is left, read from the reports and the database:
   has not yet run through routing.
 - Placement and electrical failed only on their stale open rows; the rows
   are removed.
+
+The same build was run through ``signoff run`` again from commit 9dc07ae,
+whose open rows no longer hold placement and electrical (run signoff-g)::
+
+    SIGNOFF OPEN caliper_img (not signed off): 27 passed; open: slack, clocks
+
+Registers on branch nets (probes cts-q, grt-l)
+==============================================
+
+The far-sink step of the tree stage looked only at leaf nets. It now also
+takes the register sinks of branch nets (nets that drive clock buffers),
+and leaves the buffer loads where they are. A scan of signoff-f's final
+database found 17 registers more than 45 um from the driver of their clock
+net (among them ``u_gridder.s3_read_sel[3]`` at 91 um and
+``g_lane[1].u_lane.partial_store_q`` at 118 um); on the probe's
+global-routed database there were none.
+
+=======================  ==========  ==========
+item                     grt-k       grt-l
+=======================  ==========  ==========
+nets split, buffers      26, 48      38, 63
+setup after repair       +4.38 ps    +1.91 ps
+hold after repair        +10.10 ps   +5.89 ps
+routing demand           1,471,317   1,470,648
+=======================  ==========  ==========
+
+The change has not been routed or signed off yet. The clock slew at TT,
+which only sign-off reads, is therefore still the figure of signoff-f.

@@ -74,3 +74,6 @@ route-k,aef0d4c,detailed route and ECO round (in signoff-e),2,,,-43.13 before th
 signoff-e,aef0d4c,full make signoff from a clean checkout,2,,,,,,,,,stopped in the routing stage (route-k); place-q cts-p and grt-k reproduced byte for byte; the scratch fill on its routed block then stopped on DPL-0050 (no SLVT fillers)
 route-l,63beca5,detailed route and ECO round (in signoff-f),2,105424,12608,-12.7 (sign-off),-0.073 (sign-off),+7.9 (sign-off),0,0 after iteration 11; ECO route 0,0.523,14 threads; same iterations as route-k; ECO -43.13 to +10.41 ps estimated (168 cells; 421 nets); ECO route 5168 300 135 17 3 3 0; antenna 0; stage 98.8 min; peak 43.5 GB; 544493 fillers; taps left PLACED by the round
 signoff-f,63beca5,full make signoff from a clean checkout,2,105424,12608,-12.7,-0.073,+7.9,0,drc passes,0.523,SIGNOFF FAIL: 24 passed; failed placement and electrical only on stale open rows; open slack (setup at SS -12.7 ps on 10 register-file read paths) and clocks (clock slew 188.85 ps at TT on 4 pins); die area goal 65785 passes; own checks: floorplan fails (taps PLACED); register-file slack fails (read -12.7 ps; write +10.1); scan shift; four-state and notch pass
+signoff-g,9dc07ae (build of signoff-f),full signoff run on signoff-f's build with the stale rows removed,2,105424,12608,-12.7,-0.073,+7.9,0,drc passes,0.523,SIGNOFF OPEN: 27 passed; open slack (setup at SS -12.7 ps on 10 endpoints) and clocks (clock slew 188.85 ps at TT on 4 pins); the open rows match what fails
+cts-q,working tree of the clocking change (probe),clock tree and repair,2,,,-14.65,-0.043,,,,,far register sinks of branch nets split off as well: 38 nets split and 63 far-sink buffers (cts-p: 26 and 48)
+grt-l,working tree of the clocking change (probe),global route and repair,2,,,+1.91,0.00,+5.89,0,,,on cts-q; demand 1470648 (grt-k 1471317); no register more than 45 um from the driver of its clock net (17 in signoff-f's final database)

@@ -70,7 +70,11 @@ proc report_stage {} {
 # flops 134 um away, whose clock edge took 108 ps at TT against the 60 ps
 # limit. One buffer at the centre of all far sinks, as in run signoff-c, still
 # left 19 of them up to 108 um from it (106.7 ps), since they lay on both
-# sides of the leaf.
+# sides of the leaf. The tree builder also leaves a few registers directly on
+# branch nets, beside the next level's buffers: in run signoff-f
+# u_gridder.s3_read_sel[3] hung on a second-level branch 91 um from its
+# driver (188.85 ps at TT). Register sinks of branch nets are therefore
+# split off in the same way; buffer loads stay where they are.
 proc split_far_leaves {limit_um} {
   set limit  [dbu $limit_um]
   set reach  [expr {$limit / 4}]
@@ -81,17 +85,10 @@ proc split_far_leaves {limit_um} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $driver && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 0
-      }
-    }
-    if {!$leaf} continue
     lassign [$driver getAvgXY] found driver_x driver_y
     set far {}
     foreach iterm [$net getITerms] {
-      if {$iterm eq $driver} continue
+      if {$iterm eq $driver || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
       lassign [$iterm getAvgXY] found x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance > $limit} {

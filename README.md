@@ -19,7 +19,8 @@ clean checkout of commit 63beca5 with `build/` linked to an empty folder
 (run signoff-f, `runs/eco_round.rst`), ended SIGNOFF FAIL with 24 checks
 passed. Its two failed checks, placement and electrical, failed only
 because their open rows had become stale: both items now pass, and the rows
-are removed. Still open are setup at SS (-12.7 ps on ten register-file read
+are removed. The same build, run again with the rows removed (run
+signoff-g, commit 9dc07ae), ended SIGNOFF OPEN with 27 checks passed. Still open are setup at SS (-12.7 ps on ten register-file read
 paths) and clock slew at TT (188.85 ps on four clock pins of registers that
 the tree builder left on a branch net). Of the own checks, the register-file
 slack check fails on the same read paths, and the floorplan check fails
@@ -100,7 +101,8 @@ legality; the hand-off views with the notch rules.
 
 Open (`signoff/pending` and the table above): setup at SS on ten
 register-file read paths from the sequencer's issue registers; clock slew
-on four registers left on a branch net; the register-file slack check on
+on four registers left on a branch net (the tree stage now splits such
+registers off, probe grt-l, not yet routed); the register-file slack check on
 the same read paths; the floorplan check on the final database until the
 tap fix is routed again; release 1.0. The weaknesses found on the way are
 listed in `runs/eco_round.rst`, `runs/views_readback.rst`, the verification
