@@ -493,3 +493,38 @@ routing demand           1,471,317   1,470,648
 
 The change has not been routed or signed off yet. The clock slew at TT,
 which only sign-off reads, is therefore still the figure of signoff-f.
+
+Rounds on fresh extractions (probes measure-a, eco2-a, ecotest-a)
+=================================================================
+
+signoff-f's round estimated +10.4 ps of setup after its repair, and
+sign-off read -12.7 ps. The flow's own extraction of signoff-f's routed
+database (``spef.tcl`` on its ``10_routed.odb``, then the routing stage's
+constraints and both corners, probe measure-a) reads the same figure and
+the same worst path as sign-off::
+
+    worst slack max -12.68
+    worst slack min 7.94
+    ... u_sequencer.iss_dst_b[5]$_DFF_P_/CLK ... fanout7324/Y -> place4774/A:
+        slew 177.3 ps, wire 58.6 ps ... g_lane[1].u_lane.g_mult[1].x_im[14]$_DFF_P_/D
+    -12.7   slack (VIOLATED)
+
+The 58.6 ps wire on ``fanout7324``'s net is one that the round rebuilt:
+repair timed it with wire-load models (EST-0027), not with its routing.
+The error therefore lies on the nets that a round changes, and the next
+extraction sees them. Repair on that extraction (probe eco2-a, the round's
+margins, no routing) reached +15.2 ps setup and +8.0 ps hold by resizing 63
+cells and inserting 1 buffer and 1 hold buffer, a far smaller change than
+the first round's 168 cells and 421 nets.
+
+The ECO stage is now a loop: each round extracts
+the routed block in a session of its own, times it, and stops once setup
+and hold are met at both loaded corners with no slew or capacitance
+violator; otherwise it repairs, legalises and routes the changed nets in
+the routing session, up to three rounds (``ECO_ROUNDS``). Probe ecotest-a
+ran the loop's Tcl on signoff-f's routed block with the two routers
+stubbed out and one round allowed, to check its logic before a full route.
+In ecotest-a the round changed 32 cells and 87 nets to an estimate of
++10.1 ps, legalised with no fence member moved, extracted again and left
+the loop; its second extraction holds the unrouted nets and gives no
+figure. The loop has not yet run with the real routers.

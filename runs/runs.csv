@@ -77,3 +77,6 @@ signoff-f,63beca5,full make signoff from a clean checkout,2,105424,12608,-12.7,-
 signoff-g,9dc07ae (build of signoff-f),full signoff run on signoff-f's build with the stale rows removed,2,105424,12608,-12.7,-0.073,+7.9,0,drc passes,0.523,SIGNOFF OPEN: 27 passed; open slack (setup at SS -12.7 ps on 10 endpoints) and clocks (clock slew 188.85 ps at TT on 4 pins); the open rows match what fails
 cts-q,working tree of the clocking change (probe),clock tree and repair,2,,,-14.65,-0.043,,,,,far register sinks of branch nets split off as well: 38 nets split and 63 far-sink buffers (cts-p: 26 and 48)
 grt-l,working tree of the clocking change (probe),global route and repair,2,,,+1.91,0.00,+5.89,0,,,on cts-q; demand 1470648 (grt-k 1471317); no register more than 45 um from the driver of its clock net (17 in signoff-f's final database)
+measure-a,d47b1f9 (build of signoff-f),flow extraction and timing of signoff-f's routed database (probe),2,,,-12.68,-0.073,+7.94,,,,spef.tcl then both corners: the same worst setup and endpoint as sign-off; the first round's estimate (+10.4 ps) read 23 ps high on the nets it rebuilt
+eco2-a,d47b1f9 (build of signoff-f),repair on measure-a's extraction without routing (probe),2,,,+15.23,0.00,+8.01,,,,setup margin 15 ps: 63 cells resized; 1 buffer and 1 hold buffer inserted; estimate only
+ecotest-a,working tree of the ECO loop (probe),ECO loop logic with both routers stubbed (probe),2,,,+10.06,0.00,+8.01,,,,one round allowed on signoff-f's routed block without fill: 32 cells and 87 nets; the loop extracted again and stopped; the second extraction is of unrouted nets and is no figure

@@ -5,17 +5,34 @@
 # and $reports set there.
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Rounds
 # ----------------------------------------------------------------------------
-# The routed block is extracted from the database just written, in a
+# Each round extracts the routed block, times it on the extraction, and
+# stops when setup and hold are met at every loaded corner with no slew or
+# capacitance violator; otherwise it repairs and routes the changed nets
+# incrementally. Repair times the nets that it rebuilds without their
+# routing (EST-0027), so one round's estimate reads high: in run signoff-f
+# the round estimated +10.4 ps of setup, and the next extraction of its
+# result (probe measure-a) read -12.7 ps, as sign-off did. The next round
+# sees those nets extracted. ECO_ROUNDS caps the repairs (3).
+set eco_rounds 3
+if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
+  set eco_rounds $::env(ECO_ROUNDS)
+}
+
+# The routed block is extracted from a database written just before, in a
 # session of its own (spef.tcl), since extraction here would rewrite the
-# wires that the router holds.
-set spef [file join $out 10_routed.spef]
-exec env STAGE_IN=[file rootname $::env(STAGE_OUT)]_first.odb SPEF=$spef THREADS=$::env(THREADS) \
-  openroad -no_init -threads $::env(THREADS) -exit [file join [file dirname [info script]] spef.tcl] \
-  >@ stdout 2>@ stderr
-foreach corner $corners {
-  read_spef -corner $corner $spef
+# wires that the router holds. The last extraction is kept as
+# 10_routed.spef.
+set scripts [file dirname [info script]]
+proc eco_parasitics {odb} {
+  set spef [file join $::out 10_routed.spef]
+  exec env STAGE_IN=$odb SPEF=$spef THREADS=$::env(THREADS) \
+    openroad -no_init -threads $::env(THREADS) -exit [file join $::scripts spef.tcl] \
+    >@ stdout 2>@ stderr
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc eco_report {label} {
@@ -26,19 +43,22 @@ proc eco_report {label} {
   report_tns -min
   report_check_types -max_slew -max_capacitance -violators
 }
-eco_report "before repair"
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# Cells before the change, so that only new and resized cells move in
-# legalisation.
-set before {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Met when setup and hold slack are not negative and no pin breaks a slew
+# or capacitance limit.
+proc eco_met {} {
+  set setup [sta::worst_slack -max]
+  set hold  [sta::worst_slack -min]
+  set slew  [sta::max_slew_violation_count]
+  set cap   [sta::max_capacitance_violation_count]
+  puts [format "ECO state: setup %.2f, hold %.2f, slew violators %d, capacitance violators %d" \
+    $setup $hold $slew $cap]
+  return [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0}]
 }
 
+# ----------------------------------------------------------------------------
+# Repair and incremental routing of one round
+# ----------------------------------------------------------------------------
 # The pins of each signal net, to find nets that gained or lost a pin
 proc net_pins {} {
   set pins {}
@@ -52,83 +72,16 @@ proc net_pins {} {
   }
   return $pins
 }
-set pins_before [net_pins]
-
-# Nets that repair rebuilds are estimated from their new global routes. The
-# margins cover the extraction of those nets, which this round does not
-# repeat.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 5
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 8 -skip_buffer_removal
-
-# Unchanged movable cells are locked for the legalisation and set PLACED
-# again after it. Only the cells locked here are released: the taps are
-# LOCKED from the floorplan on, and releasing every LOCKED cell left all
-# 4,396 of them PLACED in run signoff-f, which the floorplan check read as
-# non-members standing in the fence.
-set changed {}
-set locked  {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-fence_adopt_buffers
-fence_legalise
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-eco_report "after repair"
-
-# ----------------------------------------------------------------------------
-# Incremental routing
-# ----------------------------------------------------------------------------
-# The router keeps the wires of every net that still has them and routes
-# only the rest in its first passes. Every net on a new, resized or moved
-# cell, and every net that gained or lost a pin (a removed buffer), loses
-# its wires, since the incremental global router passes over a net whose
-# pins stay in their gcells, and the old wires would miss the new pin.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set nets $name [$block findNet $name]
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts [format "ECO: %d new or changed cells, %d nets rerouted" [llength $changed] [dict size $nets]]
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/eco_congestion.rpt
 
 # The detailed router can stop with DRT-1231 (a pin without an access point)
 # on a net that the round did not touch, since its old wires block the pin's
 # access. The router's messages go to a file as well; on that error, every
 # net of the named instance loses its wires and the route runs again, up to
 # three times.
-proc eco_detailed_route {reports} {
+proc eco_detailed_route {reports round} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set log [file join $reports eco_route_$attempt.log]
-    set command [list detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1]
+    set log [file join $reports eco_route_${round}_$attempt.log]
+    set command [list detailed_route -output_drc [file join $reports eco_drc_$round.rpt] -verbose 1]
     if {![catch {tee -file $log $command} message]} {
       return
     }
@@ -163,5 +116,102 @@ proc eco_detailed_route {reports} {
   }
   error "eco_detailed_route: the detailed router still stopped after three attempts"
 }
-eco_detailed_route $reports
-check_antennas -report_file $reports/eco_antenna.rpt
+
+proc eco_repair {round} {
+  # Cells before the change, so that only new and resized cells move in
+  # legalisation.
+  set before {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  set pins_before [net_pins]
+
+  # Repair times the nets that it rebuilds without their routing; the
+  # margins and the next round's extraction cover them.
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 5
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 8 -skip_buffer_removal
+
+  # Unchanged movable cells are locked for the legalisation and set PLACED
+  # again after it. Only the cells locked here are released: the taps are
+  # LOCKED from the floorplan on, and releasing every LOCKED cell left all
+  # 4,396 of them PLACED in run signoff-f, which the floorplan check read as
+  # non-members standing in the fence.
+  set changed {}
+  set locked  {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  fence_adopt_buffers
+  fence_legalise
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  eco_report "round $round, estimate after repair"
+
+  # Incremental routing. The router keeps the wires of every net that still has them and routes
+  # only the rest in its first passes. Every net on a new, resized or moved
+  # cell, and every net that gained or lost a pin (a removed buffer), loses
+  # its wires, since the incremental global router passes over a net whose
+  # pins stay in their gcells, and the old wires would miss the new pin.
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set nets $name [$::block findNet $name]
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "ECO round %d: %d new or changed cells, %d nets rerouted" $round [llength $changed] [dict size $nets]]
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::reports/eco_congestion_$round.rpt
+
+  eco_detailed_route $::reports $round
+  check_antennas -report_file $::reports/eco_antenna_$round.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+set round 1
+set odb [file rootname $::env(STAGE_OUT)]_first.odb
+while 1 {
+  eco_parasitics $odb
+  eco_report "round $round, before repair"
+  if {[eco_met]} {
+    puts "ECO: met before round $round's repair"
+    break
+  }
+  if {$round > $eco_rounds} {
+    puts "ECO: not met after $eco_rounds rounds"
+    break
+  }
+  eco_repair $round
+  set odb [file rootname $::env(STAGE_OUT)]_eco$round.odb
+  write_db $odb
+  incr round
+}
