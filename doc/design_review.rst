@@ -185,7 +185,8 @@ showed each and the run or check that covers the fix.
      - moderate
      - As I1: rows and core agree, and the blocked anchor row of the
        earlier flow is gone.
-     - placement item of the full sign-off: passes in run signoff-f
+     - placement item of the full sign-off: passes in runs signoff-f and
+       signoff-h
    * - I3
      - One leaf of the ungated ``clk`` tree lay 130 um from its branch and
        clocked a port register 77 ps after the mean (port skew 77.4 ps
@@ -199,6 +200,7 @@ showed each and the run or check that covers the fix.
        stock tree, grouped far sinks and the unpacked fence, port skew
        passes.
      - clocks item of the full sign-off: port skew passes in run signoff-f
+       and in run signoff-h (45.5 ps at SS against 50 ps)
    * - I4
      - One gated leaf's far sinks lay on both sides of it, so one buffer at
        their centre left 19 of them up to 108 um away (clock slew 106.7 ps
@@ -206,15 +208,16 @@ showed each and the run or check that covers the fix.
      - moderate
      - Far sinks are grouped within 11 um, one buffer a group.
      - clocks item of the full sign-off: the far sinks of leaves no longer
-       show in run signoff-f, but four registers that the tree builder left
-       on a branch net read 188.85 ps (open, see I9)
+       show in run signoff-f; with I9 fixed, clock slew passes in run
+       signoff-h (50.3 ps at TT)
    * - I5
      - The image-stream pins spread over 154 um while the output registers
        stood at its east end, and ``m_axis_tdata[3]`` was driven over 142 um
        (0.368 ns slew against 0.32 ns, run signoff-c).
      - moderate
      - The pins stand in one span centred on the cells of their nets.
-     - electrical item of the full sign-off: passes in run signoff-f
+     - electrical item of the full sign-off: passes in runs signoff-f and
+       signoff-h
    * - I6
      - No repair ran after detailed routing, and a new session's detailed
        router treated the ECO as a full routing (runs eco-a and eco-b).
@@ -223,8 +226,8 @@ showed each and the run or check that covers the fix.
        written in a session of its own, and routes again only the nets that
        it destroyed.
      - probe eco-c; run signoff-f: setup -47.0 to -12.7 ps and hold -9.2
-       to +7.9 ps; setup still open (the round times rebuilt nets with
-       wire-load models, so its estimate read 23 ps high)
+       to +7.9 ps, setup still open (see I12); run signoff-h: setup and
+       hold met
    * - I7
      - Extraction in a session rewrote the routed wires of its database,
        keeping 253 of 183,205 patch rectangles (probe extract-a).
@@ -252,14 +255,15 @@ showed each and the run or check that covers the fix.
      - The far-sink step splits register sinks off branch nets too, each
        group with its own buffer.
      - probes cts-q and grt-l (no register more than 45 um from its clock
-       driver); clocks item of the full sign-off, open until routed
+       driver); clocks item of the full sign-off: passes in run signoff-h,
+       clock slew 50.3 ps at TT
    * - I10
      - The ECO round set every LOCKED cell PLACED after its legalisation,
        the floorplan's 4,396 taps included; the floorplan check then read
        176 taps inside the fence as non-members (run signoff-f).
      - minor
      - The round releases only the cells it locked (commit fd28dff).
-     - the floorplan check on the final database, once rerun
+     - the floorplan check on the final database: passes in run signoff-h
    * - I11
      - With SLVT cells placed by repair, the filler placement stopped with
        DPL-0050, no fillers for SLVT (scratch session on signoff-e's routed
@@ -270,3 +274,14 @@ showed each and the run or check that covers the fix.
      - SLVT fillers in the filler list (commit 63beca5); the command built
        as a list (commit b987120).
      - run signoff-f, whose routing stage finished with fill
+   * - I12
+     - The ECO round timed the nets that its repair rebuilt with wire-load
+       models (EST-0027), so its estimate read +10.4 ps where the next
+       extraction, as sign-off, read -12.7 ps on ten register-file read
+       paths (run signoff-f, probe measure-a).
+     - serious
+     - The ECO stage repeats rounds on a fresh extraction of its own
+       result until setup, hold, slew and capacitance are met, up to three
+       (commit a367044).
+     - run signoff-h: two rounds, -33.6 to -1.1 to +7.2 ps setup on the
+       extraction; sign-off setup +7.2 ps at SS, hold +6.9 ps at FF

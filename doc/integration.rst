@@ -10,9 +10,9 @@ is one flat block on ASAP7 with a 1.0 GHz core clock and ten SRAM macros,
 and the chip carries 64 instances of it. The outline is an L whose northeast
 quarter is left to the chip (section 7).
 
-The block is not signed off. The open items are listed in section 9, and
-the views of section 8 come from the best routed database so far (run
-route-l, made in the clean-checkout run signoff-f).
+The block is signed off (SIGNOFF PASS, run signoff-i, section 9). The
+views of section 8 come from the routed database of run route-m, made in
+the clean-checkout run signoff-h.
 
 The table below gives the outline as the chip sees it. Coordinates in this
 chapter are in um from the block's southwest corner.
@@ -125,7 +125,7 @@ balance the two pins against each other and must not offset one pin by the
 difference of the insertion delays. The table below gives the insertion
 delays from each pin to the register clock pins as the models of run
 route-g state them (rising edge); they were not read again from the views
-of run signoff-f.
+of runs signoff-f and signoff-h.
 
 ======  ===============  ===============  =====================  =====================
 corner  ``clk`` min      ``clk`` max      ``s_axil_aclk`` min    ``s_axil_aclk`` max
@@ -136,8 +136,11 @@ FF      223 ps           341 ps           259 ps                 280 ps
 ======  ===============  ===============  =====================  =====================
 
 In run signoff-c the worst hold path ran from ``clk`` to ``lite_clk``, with
-the 25 ps already included; in run signoff-f hold is met at every corner
-(+7.9 ps at FF).
+the 25 ps already included; in run signoff-i hold is met at every corner
+(+6.9 ps at FF, inside the block, from a register to an SRAM data pin).
+Flat timing at the chip's top, with the block's SPEF, can read hold inside
+a block a few ps worse than the block alone, so the chip should time the
+block flat rather than only against its models.
 
 4. Resets
 =========
@@ -239,10 +242,10 @@ sign-off run.
 =======================  ======================  ==========  ==========
 figure                   value                   limit       run
 =======================  ======================  ==========  ==========
-power, workload          74.6 mW                 none        signoff-f
-static IR drop, worst    0.81% (5.7 mV)          3%          signoff-f
-static IR drop, ``VDD``  0.81% (5.7 mV)          3%          signoff-c
-static IR drop, ``VSS``  0.78% (5.5 mV)          3%          signoff-c
+power, workload          74.6 mW                 none        signoff-i
+static IR drop, worst    0.81% (5.7 mV)          3%          signoff-i
+static IR drop, ``VDD``  0.81% (5.7 mV)          3%          signoff-i
+static IR drop, ``VSS``  0.78% (5.4 mV)          3%          signoff-i
 =======================  ======================  ==========  ==========
 
 All three are estimates. The SRAMs are taken at their stated power of 4.0 mW
@@ -276,7 +279,9 @@ final database, one OpenROAD session for each corner in the functional mode
 and one at SS for the shift mode. The GDS comes from ``make gds`` and is cut
 free of the notch. The views of route-g were read back in fresh sessions
 (``make views-readback``, record ``runs/views_readback.rst``), and those of
-run signoff-f again by its ``make checks``, which passed.
+runs signoff-f, signoff-h and signoff-i again by their ``make checks``,
+which passed. The read-back's port figures below are those of route-g and
+were not tabulated again.
 
 ===================================  ========  ============================================
 view                                 corner    use
@@ -322,21 +327,24 @@ Note the following points before using the views.
 9. Status and open items
 ========================
 
-The block is not signed off. The last full run, ``make signoff`` from a
-clean checkout of commit 63beca5 (run signoff-f), passes routing, DRC, LVS,
-the power grid, IR drop (0.81%), power (74.6 mW), gate-level simulation,
-hold at every corner (+7.9 ps at FF), port skew, electrical limits and
-placement legality. Open, with their figures in ``signoff/pending`` and the
-README's table of targets:
+The block is signed off. ``make signoff`` from a clean checkout of commit
+a367044 (run signoff-h) met every measured item and passed the seven own
+checks; its verdict was SIGNOFF FAIL only on two open rows that nothing
+failed under any more. With the rows removed (commit 588a154), ``make
+signoff`` on the same build ended SIGNOFF PASS, 28 checks passed (run
+signoff-i), and ``signoff run --release`` on that build is run
+release-1.0. Figures: setup +7.2 ps at SS, hold +6.9 ps at FF, clock slew
+50.3 ps at TT, port skew 45.5 ps at SS, IR drop 0.81%, power 74.6 mW, DRC
+and LVS clean, and the register-file slack check read +7.2 ps on its read
+group and +11.1 ps on its write group. Nothing is open in
+``signoff/pending``.
 
-- setup at SS, -12.7 ps on ten register-file read paths into lane 1's
-  multiplier operands (0.073 ns in all);
-- clock slew at TT, 188.85 ps on four clock pins of registers left on a
-  branch net of the register tree;
-- the register-file read group of the own slack check (-12.7 ps; the write
-  group reads +10.1 ps);
-- the own floorplan check on the final database, which read the taps as
-  movable after the repair round (fixed in the flow, not yet rerouted).
+Points for the chip team that stay:
 
-The views in ``build/flow/views/`` of that run were built from its final
-database. Release 1.0 has not been made.
+- the margins are small (setup +7.2 ps, hold +6.9 ps);
+- the SRAM views are typical only and their layout is empty (section 8);
+- the read-back figures of section 8 date from route-g.
+
+The views in ``build/flow/views/`` of run signoff-h were built from its
+final database, and ``make signoff`` at the release commit rebuilds them
+from committed files.

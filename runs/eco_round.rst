@@ -528,3 +528,83 @@ In ecotest-a the round changed 32 cells and 87 nets to an estimate of
 +10.1 ps, legalised with no fence member moved, extracted again and left
 the loop; its second extraction holds the unrouted nets and gives no
 figure. The loop has not yet run with the real routers.
+
+Full run signoff-h
+==================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone of
+commit a367044, with ``build/`` linked to an empty folder under /var/cache;
+3 h 19 min wall time, peak 45.6 GB (in the routing stage). Its placement,
+tree and global-route databases were byte for byte those of place-q, cts-q
+and grt-l. The routing stage (route-m, 138 min at 14 threads):
+
+=============================  ==========  =========  =========  ==========
+step                           setup (ps)  TNS (ns)   hold (ps)  elapsed
+=============================  ==========  =========  =========  ==========
+detailed route, 12 iterations                                    67 min
+round 1 extraction             -33.55      -1.490     +3.40
+round 1 estimate after repair  +10.18      0          +8.00
+round 1 ECO route                                                28 min
+round 2 extraction             -1.07       -0.002     +0.90
+round 2 estimate after repair  +10.05      0          +8.02
+round 2 ECO route                                                28 min
+round 3 extraction             +7.23       0          +6.90
+=============================  ==========  =========  =========  ==========
+
+Round 1 changed 123 cells and 316 nets, round 2 29 cells and 73 nets; each
+legalisation moved no fence member, and each ECO route ended with 0
+violations. Round 1's extraction also had 4 slew violators, which its
+repair removed. Round 3 found everything met and left the loop. The
+router's violations ran 4,552, 249, 109, 2, 0 in round 1's route and
+1,305, 76, 46, 13, 5, 1, 1, 0 in round 2's; the full route started at
+30,383. Each ECO route's first two passes still visit the whole block
+(about 11 minutes each), as in signoff-f.
+
+Sign-off (tool lines)::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        36 of 37 items passed
+    FAIL  clocks       16 of 17 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL caliper_img (not signed off): 26 passed; failed: slack, clocks
+
+The one failed item of each was the open row itself: "nothing fails under
+the pending row caliper_img:slack: remove the row", and the same for
+``caliper_img:clocks``. Every measured item passed:
+
+=======================  ======================  ======================
+item                     signoff-f               signoff-h
+=======================  ======================  ======================
+setup, func, SS          -12.7 ps (10 endpts)    +7.2 ps
+hold, FF                 +7.9 ps                 +6.9 ps
+clock slew, TT           188.85 ps (4 pins)      50.3 ps (0 over 60)
+port skew, clk, SS       passes                  45.5 ps (limit 50)
+IR drop, VDD             0.81%                   0.81% (5.66 mV)
+power, workload          74.6 mW                 74.6 mW
+wire length              850,960 um              850,368 um
+cell area                12,607.7 um2            12,603.7 um2
+=======================  ======================  ======================
+
+The own checks (``make checks``) passed, 7 of 7: the floorplan check on the
+final database (fence 3,717 members with all 1,024 register-file flops,
+1.4% SLVT of 105,337 cells, utilisation 0.523, the taps no longer read
+as non-members), scan shift on all eight chains with its self-test, the
+four-state check, the register-file slack check (read +7.2 ps over 128
+endpoints, write +11.1 ps over 1,024, clock-gate enables +36.3 ps, no
+exception), and the notch and read-back checks of the views.
+
+All open rows were removed (commit 588a154). The clone was then pulled to
+that commit. A dry run (``make -n signoff``) in it executed the recipe line
+of the synthesis stage that calls make, whose output overwrote
+``logs/1_synth.log`` of signoff-h's build; the stage did not run again
+(``synth.v`` and ``1_synth.odb`` kept their times from 18:52). The
+synthesis figures stand in sign-off's own report (96,722 cells).
+
+``make signoff`` at commit 588a154 on that build (run signoff-i) ended::
+
+    SIGNOFF PASS caliper_img: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and its own checks passed, 7 of 7. The release run on the same build is
+recorded in ``runs/release_1_0.rst`` (run release-1.0, SIGNOFF PASS, 29
+passed).

@@ -80,3 +80,7 @@ grt-l,working tree of the clocking change (probe),global route and repair,2,,,+1
 measure-a,d47b1f9 (build of signoff-f),flow extraction and timing of signoff-f's routed database (probe),2,,,-12.68,-0.073,+7.94,,,,spef.tcl then both corners: the same worst setup and endpoint as sign-off; the first round's estimate (+10.4 ps) read 23 ps high on the nets it rebuilt
 eco2-a,d47b1f9 (build of signoff-f),repair on measure-a's extraction without routing (probe),2,,,+15.23,0.00,+8.01,,,,setup margin 15 ps: 63 cells resized; 1 buffer and 1 hold buffer inserted; estimate only
 ecotest-a,working tree of the ECO loop (probe),ECO loop logic with both routers stubbed (probe),2,,,+10.06,0.00,+8.01,,,,one round allowed on signoff-f's routed block without fill: 32 cells and 87 nets; the loop extracted again and stopped; the second extraction is of unrouted nets and is no figure
+route-m,a367044,detailed route and ECO rounds (in signoff-h),2,105337,12604,+7.23,0.00,+6.90,0,0 router violations,0.523,12 iterations 30383 to 0 in 67 min; ECO round 1 on the extraction -33.55 ps setup and +3.40 ps hold (4 slew violators): 123 cells and 316 nets to 0 violations; round 2 -1.07 and +0.90: 29 cells and 73 nets to 0; round 3 +7.23 and +6.90 met; stage 138 min at 14 threads; peak 45.6 GB
+signoff-h,a367044,full make signoff from a clean checkout,2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF FAIL: 26 passed; slack and clocks failed only on their open rows (nothing failed under them); every measured item passed: clock slew 50.3 ps at TT; port skew 45.5 ps; IR 0.81%; power 74.6 mW; own checks 7 passed (register-file read +7.2 ps and write +11.1 ps); 3 h 19 min
+signoff-i,588a154 (build of signoff-h),make signoff with every open row removed; stages up to date by content,2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF PASS: 28 passed; not applicable frozen antenna rebuilt levels faults record; figures equal to signoff-h's
+release-1.0,588a154 (build of signoff-h),signoff run --release on the build of signoff-h,2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF PASS: 29 passed (record 15 of 15 compared with runs/signoff.csv); not applicable frozen antenna rebuilt levels faults

@@ -11,38 +11,42 @@ outline.
 
 ![routed layout](doc/routed.png)
 
-The picture is the routed design of run signoff-f (`make picture`, copied
+The picture is the routed design of run signoff-h (`make picture`, copied
 to `doc/routed.png`); `doc/placed.png` is an earlier placement.
 
-**The block is not signed off.** The last full run, `make signoff` from a
-clean checkout of commit 63beca5 with `build/` linked to an empty folder
-(run signoff-f, `runs/eco_round.rst`), ended SIGNOFF FAIL with 24 checks
-passed. Its two failed checks, placement and electrical, failed only
-because their open rows had become stale: both items now pass, and the rows
-are removed. The same build, run again with the rows removed (run
-signoff-g, commit 9dc07ae), ended SIGNOFF OPEN with 27 checks passed. Still open are setup at SS (-12.7 ps on ten register-file read
-paths) and clock slew at TT (188.85 ps on four clock pins of registers that
-the tree builder left on a branch net). Of the own checks, the register-file
-slack check fails on the same read paths, and the floorplan check fails
-because the ECO round left the taps unlocked (fixed since, commit fd28dff,
-not yet rerun through routing). Release 1.0 has not been made.
+**The block is signed off: SIGNOFF PASS** (run signoff-i, 28 checks
+passed, the rest not applicable with their reasons). The last full build,
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of
+commit a367044 with `build/` linked to an empty folder (run signoff-h,
+`runs/eco_round.rst`, 3 h 19 min), met every measured item, and the seven
+own checks passed; its verdict was SIGNOFF FAIL only because two open rows
+(setup and clocks) no longer had anything failing under them. With every
+open row removed (commit 588a154), `make signoff` on the same clone, whose
+stages were all up to date by the content of their inputs, ended SIGNOFF
+PASS and the own checks passed again (run signoff-i). Release 1.0 is
+commit 588a154 (tag `release-1.0`); `signoff run
+signoff/caliper_img.toml --release` on that build ended SIGNOFF PASS with
+29 checks passed (run release-1.0, `runs/release_1_0.rst`).
 
-What changed since the previous full run (signoff-c, route-g):
+What changed since the previous full run (signoff-f, route-l):
 
-- the detailed placer no longer packs the register-file fence group toward
-  the fence's edges: each repair buffer that joins the group is first moved
-  to its loads, and every legalisation stops the stage if the members moved
-  (this was why routes route-h to route-j stalled at the fence's west edge);
-- the core is the L inset by one row, so that rows and core agree
-  (placement legality now passes);
-- SLVT views are in the database for timing repair only (1.4% SLVT cells);
-- the image-stream pins stand in one span over the output registers
-  (electrical now passes);
-- far sinks of a clock leaf are grouped, each group with its own named
-  buffer (port skew now passes);
-- a repair round (ECO) runs at the end of the detailed-routing session, on
-  parasitics extracted in a session of its own, and routes only the nets it
-  changed (setup -47.0 to -12.7 ps, hold -9.2 to +7.9 ps).
+- the ECO stage repeats rounds on a fresh extraction of its own result
+  until setup, hold, slew and capacitance are met (two rounds in
+  signoff-h: setup -33.6 to -1.1 to +7.2 ps on the extraction); one round
+  had timed the nets that it rebuilt with wire-load models and left -12.7
+  ps on ten register-file read paths;
+- the tree stage splits far register sinks off branch nets as well as leaf
+  nets (clock slew at TT 188.85 to 50.3 ps);
+- the ECO round releases only the cells it locked, so the taps stay
+  LOCKED (the floorplan check on the final database passes).
+
+Earlier fixes of the closure, kept: the detailed placer no longer packs the
+register-file fence group toward the fence's edges; the core is the L
+inset by one row, so rows and core agree; SLVT views for timing repair
+(1.4% SLVT cells); the image-stream pins in one span over the output
+registers; far sinks of a clock leaf grouped, each group with its own named
+buffer; the repair round at the end of the routing session, on parasitics
+extracted in a session of its own.
 
 RTL freeze: the RTL is frozen at commit 4647137. The outline is an L in a
 324.00 x 203.04 um box (65,785 um2, the locked goal `die_area_um2`), the L
@@ -54,39 +58,41 @@ assume that the chip feeds every M9 strap of `VDD` and `VSS`.
 
 ## Targets and measured results
 
-Sign-off figures are those of run signoff-f (clean checkout of commit
-63beca5, routed database of route-l); the table names the run of every
-other figure.
+Sign-off figures are those of run signoff-i (`make signoff` at commit
+588a154 on the build of run signoff-h, a clean checkout of commit a367044;
+routed database of route-m); the table names the run of every other
+figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, slack >= 0 | -12.7 ps, 10 of 14,376 endpoints, 0.073 ns in all, all on register-file read paths; open | signoff-f, commit 63beca5 |
-| hold at FF | slack >= 0 | +7.9 ps; met at every corner | signoff-f |
-| repair after routing | setup and hold met | ECO round in the routing session: -43.1 ps to an estimated +10.4 ps setup, -11.5 to +8.1 ps hold, 168 cells, 421 nets rerouted to 0 violations; sign-off then read -12.7 ps setup | route-l in signoff-f |
-| detailed routing | no violation | 0 router violations after 12 iterations (67 min at 14 threads in route-k, the same sequence in route-l), 0 after the ECO route | route-l |
-| DRC (kit deck) | none | passes | signoff-f |
-| LVS (pins and nets) | clean | passes | signoff-f |
-| antennas | none | 0 net and 0 pin violations (router's check; the kit has no antenna rules for sign-off) | route-l |
-| IR drop, static | at most 3% | 0.81% (5.66 mV), worst of VDD and VSS | signoff-f |
-| power | reported | 74.6 mW on the workload | signoff-f |
-| electrical | Liberty and SDC limits | passes | signoff-f |
-| clocks | port skew 50 ps, clock slew 60 ps | port skew passes; clock slew 188.85 ps at TT on 4 of 6,507 pins (u_gridder.s3_read_sel[3] on a branch net); open | signoff-f |
-| placement legality | legal | passes | signoff-f |
-| gate-level simulation | every test, every start | passes | signoff-f |
-| equivalence, RTL, structure, crossings, size, macros, grid, corners, parasitics, constraints | pass | pass | signoff-f |
-| cycles per sample | at most 19,500 | 18,604 | signoff-f |
-| die area | at most 65,785 um2 | 65,785 um2 box (324.00 x 203.04 um); the goal passes | signoff-f |
-| cells | 100,000 planned | 96,722 at synthesis; 105,424 placed cells without fill | signoff-f; own floorplan check on its final database |
-| starting utilisation | 50% | 0.498 over the core at the floorplan | place-q (own floorplan check) |
-| SLVT share | at most 35% of cells | 1.4% | signoff-f (own floorplan check) |
-| register-file region | at most 12% of the core | 4.6% (47.52 um fence) | signoff-f (own floorplan check) |
-| register-file read / write slack | >= 0, no exception | widened own check at SS: read -12.7 ps (10 endpoints), write +10.1 ps, clock-gate enables +41.1 ps; no exception; open | signoff-f views, `make regfile-slack` |
-| floorplan, fence and chain check on the final database | pass | fails: the ECO round left the 4,396 taps PLACED, and 176 inside the fence read as non-members; fixed in commit fd28dff, not yet rerun | signoff-f, `make final-floorplan` |
-| scan chains | 8, no clock mixed | 7 on clk (911 or 912 flops), 1 on lite_clk (125); shift simulation passes with its self-test | signoff-f |
-| four-state reset check | no unknown control output | passes | signoff-f netlist |
-| coverage | 90% lines and branches | passes | signoff-f |
-| mutants | 26 of 30, 14 of 20 | passes (28 of 30, 18 of 20); the four survivors are proved equivalent, one within an assumed range (`make mutant-proofs`) | signoff-f; proofs at commit f0009cd |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written from the final database; abstract and GDS free of the notch (`make views-notch` passes); read back in fresh sessions (`make views-readback` passes) | signoff-f |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | signoff-i, commit 588a154 |
+| core clock at SS, setup | 1.0 ns, slack >= 0 | +7.2 ps (func; shift +5.43 ns); met at SS, TT and FF | signoff-i |
+| hold | slack >= 0 at every corner | +6.9 ps at FF, +14.3 ps at SS, +14.4 ps at TT | signoff-i |
+| repair after routing | setup and hold met | two ECO rounds in the routing session: -33.6 to -1.1 to +7.2 ps setup and +3.4 to +0.9 to +6.9 ps hold on the flow's extraction; 123 and 29 cells, 316 and 73 nets rerouted to 0 violations | route-m in signoff-h |
+| detailed routing | no violation | 0 router violations after 12 iterations (67 min at 14 threads), 0 after each ECO route; stage 138 min, peak 45.6 GB | route-m |
+| DRC (kit deck) | none | passes | signoff-i |
+| LVS (pins and nets) | clean | passes | signoff-i |
+| antennas | none | 0 net and 0 pin violations (router's check; the kit has no antenna rules for sign-off) | route-m |
+| IR drop, static | at most 3% | 0.81% (5.66 mV) on VDD, 0.78% on VSS | signoff-i |
+| power | reported | 74.6 mW on the workload at TT | signoff-i |
+| electrical | Liberty and SDC limits | passes: worst slew 0.294 ns (limit 0.32), worst load 17.7 fF (limit 23.0) | signoff-i |
+| clocks | port skew 50 ps, clock slew 60 ps | port skew 45.5 ps (clk, SS), 7.2 ps (lite_clk); clock slew 50.3 ps at TT, 0 of 6,507 pins over | signoff-i |
+| placement legality | legal | passes | signoff-i |
+| gate-level simulation | every test, every start | passes | signoff-i |
+| equivalence, RTL, structure, crossings, size, macros, grid, corners, parasitics, constraints | pass | pass | signoff-i |
+| cycles per sample | at most 19,500 | 18,604 | signoff-i |
+| die area | at most 65,785 um2 | 65,785 um2 box (324.00 x 203.04 um); the goal passes | signoff-i |
+| cells | 100,000 planned | 96,722 at synthesis; 92,107 without buffers and ties (sign-off's count); 105,337 placed cells without fill | signoff-i; own floorplan check of signoff-h |
+| starting utilisation | 50% | 0.498 over the core at the floorplan; 0.523 on the final database | place-q; signoff-h (own floorplan check) |
+| SLVT share | at most 35% of cells | 1.4% | signoff-h (own floorplan check) |
+| register-file region | at most 12% of the core | 4.6% (47.52 um fence, 3,717 members with all 1,024 register-file flops) | signoff-h (own floorplan check) |
+| register-file read / write slack | >= 0, no exception | at SS: read +7.2 ps (128 endpoints), write +11.1 ps (1,024), clock-gate enables +36.3 ps; no exception | signoff-h and signoff-i, `make regfile-slack` |
+| floorplan, fence and chain check on the final database | pass | passes (taps stay LOCKED) | signoff-h and signoff-i, `make final-floorplan` |
+| scan chains | 8, no clock mixed | 7 on clk (911 or 912 flops), 1 on lite_clk (125); shift simulation passes with its self-test | signoff-h and signoff-i |
+| four-state reset check | no unknown control output | passes | signoff-h netlist |
+| coverage | 90% lines and branches | passes | signoff-i |
+| mutants | 26 of 30, 14 of 20 | passes (28 of 30, 18 of 20); the four survivors are proved equivalent, one within an assumed range (`make mutant-proofs`) | signoff-i; proofs at commit f0009cd |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written from the final database; abstract and GDS free of the notch (`make views-notch` passes); read back in fresh sessions (`make views-readback` passes) | signoff-h and signoff-i |
 
 Run names refer to `runs/runs.csv`; the records in `runs/` give the causes
 and fixes.
@@ -94,19 +100,17 @@ and fixes.
 Closed: the datasheet, interface and review table; the reference model; the
 RTL at full size with `LANES` = 2, frozen; the testbench with coverage and
 mutants above their bars, and proofs of the four surviving mutants; the
-constraints by mode; the flow from synthesis to GDS and views with a repair
-round in the routing session; on signoff-f: routing, drc, lvs, grid, ir,
-power, gate-level simulation, hold, port skew, electrical and placement
-legality; the hand-off views with the notch rules.
+constraints by mode; the flow from synthesis to GDS and views with repair
+rounds in the routing session; every sign-off class (SIGNOFF PASS, run
+signoff-i) and every own check; the hand-off views with the notch rules.
 
-Open (`signoff/pending` and the table above): setup at SS on ten
-register-file read paths from the sequencer's issue registers; clock slew
-on four registers left on a branch net (the tree stage now splits such
-registers off, probe grt-l, not yet routed); the register-file slack check on
-the same read paths; the floorplan check on the final database until the
-tap fix is routed again; release 1.0. The weaknesses found on the way are
-listed in `runs/eco_round.rst`, `runs/views_readback.rst`, the verification
-notes (mutant 8 rests on an assumed range) and the integration notes.
+Open: nothing in `signoff/pending`, which is empty. Weaknesses found on the
+way stay listed in `runs/eco_round.rst`, `runs/views_readback.rst`, the
+verification notes (mutant 8 rests on an assumed range) and the
+integration notes. The margins are small (setup +7.2 ps at SS, hold
++6.9 ps at FF); hold inside a block can read a few ps worse in flat timing
+at a chip's top than in the block alone, so the integration notes ask for
+flat timing with the block's SPEF.
 
 ## Building
 
@@ -143,8 +147,10 @@ routing run on `THREADS` (8); detailed routing and the ECO round on
 count. Detailed routing alone took 3 h 44 min and 38 GB at 10 threads (run
 route-d), an iteration 15 to 25 minutes and up to 39 GB at 14 (run
 route-e), the whole stage 1 h 47 min at 14 threads, peak 39.7 GB (run
-route-g), and 1 h 39 min with its repair round, peak 43.5 GB (run route-l,
-in signoff-f). The routing stage ends with its repair round.
+route-g), 1 h 39 min with one repair round, peak 43.5 GB (run route-l,
+in signoff-f), and 2 h 18 min with two repair rounds, peak 45.6 GB of the
+machine's 47 GB (run route-m, in signoff-h). The routing stage ends with
+its repair rounds; nothing else large should run beside it.
 
 ## Layout of the repository
 
