@@ -280,8 +280,8 @@ and one at SS for the shift mode. The GDS comes from ``make gds`` and is cut
 free of the notch. The views of route-g were read back in fresh sessions
 (``make views-readback``, record ``runs/views_readback.rst``), and those of
 runs signoff-f, signoff-h and signoff-i again by their ``make checks``,
-which passed. The read-back's port figures below are those of route-g and
-were not tabulated again.
+which passed; the port table of signoff-h's read-back is in the same
+record.
 
 ===================================  ========  ============================================
 view                                 corner    use
@@ -309,9 +309,10 @@ Note the following points before using the views.
 - The Liberty models describe functional mode, with no driving cell on the
   inputs, and carry no ``pg_pin`` groups. The SRAM models are typical only,
   so the SS and FF arcs through the SRAMs are estimates. Read against the
-  netlist with its SPEF, the SS model was up to 46 ps optimistic on input
-  setup and hold and 18 ps pessimistic on output setup at the ports (26 ps
-  at FF), which the read-back record gives in full.
+  netlist with its SPEF, the SS model of run signoff-h was up to 44 ps
+  optimistic on hold and 32 ps on input setup at the ports (23 ps on hold
+  at FF), and up to 20 ps pessimistic on output setup, which the read-back
+  record gives in full.
 - The kit has one extraction rule set, and the three SPEF files hold the
   same parasitics.
 - The SDC files refer to register clock pins of the netlist by name
@@ -343,7 +344,7 @@ Points for the chip team that stay:
 
 - the margins are small (setup +7.2 ps, hold +6.9 ps);
 - the SRAM views are typical only and their layout is empty (section 8);
-- the read-back figures of section 8 date from route-g.
+- the Liberty models read up to 44 ps optimistic on port hold (section 8).
 
 The views in ``build/flow/views/`` of run signoff-h were built from its
 final database, and ``make signoff`` at the release commit rebuilds them

@@ -182,3 +182,38 @@ with ``views read back with warnings``.
   implant layers included.
 * The M9 straps and their pins extend 9 nm past the south and north die
   edges in the GDS. No rule judges shapes outside the bounding box.
+
+Read-back of run signoff-h's views
+==================================
+
+``make views-readback`` ran again on the views of run signoff-h (in its
+``make checks``, and in signoff-i's) and passed. Its port table, as
+``build/flow/views_readback/model_SS.log`` and ``model_FF.log`` of that
+build give it (slack in ps; diff is the model's slack less the netlist's):
+
+=========  ======  =====  ==================  =======  =======  =======
+interface  dir     check  port                SS net   SS diff  FF diff
+=========  ======  =====  ==================  =======  =======  =======
+stream     input   max    s_axis_tlast        31.9     +28.3    +20.4
+stream     input   min    s_axis_tdata[5]     58.8     +24.7    +13.8
+stream     output  max    s_axis_tready       395.5    -10.4    -4.9
+stream     output  min    s_axis_tready       141.1    +32.2    +18.7
+image      input   max    m_axis_tready       35.2     -2.5     +2.0
+image      input   min    m_axis_tready       99.4     +41.2    +23.4
+image      output  max    m_axis_tdata[46]    159.7    -19.6    -11.1
+image      output  min    m_axis_tdata[49]    109.1    +44.3    +22.4
+lite       input   max    s_axil_awvalid      621.7    +23.5    +13.2
+lite       input   min    s_axil_wvalid       44.6     +28.3    +15.7
+lite       output  max    s_axil_rdata[23]    773.7    -10.4    -4.9
+lite       output  min    s_axil_bresp[1]     88.0     +27.0    +13.1
+control    input   max    rst_n               48.3     +32.3    +19.3
+control    input   min    rst_n               100.7    +30.5    +19.0
+scan       input   max    scan_in[5]          162.2    +29.6    +20.1
+scan       input   min    scan_in[4]          14.3     +21.2    +12.2
+=========  ======  =====  ==================  =======  =======  =======
+
+At FF the worst image-output setup port is ``m_axis_tvalid``, the worst lite
+output setup port ``s_axil_wready``, and the worst scan input setup port
+``scan_in[3]``. The model reads up to 44 ps better than the netlist on hold
+at SS and 23 ps at FF, up to 32 ps better on input setup at SS, and up to
+20 ps worse on output setup; the same pattern as route-g's read-back.
