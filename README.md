@@ -24,7 +24,7 @@ own checks passed; its verdict was SIGNOFF FAIL only because two open rows
 open row removed (commit 588a154), `make signoff` on the same clone, whose
 stages were all up to date by the content of their inputs, ended SIGNOFF
 PASS and the own checks passed again (run signoff-i). Release 1.0 is
-commit 588a154 (tag `release-1.0`); `signoff run
+commit 588a154; `signoff run
 signoff/caliper_img.toml --release` on that build ended SIGNOFF PASS with
 29 checks passed (run release-1.0, `runs/release_1_0.rst`).
 
