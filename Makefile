@@ -83,7 +83,7 @@ $(eval $(call stamp,global_route,$(BUILD)/8_cts.odb $(SCRIPTS)/common.tcl $(SCRI
 $(eval $(call stamp,route,$(BUILD)/9_global_route.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/detail_route.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/spef.tcl $(SDC),$(ROUTE_THREADS)))
 $(eval $(call stamp,finish,$(BUILD)/10_routed.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/netlist_names.tcl))
 $(eval $(call stamp,gds,$(BUILD)/final.odb))
-$(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds $(SCRIPTS)/common.tcl $(SCRIPTS)/views.tcl scripts/handoff_views.py $(SDC)))
+$(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds $(SCRIPTS)/common.tcl $(SCRIPTS)/views.tcl $(SCRIPTS)/timing_model.tcl scripts/timing_model.py scripts/handoff_views.py $(SDC)))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -163,7 +163,7 @@ $(BUILD)/views/caliper_img_FF.lib: $(BUILD)/stamps/views.hash
 	done
 	$(STAGE_ENV) CORNERS=SS CALIPER_MODE=shift STAGE_IN=$(BUILD)/final.odb VIEWS=$(BUILD)/views \
 	  $(OPENROAD) $(SCRIPTS)/views.tcl 2>&1 | tee $(BUILD)/logs/14_views_shift.log
-	python3 scripts/handoff_views.py lef $(BUILD)/views/caliper_img_abstract.lef $(BUILD)/views/caliper_img.lef
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/handoff_views.py lef $(BUILD)/views/caliper_img_abstract.lef $(BUILD)/views/caliper_img.lef
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/handoff_views.py gds $(BUILD)/final.gds $(BUILD)/views/caliper_img.gds
 
 $(BUILD)/placed.png: $(BUILD)/6_placed.odb $(SCRIPTS)/picture.tcl
@@ -221,7 +221,7 @@ regfile-slack: $(BUILD)/views/caliper_img_FF.lib
 	bash scripts/regfile_slack.sh $(BUILD)/views/regfile_SS.rpt --selftest
 
 views-notch: $(BUILD)/views/caliper_img_FF.lib
-	python3 scripts/check_floorplan.py --selftest --lef $(BUILD)/views/caliper_img.lef --gds $(BUILD)/views/caliper_img.gds
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_floorplan.py --selftest --lef $(BUILD)/views/caliper_img.lef --gds $(BUILD)/views/caliper_img.gds
 
 views-readback: $(BUILD)/views/caliper_img_FF.lib
 	FLOW_HOME=$(FLOW_HOME) bash scripts/read_views.sh $(BUILD)/views $(BUILD)/views_readback

@@ -15,9 +15,16 @@ faults are planted in the loaded database (a macro turned R90, a cell moved
 into the notch, a pin on the east edge, every RVT cell swapped to SLVT, a
 cell that is not a fence member moved into the fence, and on a stitched
 database a chain cut and a chain joined across the clocks), and the run passes only if every
-one of them is caught. For the abstract, an obstruction and a pin shape in
-the notch and a missing outline are planted one at a time, and for the GDS
-a metal shape and a filler cell in the notch.
+one of them is caught. For the abstract, the faults are planted one at a
+time and each must be caught by its own rule: an obstruction and a pin shape
+in the notch, a missing outline, an implant obstruction, a pin shape below
+the die, a gap in the M3 cover, an obstruction over a pin, M9 cut into too
+many rectangles, a missing VDD pin and a statement not known. For the GDS, a
+metal shape and a filler cell in the notch, an M9 shape below the south edge
+and a label outside the die box are planted.
+
+The abstract rules read the routing layers and their minimum spacing from
+the kit's technology LEF under FLOW_HOME.
 """
 
 import os
@@ -521,29 +528,14 @@ def selftest(block):
 # ----------------------------------------------------------------------------
 # Hand-off abstract
 # ----------------------------------------------------------------------------
-def clipped_area(points, box):
-    """Area of a polygon inside a box (Sutherland-Hodgman clipping)."""
-    x0, y0, x1, y1 = box
-    edges = (
-        (lambda p: p[0] >= x0, lambda p, q: (x0, p[1] + (q[1] - p[1]) * (x0 - p[0]) / (q[0] - p[0]))),
-        (lambda p: p[0] <= x1, lambda p, q: (x1, p[1] + (q[1] - p[1]) * (x1 - p[0]) / (q[0] - p[0]))),
-        (lambda p: p[1] >= y0, lambda p, q: (p[0] + (q[0] - p[0]) * (y0 - p[1]) / (q[1] - p[1]), y0)),
-        (lambda p: p[1] <= y1, lambda p, q: (p[0] + (q[0] - p[0]) * (y1 - p[1]) / (q[1] - p[1]), y1)),
-    )
-    for inside, cross in edges:
-        kept = []
-        for index, point in enumerate(points):
-            before = points[index - 1]
-            if inside(point):
-                if not inside(before):
-                    kept.append(cross(before, point))
-                kept.append(point)
-            elif inside(before):
-                kept.append(cross(before, point))
-        points = kept
-        if not points:
-            return 0.0
-    return polygon_area(points)
+# The kit's bump layer (Pad) is typed as routing too. It is left to the top,
+# so the cover is judged from M1 to M9 and an obstruction on Pad fails.
+TECH_LEF        = "platforms/asap7/lef/asap7_tech_1x_201209.lef"
+TOP_LAYER       = "M9"
+OBS_LIMIT       = 1000
+COVER_TOLERANCE = 1e-4      # um2
+SUPPLIES        = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_LAYER    = "M9"
 
 
 def same_outline(points, expected):
@@ -560,133 +552,341 @@ def same_outline(points, expected):
     return normal(points) == normal(expected)
 
 
+def routing_spacings():
+    """Minimum spacing in um of each routing layer up to TOP_LAYER, from the kit's technology LEF."""
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    path = os.path.join(flow_home, TECH_LEF)
+    spacings = {}
+    name = None
+    quoted = False
+    table = False
+    for line in open(path):
+        text = line.split("#")[0]
+        if quoted or '"' in text:
+            quoted = quoted != (text.count('"') % 2 == 1)
+            continue
+        words = text.split()
+        if name is None:
+            if len(words) == 2 and words[0] == "LAYER":
+                name, routing, values = words[1], False, []
+            continue
+        if words == ["END", name]:
+            if routing:
+                spacings[name] = min(values) if values else None
+                if name == TOP_LAYER:
+                    return spacings
+            name = None
+            table = False
+        elif words == ["TYPE", "ROUTING", ";"]:
+            routing = True
+        elif len(words) == 3 and words[0] == "SPACING" and words[2] == ";":
+            values.append(float(words[1]))
+        elif words[:1] == ["SPACINGTABLE"]:
+            table = True
+        elif table and words[:1] == ["WIDTH"]:
+            values.extend(float(word) for word in words[2:] if word != ";")
+            table = words[-1] != ";"
+    raise ValueError(f"{path} has no routing layer {TOP_LAYER}")
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def uncovered(arms, boxes):
+    """Area of the arms that no box covers, and the first bare spot, by a sweep along x."""
+    edges = sorted({x for box in arms + boxes for x in (box[0], box[2])})
+    events = sorted(boxes)
+    active = []
+    start = 0
+    area = 0
+    first = None
+    for left, right in zip(edges, edges[1:]):
+        active = [box for box in active if box[2] > left]
+        while start < len(events) and events[start][0] <= left:
+            if events[start][2] > left:
+                active.append(events[start])
+            start += 1
+        spans = sorted((box[1], box[3]) for box in active)
+        for arm in arms:
+            if arm[0] > left or arm[2] < right:
+                continue
+            low = arm[1]
+            for span_low, span_high in spans + [(arm[3], arm[3])]:
+                if span_low > low:
+                    top = min(span_low, arm[3])
+                    area += (top - low) * (right - left)
+                    if first is None:
+                        first = (left, low, right, top)
+                low = max(low, span_high)
+                if low >= arm[3]:
+                    break
+    return area, first
+
+
 class AbstractChecker:
-    """The notch rule on a LEF abstract: no obstruction or pin shape in it, and the L stated."""
+    """The hand-off abstract: the L stated and kept, routing layers closed except at the pins."""
 
     def __init__(self, text):
         self.lines = text.splitlines()
         self.failures = []
         self.notes = []
 
-    def fail(self, text):
-        self.failures.append(("abstract", text))
+    def fail(self, rule, text):
+        self.failures.append((rule, text))
 
     def parse(self):
-        dbu = None
-        size = None
-        shapes = []
-        unparsed = []
-        pin = None
-        section = None
-        layer = None
+        """Every statement of the abstract, or a failure for each one not known."""
+        self.dbu = None
+        self.size = None
+        self.pins = {}
+        self.obstructions = []
+        self.outline = None
+        state = "header"
+        macro = pin = layer = None
         pending = []
         for number, line in enumerate(self.lines, 1):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
             if pending:
-                pending.extend(words)
-                if pending[-1] == ";":
-                    shapes.append((section, pin, layer, pending[:-1], number))
-                    pending = []
+                words = pending + words
+                pending = []
+            ended = words[-1] == ";"
+            if state in ("port", "obs") and words[0] in ("RECT", "POLYGON") and not ended:
+                pending = words
                 continue
-            if words[:2] == ["DATABASE", "MICRONS"]:
-                dbu = int(words[2])
-            elif words[0] == "SIZE" and section is None:
-                size = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN" and section is None:
-                pin = words[1]
-            elif words[0] == "PORT":
-                section = "pin"
-            elif words == ["OBS"]:
-                section, pin = "obs", None
-            elif words == ["END"] and section is not None:
-                section, layer = None, None
-            elif section is None:
-                continue
-            elif words[0] == "LAYER":
-                layer = words[1]
-            elif words[0] in ("RECT", "POLYGON", "VIA"):
-                if words[-1] == ";":
-                    shapes.append((section, pin, layer, words[:-1], number))
+            known = True
+            if state == "header":
+                if words[0] in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR") and len(words) == 3 and ended:
+                    pass
+                elif words in (["UNITS"], ["END", "UNITS"]):
+                    pass
+                elif words[:2] == ["DATABASE", "MICRONS"] and len(words) == 4 and ended:
+                    self.dbu = int(words[2])
+                elif words[0] == "MACRO" and len(words) == 2 and macro is None:
+                    macro, state = words[1], "macro"
+                elif words == ["END", "LIBRARY"] and macro is not None:
+                    state = "done"
                 else:
-                    pending = words
-            elif words[0] == "CLASS":
-                continue
+                    known = False
+            elif state == "macro":
+                if words[0] == "FOREIGN" and len(words) == 5 and ended or words == ["CLASS", "BLOCK", ";"]:
+                    pass
+                elif words[0] == "SIZE" and len(words) == 5 and words[2] == "BY" and ended:
+                    self.size = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and len(words) == 2:
+                    pin, state = words[1], "pin"
+                    self.pins[pin] = {"use": None, "shapes": []}
+                elif words == ["OBS"]:
+                    state = "obs"
+                elif words == ["END", macro]:
+                    state = "header"
+                else:
+                    known = False
+            elif state == "pin":
+                if words[0] == "DIRECTION" and len(words) == 3 and ended:
+                    pass
+                elif words[0] == "USE" and len(words) == 3 and ended:
+                    self.pins[pin]["use"] = words[1]
+                elif words == ["PORT"]:
+                    state = "port"
+                elif words == ["END", pin]:
+                    state = "macro"
+                else:
+                    known = False
+            elif state in ("port", "obs"):
+                if words[0] == "LAYER" and len(words) == 3 and ended:
+                    layer = words[1]
+                elif words == ["END"]:
+                    state, layer = ("pin" if state == "port" else "macro"), None
+                elif words[0] == "RECT" and len(words) == 6 and ended and layer and self.dbu:
+                    box = tuple(round(float(word) * self.dbu) for word in words[1:5])
+                    if state == "port":
+                        self.pins[pin]["shapes"].append((layer, box, number))
+                    else:
+                        self.obstructions.append((layer, box, number))
+                elif words[0] == "POLYGON" and layer == "OVERLAP" and state == "obs" and len(words) % 2 == 0:
+                    values = [float(word) for word in words[1:-1]]
+                    self.outline = list(zip(values[0::2], values[1::2]))
+                else:
+                    known = False
             else:
-                unparsed.append(f"line {number}: {line.strip()}")
-        return dbu, size, shapes, unparsed
+                known = False
+            if not known:
+                self.fail("parse", f"not understood, line {number}: {' '.join(words)}")
+        if pending:
+            self.fail("parse", "a shape is not closed by ';' at the end")
+        if state != "done":
+            self.fail("parse", "no complete MACRO ending in END LIBRARY")
 
     def run(self):
-        dbu, size, shapes, unparsed = self.parse()
-        for text in unparsed[:10]:
-            self.fail(f"not understood, {text}")
-        if dbu is None or size is None:
-            self.fail("no UNITS or SIZE")
+        try:
+            self.parse()
+        except ValueError as error:
+            self.fail("parse", f"not understood, {error}")
             return self.failures
-        width, height = size
-        notch = (width / 2, height / 2, width, height)
-        expected = [(0, 0), (width, 0), (width, height / 2), (width / 2, height / 2), (width / 2, height), (0, height)]
-        outline = None
-        counts = {"pin": 0, "obs": 0}
-        for section, pin, layer, words, number in shapes:
-            kind = words[0]
-            values = words[1:]
-            if values[:1] == ["MASK"]:
-                values = values[2:]
-            try:
-                if kind == "VIA":
-                    coordinates = [float(values[0]), float(values[1])]
-                else:
-                    coordinates = [float(value) for value in values]
-            except (ValueError, IndexError):
-                self.fail(f"not understood, line {number}: {' '.join(words)}")
-                continue
-            points = list(zip(coordinates[0::2], coordinates[1::2]))
-            if kind == "RECT" and len(points) == 2:
-                (x0, y0), (x1, y1) = points
-                points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
-            if layer == "OVERLAP" and section == "obs":
-                outline = points
-                continue
-            counts[section] += 1
-            owner = f"pin {pin}" if section == "pin" else "obstruction"
-            if kind == "VIA":
-                x, y = points[0]
-                inside = notch[0] < x < notch[2] and notch[1] < y < notch[3]
-            else:
-                inside = clipped_area(points, notch) > 0
-            if inside:
-                self.fail(f"{owner} on {layer} in the notch (line {number})")
-        self.notes.append(f"abstract         SIZE {width:g} x {height:g} um, notch from ({width / 2:g}, {height / 2:g})")
-        self.notes.append(f"abstract shapes  {counts['pin']} pin, {counts['obs']} obstruction")
-        if outline is None:
-            self.fail("no OVERLAP polygon states the L")
-        elif not same_outline(outline, expected):
-            self.fail(f"OVERLAP polygon {outline} is not the L")
+        if self.dbu is None or self.size is None:
+            self.fail("parse", "no UNITS or SIZE")
+            return self.failures
+        try:
+            spacings = routing_spacings()
+        except (OSError, ValueError) as error:
+            self.fail("layers", f"technology LEF not read: {error}")
+            return self.failures
+        for name, spacing in spacings.items():
+            if spacing is None:
+                self.fail("layers", f"technology LEF gives no spacing for {name}")
+                return self.failures
+
+        dbu = self.dbu
+        width, height = (round(value * dbu) for value in self.size)
+        notch = (width // 2, height // 2, width, height)
+        arms = [(0, 0, width // 2, height), (width // 2, 0, width, height // 2)]
+        micron = lambda value: f"{value / dbu:g}"
+        spot = lambda box: f"({micron(box[0])} {micron(box[1])} {micron(box[2])} {micron(box[3])})"
+
+        # Outline and notch
+        width_um, height_um = self.size
+        expected = [(0, 0), (width_um, 0), (width_um, height_um / 2), (width_um / 2, height_um / 2),
+                    (width_um / 2, height_um), (0, height_um)]
+        if self.outline is None:
+            self.fail("outline", "no OVERLAP polygon states the L")
+        elif not same_outline(self.outline, expected):
+            self.fail("outline", f"OVERLAP polygon {self.outline} is not the L")
         else:
             self.notes.append("abstract outline OVERLAP polygon is the L")
+        shapes = [(f"pin {name}", layer, box, number)
+                  for name, pin in self.pins.items() for layer, box, number in pin["shapes"]]
+        shapes += [("obstruction", layer, box, number) for layer, box, number in self.obstructions]
+        for owner, layer, box, number in shapes:
+            if overlaps(box, notch):
+                self.fail("notch", f"{owner} on {layer} in the notch (line {number})")
+            if box[0] < 0 or box[1] < 0 or box[2] > width or box[3] > height:
+                self.fail("outside", f"{owner} on {layer} leaves the box {spot(box)} (line {number})")
+
+        # Supply pins
+        for name, use in SUPPLIES.items():
+            pin = self.pins.get(name)
+            if pin is None:
+                self.fail("supply", f"no pin {name}")
+            elif pin["use"] != use:
+                self.fail("supply", f"pin {name} is USE {pin['use']}, not {use}")
+            elif not any(layer == SUPPLY_LAYER for layer, _, _ in pin["shapes"]):
+                self.fail("supply", f"pin {name} has no shape on {SUPPLY_LAYER}")
+
+        # Obstruction layers, counts, pin clearance and cover
+        by_layer = {}
+        for layer, box, number in self.obstructions:
+            by_layer.setdefault(layer, []).append((box, number))
+        for layer in sorted(set(by_layer) - set(spacings)):
+            self.fail("layers", f"{len(by_layer[layer])} obstructions on {layer}, "
+                                f"which is not a routing layer up to {TOP_LAYER}")
+        counts = []
+        for layer, spacing in spacings.items():
+            obstructions = by_layer.get(layer, [])
+            counts.append(f"{layer} {len(obstructions)}")
+            if len(obstructions) > OBS_LIMIT:
+                self.fail("count", f"{len(obstructions)} obstructions on {layer}, over {OBS_LIMIT}")
+            grow = round(spacing * dbu)
+            keepouts = [(box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow, name)
+                        for name, pin in self.pins.items() for pin_layer, box, _ in pin["shapes"]
+                        if pin_layer == layer]
+            close = 0
+            for box, number in obstructions:
+                near = next((keepout for keepout in keepouts if overlaps(box, keepout)), None)
+                if near is not None:
+                    close += 1
+                    if close <= 3:
+                        self.fail("spacing", f"obstruction on {layer} within {spacing:g} um of pin {near[4]}"
+                                             f" (line {number})")
+            if close > 3:
+                self.fail("spacing", f"{close - 3} more obstructions on {layer} too close to a pin")
+            area, first = uncovered(arms, [box for box, _ in obstructions] + [keepout[:4] for keepout in keepouts])
+            if area / dbu ** 2 > COVER_TOLERANCE:
+                self.fail("cover", f"{area / dbu ** 2:.4g} um2 of the L open on {layer}, first at {spot(first)}")
+        self.notes.append(f"abstract         SIZE {width_um:g} x {height_um:g} um, notch from "
+                          f"({width_um / 2:g}, {height_um / 2:g})")
+        self.notes.append(f"abstract shapes  {len(shapes) - len(self.obstructions)} pin, "
+                          f"{len(self.obstructions)} obstruction")
+        self.notes.append(f"abstract routing {', '.join(counts)}")
         return self.failures
 
 
 def abstract_selftest(text):
-    """Plants one fault at a time in the abstract and asks that each is caught."""
+    """Plants one fault at a time in the abstract and asks that each is caught by its own rule."""
     lines = text.splitlines()
     size = next(line.split() for line in lines if line.split()[:1] == ["SIZE"])
     x = 0.75 * float(size[1])
     y = 0.75 * float(size[3])
-    faults = {}
     obs = next(index for index, line in enumerate(lines) if line.split() == ["OBS"])
-    faults["obstruction"] = lines[:obs + 1] + ["    LAYER M3 ;", f"      RECT  {x} {y} {x + 1} {y + 1} ;"] + lines[obs + 1:]
     port = next(index for index, line in enumerate(lines) if line.split() == ["PORT"])
-    faults["pin"] = lines[:port + 1] + ["      LAYER M4 ;", f"        RECT  {x} {y} {x + 0.2} {y + 0.024} ;"] + lines[port + 1:]
+    micron = lambda value: f"{value:.6g}"
+    faults = {}
+
+    def pin_rects():
+        layer = None
+        for index, line in enumerate(lines[:obs]):
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                yield index, layer, [float(word) for word in words[1:5]]
+
+    def obs_rects(name):
+        layer = None
+        for index, line in enumerate(lines[obs:], obs):
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer == name:
+                yield index, [float(word) for word in words[1:5]]
+
+    def rect_line(box):
+        return "      RECT  " + " ".join(micron(value) for value in box) + " ;"
+
+    faults["notch obstruction"] = ("notch", lines[:obs + 1] + ["    LAYER M3 ;", rect_line([x, y, x + 1, y + 1])]
+                                   + lines[obs + 1:])
+    faults["notch pin"] = ("notch", lines[:port + 1] + ["      LAYER M4 ;", rect_line([x, y, x + 0.2, y + 0.024])]
+                           + lines[port + 1:])
     overlap = next(index for index, line in enumerate(lines) if line.split() == ["LAYER", "OVERLAP", ";"])
-    faults["outline"] = lines[:overlap] + lines[overlap + 2:]
-    caught = True
-    for name, planted in faults.items():
-        found = bool(AbstractChecker("\n".join(planted)).run())
+    faults["no outline"] = ("outline", lines[:overlap] + lines[overlap + 2:])
+    faults["implant"] = ("layers", lines[:obs + 1] + ["    LAYER LVTN ;", rect_line([10, 10, 20, 20])]
+                         + lines[obs + 1:])
+    south = next(((index, box) for index, _, box in pin_rects() if box[1] == 0), None)
+    if south is not None:
+        index, box = south
+        faults["pin below y = 0"] = ("outside", lines[:index] + [rect_line([box[0], -0.009, box[2], box[3] - 0.009])]
+                                     + lines[index + 1:])
+    index, box = next(obs_rects("M3"))
+    faults["M3 cover gap"] = ("cover", lines[:index] + [rect_line([box[0], box[1], box[2] - 0.001, box[3]])]
+                              + lines[index + 1:])
+    _, layer, box = next(item for item in pin_rects() if item[1] != "OVERLAP")
+    faults["obstruction on pin"] = ("spacing", lines[:obs + 1] + [f"    LAYER {layer} ;", rect_line(box)]
+                                    + lines[obs + 1:])
+    index, box = next(obs_rects("M9"))
+    steps = OBS_LIMIT + 1
+    if box[2] - box[0] >= box[3] - box[1]:
+        pieces = [[box[0] + (box[2] - box[0]) * k / steps, box[1], box[0] + (box[2] - box[0]) * (k + 1) / steps, box[3]]
+                  for k in range(steps)]
+    else:
+        pieces = [[box[0], box[1] + (box[3] - box[1]) * k / steps, box[2], box[1] + (box[3] - box[1]) * (k + 1) / steps]
+                  for k in range(steps)]
+    faults["M9 in pieces"] = ("count", lines[:index] + [rect_line(piece) for piece in pieces] + lines[index + 1:])
+    start = next(index for index, line in enumerate(lines) if line.split() == ["PIN", "VDD"])
+    end = next(index for index, line in enumerate(lines) if line.split() == ["END", "VDD"])
+    faults["no VDD pin"] = ("supply", lines[:start] + lines[end + 1:])
+    macro = next(index for index, line in enumerate(lines) if line.split()[:1] == ["CLASS"])
+    faults["unknown line"] = ("parse", lines[:macro + 1] + ["  PROPERTY origin 1 ;"] + lines[macro + 1:])
+
+    caught = south is not None
+    if south is None:
+        print("planted  abstract pin below y = 0     MISSED (no pin on the south edge)")
+    for name, (rule, planted) in faults.items():
+        rules = {found for found, _ in AbstractChecker("\n".join(planted)).run()}
+        found = rule in rules
         caught = caught and found
-        print(f"planted  abstract {name:12s} {'caught' if found else 'MISSED'}")
+        print(f"planted  abstract {name:20s} {rule:8s} {'caught' if found else 'MISSED'}")
     return caught
 
 
@@ -715,7 +915,7 @@ def die_layer():
 
 
 class GdsChecker:
-    """The notch rule on the GDS: no shape of any layer or cell in it, fill included."""
+    """The L on the GDS: no shape of any layer or cell, fill and labels included, outside it."""
 
     def __init__(self, kdb, layout):
         self.kdb = kdb
@@ -723,8 +923,20 @@ class GdsChecker:
         self.failures = []
         self.notes = []
 
-    def fail(self, text):
-        self.failures.append(("gds", text))
+    def fail(self, rule, text):
+        self.failures.append((rule, text))
+
+    def placed(self, shapes):
+        """A shape from a recursive search, in top-cell coordinates: a box, or a point for a label."""
+        kdb = self.kdb
+        shape = shapes.shape()
+        if shape.is_text():
+            offset = shape.text.trans.disp
+            position = shapes.trans() * kdb.Point(offset.x, offset.y)
+            return kdb.Box(position.x, position.y, position.x, position.y), "label"
+        if shape.is_box() or shape.is_polygon() or shape.is_path():
+            return shape.polygon.transformed(shapes.trans()), "shape"
+        return None, None
 
     def run(self):
         kdb = self.kdb
@@ -733,18 +945,19 @@ class GdsChecker:
         self.notes = []
         tops = layout.top_cells()
         if len(tops) != 1:
-            self.fail(f"{len(tops)} top cells")
+            self.fail("outline", f"{len(tops)} top cells")
             return self.failures
         top = tops[0]
         outline_layer = die_layer()
         index = layout.find_layer(*outline_layer) if outline_layer else None
         outline = [shape.polygon for shape in top.shapes(index).each()] if index is not None else []
         if len(outline) != 1:
-            self.fail(f"no single die outline on layer {outline_layer}")
+            self.fail("outline", f"no single die outline on layer {outline_layer}")
             return self.failures
         points = [(point.x, point.y) for point in outline[0].each_point_hull()]
         box = outline[0].bbox()
         notch = kdb.Box(box.center().x, box.center().y, box.right, box.top)
+        self.box = box
         self.notch = notch
         dbu = layout.dbu
         self.notes.append(f"gds outline      {box.width() * dbu:g} x {box.height() * dbu:g} um, "
@@ -752,55 +965,104 @@ class GdsChecker:
         expected = [(box.left, box.bottom), (box.right, box.bottom), (box.right, notch.bottom),
                     (notch.left, notch.bottom), (notch.left, box.top), (box.left, box.top)]
         if not same_outline(points, expected):
-            self.fail("die outline is not the L")
+            self.fail("outline", "die outline is not the L")
+
+        # Notch
         notch_region = kdb.Region(notch)
         found = {}
+        strange = {}
         for layer_index in layout.layer_indexes():
             info = layout.get_info(layer_index)
             shapes = top.begin_shapes_rec_touching(layer_index, notch)
             while not shapes.at_end():
-                shape = shapes.shape()
-                if shape.is_text():
-                    position = shape.text.trans.disp
-                    position = shapes.trans() * kdb.Point(position.x, position.y)
-                    inside = notch.left < position.x < notch.right and notch.bottom < position.y < notch.top
-                elif shape.is_box() or shape.is_polygon() or shape.is_path():
-                    polygon = shape.polygon.transformed(shapes.trans())
-                    inside = not (kdb.Region(polygon) & notch_region).is_empty()
-                else:
-                    inside = False
-                if inside:
-                    cell = layout.cell(shapes.cell_index()).name
-                    key = f"{info.layer}/{info.datatype} in {cell}"
+                placed, kind = self.placed(shapes)
+                key = f"{info.layer}/{info.datatype} in {layout.cell(shapes.cell_index()).name}"
+                if placed is None:
+                    strange[key] = strange.get(key, 0) + 1
+                elif kind == "label":
+                    if notch.left < placed.left < notch.right and notch.bottom < placed.bottom < notch.top:
+                        found[key] = found.get(key, 0) + 1
+                elif not (kdb.Region(placed) & notch_region).is_empty():
                     found[key] = found.get(key, 0) + 1
                 shapes.next()
         for key, count in sorted(found.items()):
-            self.fail(f"{count} shapes on layer {key} in the notch")
+            self.fail("notch", f"{count} shapes on layer {key} in the notch")
         self.notes.append(f"gds notch        {sum(found.values())} shapes")
+
+        # Outside the box. Four bands round the die are searched, and a shape
+        # found there must reach past the edge, not only touch it.
+        far = max(box.width(), box.height()) * 100
+        bands = (kdb.Box(box.left - far, box.bottom - far, box.right + far, box.bottom),
+                 kdb.Box(box.left - far, box.top, box.right + far, box.top + far),
+                 kdb.Box(box.left - far, box.bottom - far, box.left, box.top + far),
+                 kdb.Box(box.right, box.bottom - far, box.right + far, box.top + far))
+        outside = {}
+        for layer_index in layout.layer_indexes():
+            info = layout.get_info(layer_index)
+            seen = set()
+            for band in bands:
+                shapes = top.begin_shapes_rec_touching(layer_index, band)
+                while not shapes.at_end():
+                    placed, kind = self.placed(shapes)
+                    key = f"{info.layer}/{info.datatype} in {layout.cell(shapes.cell_index()).name}"
+                    if placed is None:
+                        strange[key] = strange.get(key, 0) + 1
+                    else:
+                        extent = placed.bbox() if kind == "shape" else placed
+                        if not box.contains(extent.p1) or not box.contains(extent.p2):
+                            spot = (key, kind, extent.left, extent.bottom, extent.right, extent.top)
+                            if spot not in seen:
+                                seen.add(spot)
+                                entry = outside.setdefault((key, kind), [0, extent])
+                                entry[0] += 1
+                                entry[1] = entry[1] + extent
+                    shapes.next()
+        for (key, kind), (count, extent) in sorted(outside.items()):
+            self.fail("outside", f"{count} {kind}s on layer {key} leave the die box, reaching "
+                                 f"x {extent.left * dbu:g} to {extent.right * dbu:g}, "
+                                 f"y {extent.bottom * dbu:g} to {extent.top * dbu:g} um")
+        for key, count in sorted(strange.items()):
+            self.fail("parse", f"{count} shapes of a kind not judged on layer {key}")
+        extent = top.bbox()
+        self.notes.append(f"gds extent       x {extent.left * dbu:g} to {extent.right * dbu:g}, "
+                          f"y {extent.bottom * dbu:g} to {extent.top * dbu:g} um, "
+                          f"{sum(count for count, _ in outside.values())} shapes outside the die box")
         return self.failures
 
 
 def gds_selftest(kdb, layout):
-    """Plants a metal shape, then a filler cell, in the notch and asks that each is caught."""
+    """Plants shapes in the notch and outside the die box, one at a time, and asks that each is caught."""
     checker = GdsChecker(kdb, layout)
     checker.run()
     notch = checker.notch
+    box = checker.box
     top = layout.top_cells()[0]
-    spot = kdb.Box(notch.center().x, notch.center().y, notch.center().x + 400, notch.center().y + 4000)
+    step = round(0.009 / layout.dbu)
     caught = True
-    metal = top.shapes(layout.layer(20, 0)).insert(spot)
-    found = bool(checker.run())
-    top.shapes(layout.layer(20, 0)).erase(metal)
-    print(f"planted  gds metal        {'caught' if found else 'MISSED'}")
-    caught = caught and found
+
+    def planted(name, rule, layer, shape):
+        shapes = top.shapes(layout.layer(*layer))
+        inserted = shapes.insert(shape)
+        found = rule in {found for found, _ in checker.run()}
+        shapes.erase(inserted)
+        print(f"planted  gds {name:20s} {rule:8s} {'caught' if found else 'MISSED'}")
+        return found
+
+    spot = kdb.Box(notch.center().x, notch.center().y, notch.center().x + 400, notch.center().y + 4000)
+    caught = planted("metal in notch", "notch", (20, 0), spot) and caught
+    south = kdb.Box(box.left + box.width() // 4, box.bottom - step, box.left + box.width() // 4 + 6400,
+                    box.bottom + 4000)
+    caught = planted("M9 below south edge", "outside", (90, 0), south) and caught
+    label = kdb.Text("planted", kdb.Trans(box.left - 4000, box.bottom - 4000))
+    caught = planted("label outside box", "outside", (90, 0), label) and caught
     filler = next((cell for cell in layout.each_cell() if cell.name.startswith("FILLER")), None)
     if filler is None:
-        print("planted  gds filler       MISSED (no filler cell in the layout)")
+        print("planted  gds filler in notch      notch    MISSED (no filler cell in the layout)")
         return False
     instance = top.insert(kdb.CellInstArray(filler.cell_index(), kdb.Trans(notch.center())))
-    found = bool(checker.run())
+    found = "notch" in {found for found, _ in checker.run()}
     instance.delete()
-    print(f"planted  gds filler       {'caught' if found else 'MISSED'}")
+    print(f"planted  gds {'filler in notch':20s} {'notch':8s} {'caught' if found else 'MISSED'}")
     return caught and found
 
 
@@ -828,8 +1090,14 @@ def handoff_main(argv):
         for note in checker.notes:
             print(note)
         print(f"{kind:8s} {'FAIL' if failures else 'pass'}" + (f" ({len(failures)})" if failures else "") + f" {path}")
-        for _, text in failures[:10]:
-            print(f"    {text}")
+        by_rule = {}
+        for rule, text in failures:
+            by_rule.setdefault(rule, []).append(text)
+        for rule, texts in by_rule.items():
+            for text in texts[:6]:
+                print(f"    {rule:8s} {text}")
+            if len(texts) > 6:
+                print(f"    {rule:8s} and {len(texts) - 6} more")
         if failures:
             status = 1
             if "--selftest" in argv:

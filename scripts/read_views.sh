@@ -13,7 +13,7 @@ mkdir -p "$OUT"
 openroad -no_init -threads 2 -exit scripts/read_views_layout.tcl 2>&1 | tee "$OUT/layout.log"
 
 # Netlist, SDC and SPEF, then the Liberty model against them
-for corner in SS FF; do
+for corner in SS TT FF; do
   VIEW=netlist MODE=func CORNER=$corner sta -no_init -threads 2 -exit scripts/read_views_timing.tcl 2>&1 \
     | grep -v '^Warning 1212' | tee "$OUT/netlist_func_$corner.log"
   VIEW=model CORNER=$corner sta -no_init -threads 2 -exit scripts/read_views_timing.tcl 2>&1 \
@@ -22,9 +22,48 @@ done
 VIEW=netlist MODE=shift CORNER=SS sta -no_init -threads 2 -exit scripts/read_views_timing.tcl 2>&1 \
   | grep -v '^Warning 1212' | tee "$OUT/netlist_shift_SS.log"
 
+# Bar self-test: every hold arc of the slow model 5 ps too short must fail
+planted="$OUT/planted"
+rm -rf "$planted"
+mkdir -p "$planted/views"
+for file in "$VIEWS"/*; do
+  ln -s "$(realpath "$file")" "$planted/views/"
+done
+rm "$planted/views/caliper_img_SS.lib"
+python3 - "$VIEWS/caliper_img_SS.lib" "$planted/views/caliper_img_SS.lib" <<'PLANT'
+import re, sys
+text = open(sys.argv[1]).read()
+def shorter(group):
+    return re.sub(r'values\("([-0-9.]+)"\)', lambda m: f'values("{float(m.group(1)) - 5:.5f}")', group.group(0))
+text, count = re.subn(r"timing_type : hold_rising;.*?\n      \}\n", shorter, text, flags=re.S)
+open(sys.argv[2], "w").write(text)
+print(f"planted  {count} hold arcs 5 ps short")
+PLANT
+cp "$OUT/ports_func_SS.tcl" "$planted/"
+VIEWS="$planted/views" OUT="$planted" VIEW=model CORNER=SS sta -no_init -threads 2 -exit scripts/read_views_timing.tcl 2>&1 \
+  | grep -v '^Warning 1212' > "$planted/model_SS.log"
+
+status=0
+for corner in SS TT FF; do
+  if ! grep -q "^model bar  pass ($corner)" "$OUT/model_$corner.log"; then
+    echo "model bar not met at $corner"
+    status=1
+  fi
+done
+if grep -q "^MODEL BAR FAIL (SS)" "$planted/model_SS.log"; then
+  echo "planted  model bar caught the short hold arcs"
+else
+  echo "planted  model bar MISSED the short hold arcs"
+  status=1
+fi
+
 # A constraint that the timer did not take stops the reading.
 if grep -H -i 'warning\|error' "$OUT"/netlist_*.log "$OUT"/model_*.log; then
   echo "views read back with warnings"
+  status=1
+fi
+if [ $status -ne 0 ]; then
+  echo "views read back with failures"
   exit 1
 fi
 echo "views read back"

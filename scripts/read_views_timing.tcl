@@ -53,12 +53,20 @@ proc port_path {ports option delay} {
   return [list $port $slack $time $clock]
 }
 
-set interfaces {
-  stream  {s_axis_*}
-  image   {m_axis_*}
-  lite    {s_axil_*}
-  control {rst_n scan_en test_mode}
-  scan    {scan_in* scan_out*}
+proc interface_of {name} {
+  foreach {interface patterns} {
+    stream  {s_axis_*}
+    image   {m_axis_*}
+    lite    {s_axil_*}
+    scan    {scan_in* scan_out*}
+  } {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $interface
+      }
+    }
+  }
+  return control
 }
 
 if {$view eq "netlist"} {
@@ -78,46 +86,39 @@ if {$view eq "netlist"} {
   # --------------------------------------------------------------------------
   # Port timing
   # --------------------------------------------------------------------------
-  # The worst port of each interface and check, with its slack and the
-  # time at the port that the model is given in place of the budgets.
+  # Every port and check, with its worst slack and the time at the port
+  # (the arrival at an input, the required time at an output) that the
+  # model is given in place of the budgets.
   set entries {}
-  foreach {interface patterns} $interfaces {
-    foreach {direction option} {input -from output -to} {
-      set ports [expr {$direction eq "input" ? [all_inputs -no_clocks] : [all_outputs]}]
-      set selected {}
-      foreach port $ports {
-        foreach pattern $patterns {
-          if {[string match $pattern [get_full_name $port]]} {
-            lappend selected $port
-            break
-          }
-        }
-      }
-      if {[llength $selected] == 0} continue
+  set untimed {}
+  foreach {direction option} {input -from output -to} {
+    set ports [expr {$direction eq "input" ? [all_inputs -no_clocks] : [all_outputs]}]
+    foreach port $ports {
+      set name [get_full_name $port]
       foreach delay {max min} {
-        set found [port_path $selected $option $delay]
-        if {[llength $found] == 0} continue
-        lappend entries [list $interface $direction $delay {*}$found]
+        set found [port_path $port $option $delay]
+        if {[llength $found] == 0} {
+          lappend untimed "$name/$delay"
+          continue
+        }
+        lappend entries [list [interface_of $name] $direction $delay {*}$found]
       }
     }
   }
   set channel [open $out/ports_${mode}_$corner.tcl w]
   puts $channel "set entries [list $entries]"
+  puts $channel "set untimed [list $untimed]"
   close $channel
-  puts [format "%-8s %-7s %-4s %-20s %-9s %9s %9s" interface dir check port clock slack_ps port_ps]
-  foreach entry $entries {
-    lassign $entry interface direction delay port slack time clock
-    puts [format "%-8s %-7s %-4s %-20s %-9s %9.1f %9.1f" $interface $direction $delay $port $clock $slack $time]
-  }
+  puts "ports      [llength $entries] checks timed, [llength $untimed] without a path (listed in ports_${mode}_$corner.tcl)"
   exit
 }
 
 # ----------------------------------------------------------------------------
 # Timing model in a wrapper
 # ----------------------------------------------------------------------------
-# The model stands alone in a wrapper with the netlist's ports. Each port
-# that the netlist reading found worst is given the time that the netlist
-# saw at the port, so that the two slacks can be compared directly.
+# The model stands alone in a wrapper with the netlist's ports. Each port is
+# given the time that the netlist reading saw at it, so that the two slacks
+# can be compared port by port.
 read_liberty $views/caliper_img_$corner.lib
 
 set names {}
@@ -145,7 +146,8 @@ link_design caliper_img_wrapper
 # The hand-off SDC without its port budgets, which name the block's own clock
 # pins. The clocks stay propagated, because OpenSTA takes an ideal clock at a
 # model's pin as the clock at its registers and takes the model's own tree
-# delay off (macro clock tree delay).
+# delay off (macro clock tree delay). The model's arcs hold the block's
+# derates, so the model itself is not derated again.
 set kept {}
 set sdc [open $views/caliper_img_func.sdc]
 while {[gets $sdc line] >= 0} {
@@ -155,42 +157,87 @@ while {[gets $sdc line] >= 0} {
 }
 close $sdc
 eval [join $kept \n]
-puts "model: [llength $kept] lines of the hand-off SDC applied"
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells caliper_img_$corner/caliper_img]
+set_timing_derate -late  1.0 -cell_delay [get_lib_cells caliper_img_$corner/caliper_img]
+puts "model: [llength $kept] lines of the hand-off SDC applied, model not derated"
 
 source $out/ports_func_$corner.tcl
 foreach entry $entries {
   lassign $entry interface direction delay port slack time clock
   if {$direction eq "output"} {
     set_output_delay 0 -$delay -add_delay -clock $clock [get_ports $port]
+  } else {
+    set_input_delay $time -$delay -add_delay -clock $clock [get_ports $port]
   }
 }
 set offsets {}
 foreach entry $entries {
   lassign $entry interface direction delay port slack time clock
-  if {$direction eq "input"} {
-    set_input_delay $time -$delay -add_delay -clock $clock [get_ports $port]
-  } else {
+  if {$direction eq "output"} {
     lassign [port_path [get_ports $port] -to $delay] found model_slack required
-    dict set offsets $port,$delay [expr {$required - $time}]
+    if {$found ne ""} {
+      dict set offsets $port,$delay [expr {$required - $time}]
+    }
   }
 }
 foreach entry $entries {
   lassign $entry interface direction delay port slack time clock
-  if {$direction eq "output"} {
-    set_output_delay [dict get $offsets $port,$delay] -$delay -clock $clock [get_ports $port]
+  if {$direction eq "output" && [dict exists $offsets $port,$delay]} {
+    set_output_delay [dict get $offsets $port,$delay] -$delay -add_delay -clock $clock [get_ports $port]
   }
 }
 
-puts [format "%-8s %-7s %-4s %-20s %11s %9s %9s" interface dir check port netlist_ps model_ps diff_ps]
+# ----------------------------------------------------------------------------
+# Model against netlist
+# ----------------------------------------------------------------------------
+# The model may read at most 2 ps better and at most 25 ps worse than the
+# netlist at any port and check.
+set better_limit 2.0
+set worse_limit  -25.0
+set lines [list [format "%-8s %-7s %-4s %-22s %11s %9s %9s" interface dir check port netlist_ps model_ps diff_ps]]
+set misses {}
+set worst {}
 foreach entry $entries {
   lassign $entry interface direction delay port slack time clock
   set option [expr {$direction eq "input" ? "-from" : "-to"}]
   set found [port_path [get_ports $port] $option $delay]
   if {[llength $found] == 0} {
-    puts [format "%-8s %-7s %-4s %-20s %11.1f %9s %9s" $interface $direction $delay $port $slack none -]
+    lappend lines [format "%-8s %-7s %-4s %-22s %11.1f %9s %9s" $interface $direction $delay $port $slack none -]
+    lappend misses "$port $delay: no path in the model"
     continue
   }
   set model_slack [lindex $found 1]
-  puts [format "%-8s %-7s %-4s %-20s %11.1f %9.1f %9.1f" $interface $direction $delay $port \
-    $slack $model_slack [expr {$model_slack - $slack}]]
+  set diff [expr {$model_slack - $slack}]
+  lappend lines [format "%-8s %-7s %-4s %-22s %11.1f %9.1f %9.1f" $interface $direction $delay $port \
+    $slack $model_slack $diff]
+  if {$diff > $better_limit || $diff < $worse_limit} {
+    lappend misses [format "%s %s: model %.1f ps against netlist %.1f ps (%+.1f)" $port $delay $model_slack $slack $diff]
+  }
+  set key "$interface $direction $delay"
+  if {![dict exists $worst $key high] || $diff > [lindex [dict get $worst $key high] 0]} {
+    dict set worst $key high [list $diff $port]
+  }
+  if {![dict exists $worst $key low] || $diff < [lindex [dict get $worst $key low] 0]} {
+    dict set worst $key low [list $diff $port]
+  }
+}
+set channel [open $out/model_ports_$corner.rpt w]
+puts $channel [join $lines \n]
+close $channel
+
+puts [format "%-8s %-7s %-4s %9s %-22s %9s %-22s" interface dir check most_ps port least_ps port]
+foreach key [lsort [dict keys $worst]] {
+  lassign $key interface direction delay
+  lassign [dict get $worst $key high] high high_port
+  lassign [dict get $worst $key low] low low_port
+  puts [format "%-8s %-7s %-4s %+9.1f %-22s %+9.1f %-22s" $interface $direction $delay $high $high_port $low $low_port]
+}
+puts "model      [llength $entries] checks compared, [llength $misses] outside +$better_limit / $worse_limit ps"
+foreach miss $misses {
+  puts "model bar  $miss"
+}
+if {[llength $entries] == 0 || [llength $misses] > 0} {
+  puts "MODEL BAR FAIL ($corner)"
+} else {
+  puts "model bar  pass ($corner)"
 }

@@ -181,12 +181,4 @@ puts [join $lines \n]
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
-# The model would count the SDC's driving cell into every arc from the clock
-# port, and set_drive leaves a driving cell in force. The driving cell of
-# every input is cleared through the timer's own command, after the SDC above
-# has been written.
-foreach port [all_inputs] {
-  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
-}
-set_drive 0 [all_inputs]
-write_timing_model -library_name caliper_img_$corner $views/caliper_img_$corner.lib
+source [file join [file dirname [info script]] timing_model.tcl]
