@@ -180,10 +180,17 @@ foreach entry $entries {
     }
   }
 }
+
+# A delay added for a clock that already has one keeps the larger (or, for
+# min, the smaller) value, so each delay replaces the trial one, and only a
+# second clock at the same port is added.
+set clocks_set {}
 foreach entry $entries {
   lassign $entry interface direction delay port slack time clock
   if {$direction eq "output" && [dict exists $offsets $port,$delay]} {
-    set_output_delay [dict get $offsets $port,$delay] -$delay -add_delay -clock $clock [get_ports $port]
+    set add [expr {[dict exists $clocks_set $port] && $clock ni [dict get $clocks_set $port] ? "-add_delay" : ""}]
+    set_output_delay [dict get $offsets $port,$delay] -$delay {*}$add -clock $clock [get_ports $port]
+    dict lappend clocks_set $port $clock
   }
 }
 
