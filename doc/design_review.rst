@@ -285,3 +285,38 @@ showed each and the run or check that covers the fix.
        (commit a367044).
      - run signoff-h: two rounds, -33.6 to -1.1 to +7.2 ps setup on the
        extraction; sign-off setup +7.2 ps at SS, hold +6.9 ps at FF
+   * - I13
+     - Read against the netlist with its SPEF, release 1.0's timing models
+       were up to 81 ps optimistic on output hold, 41 ps on input hold and
+       33 ps on input setup at SS (443 of 444 checks outside the bar). The
+       model writer sets the SDC's derates aside, its clock-to-output arcs
+       carry the latest arrival only, the input pins held the SDC's
+       external load and the inputs had ideal slews.
+     - serious
+     - Derated delays are annotated before the model is written, each
+       clock-to-output arc is set to the measured late arrival and gets an
+       early twin, loads are cleared and input slews kept; the read-back
+       compares every port at SS, TT and FF against a bar of +2 / -25 ps
+       and fails otherwise (commits 1bc2022 and b2b77be).
+     - probe model-a on signoff-h's database: 444 checks within +1.0 and
+       -0.2 ps at every corner; release 1.0's models fail the bar
+   * - I14
+     - Release 1.0's abstract copied 107,091 obstruction shapes from the
+       routed block, 93,281 of them on threshold-implant layers.
+     - minor
+     - One obstruction cover of the L on each routing layer less pin
+       access, 1,710 rectangles, with rules for layers, cover, spacing to
+       pins, count and supply pins (commit 1bc2022).
+     - views-notch with its planted faults; release 1.0's abstract fails
+       the new rules
+   * - I15
+     - The views record stated that the M9 straps reach 9 nm past the die's
+       south and north edges. They end 9 nm past the core's edge, 0.261 um
+       inside the die's, so no shape lay outside the outline.
+     - minor
+     - No change to the layout. A rule that no shape of the abstract or the
+       GDS lies outside the L, with planted faults 9 nm below the south
+       edge (commit 1bc2022).
+     - views-notch; on release 1.0's flow GDS the rule fails on the
+       notch's blockage marker (layer 31/0), which the hand-off GDS leaves
+       out

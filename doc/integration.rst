@@ -265,11 +265,39 @@ blockage and by routing obstructions on M1 to M9.
 
 The hand-off abstract states the L as an ``OVERLAP`` polygon and holds no
 pin and no obstruction in the notch, and the hand-off GDS holds no shape
-there, fill and markers included. ``make views-notch`` checks both. A tool
-whose technology has no ``OVERLAP`` layer reads only the abstract's
-bounding box (the ASAP7 technology LEF has none, and OpenROAD skips the
-polygon with warning ODB-0176), so a chip floorplan that places the
-calibration memory in the notch must let it overlap the block's box.
+there, fill and markers included. No shape of either lies outside the L:
+the M9 straps end at y = 0.261 and 202.779 um, 9 nm past the core's edge
+and 0.261 um inside the die's (their ends cover the outer half of the core
+edge's rails). ``make views-notch`` checks both files for shapes outside
+the outline and in the notch. A tool whose technology has no ``OVERLAP``
+layer reads only the abstract's bounding box (the ASAP7 technology LEF has
+none, and OpenROAD skips the polygon with warning ODB-0176), so a chip
+floorplan that places the calibration memory in the notch must let it
+overlap the block's box.
+
+The abstract carries what a chip's placer and router need. The table below
+gives its contents.
+
+=====================  =====================================================
+item                   content
+=====================  =====================================================
+signal pins            238, on M4 (west edge) and M5 (south edge), as the
+                       routed block has them
+supply pins            ``VDD`` (USE POWER) and ``VSS`` (USE GROUND), each
+                       with its own shapes (M9 straps, and the rails and
+                       straps that reach the edges on M1, M2, M6 and M8)
+obstructions           one cover of the L on each routing layer M1 to M9,
+                       less each pin shape grown by its layer's minimum
+                       spacing: 1,710 rectangles (M1 637, M2 637, M3 2,
+                       M4 174, M5 70, M6 118, M7 2, M8 34, M9 36)
+other layers           none (no implant, cut or well shape); the bump layer
+                       ``Pad`` above M9 is left open
+outline                ``OVERLAP`` polygon of the L
+=====================  =====================================================
+
+The keep-outs around the pins use each layer's smallest spacing (0.04 um on
+M8 and M9). The wider spacing that the technology asks next to the 1.6 um
+M9 straps is left to the chip's router.
 
 8. Hand-off views
 =================
@@ -277,11 +305,9 @@ calibration memory in the notch must let it overlap the block's box.
 ``make views`` writes the views below into ``build/flow/views/`` from the
 final database, one OpenROAD session for each corner in the functional mode
 and one at SS for the shift mode. The GDS comes from ``make gds`` and is cut
-free of the notch. The views of route-g were read back in fresh sessions
-(``make views-readback``, record ``runs/views_readback.rst``), and those of
-runs signoff-f, signoff-h and signoff-i again by their ``make checks``,
-which passed; the port table of signoff-h's read-back is in the same
-record.
+free of the notch. ``make views-readback`` reads them back in fresh
+sessions (record ``runs/views_readback.rst``), and ``make signoff`` runs it
+among its own checks.
 
 ===================================  ========  ============================================
 view                                 corner    use
@@ -291,9 +317,12 @@ view                                 corner    use
                                                the chip must supply their layout
 ``caliper_img.lef``                  any       abstract for floorplan and routing, with
                                                the L as an ``OVERLAP`` polygon
-``caliper_img_SS.lib``               SS        timing model (0.63 V, 100 C)
-``caliper_img_TT.lib``               TT        timing model (0.70 V, 25 C)
-``caliper_img_FF.lib``               FF        timing model (0.77 V, 0 C)
+``caliper_img_SS.lib``               SS        timing model (0.63 V, 100 C), derates
+                                               in its arcs
+``caliper_img_TT.lib``               TT        timing model (0.70 V, 25 C), derates
+                                               in its arcs
+``caliper_img_FF.lib``               FF        timing model (0.77 V, 0 C), derates
+                                               in its arcs
 ``caliper_img.v``                    any       netlist without supply pins, taps or fill
 ``caliper_img_pg.v``                 any       netlist with supply pins, taps and fill
 ``caliper_img_*.spef``               SS, TT,   parasitics of the routed block
@@ -306,13 +335,28 @@ view                                 corner    use
 
 Note the following points before using the views.
 
-- The Liberty models describe functional mode, with no driving cell on the
-  inputs, and carry no ``pg_pin`` groups. The SRAM models are typical only,
-  so the SS and FF arcs through the SRAMs are estimates. Read against the
-  netlist with its SPEF, the SS model of run signoff-h was up to 44 ps
-  optimistic on hold and 32 ps on input setup at the ports (23 ps on hold
-  at FF), and up to 20 ps pessimistic on output setup, which the read-back
-  record gives in full.
+- The Liberty models describe functional mode and carry no ``pg_pin``
+  groups. Their arcs already hold the block's on-chip-variation derates
+  (0.95 early and 1.05 late, 0.90 and 1.10 on the SRAMs), so the chip must
+  not derate the model again, for example with
+  ``set_timing_derate -cell_delay -early 1.0 [get_lib_cells
+  caliper_img_SS/caliper_img]`` and the same with ``-late``. A chip that
+  derates it anyway reads the ports more pessimistically. Setup arcs hold
+  late data against an early clock and hold arcs early data against a late
+  clock. Each clock-to-output arc comes twice, the latest arrival and an
+  early twin marked ``sdf_cond : "early"``, so that a timer takes the late
+  one for setup and the early one for hold. Both are set to the arrival
+  that the block's own timing gives at the output's load in the SDC (10 fF
+  on the image stream, 5 fF elsewhere), and follow the output driver's
+  load slope around it. Input pins carry the block's own capacitance, and
+  the setup and hold arcs were taken at the input slews that the SDC's
+  driving cell gives.
+- Read in a wrapper against the netlist with its SPEF and the hand-off SDC,
+  every timed port and check of the functional mode (444) lies within
+  +1.0 ps (model better) and -0.2 ps (model worse) at SS, TT and FF on the
+  views of run signoff-h; ``make views-readback`` fails if any reads more
+  than 2 ps better or 25 ps worse. The SRAM models are typical only, so the
+  SS and FF arcs through the SRAMs are estimates.
 - The kit has one extraction rule set, and the three SPEF files hold the
   same parasitics.
 - The SDC files refer to register clock pins of the netlist by name
@@ -320,8 +364,6 @@ Note the following points before using the views.
 - In the shift-mode reading, OpenSTA passes no clock edge through a clock
   gate whose test enable is held at 1, so registers behind clock gates are
   untimed there. Sign-off times them.
-- The M9 straps and their pins reach 9 nm past the south and north die
-  edges in the GDS.
 - The timing models do not show the paths between the two clock pins
   (section 3).
 
@@ -344,7 +386,7 @@ Points for the chip team that stay:
 
 - the margins are small (setup +7.2 ps, hold +6.9 ps);
 - the SRAM views are typical only and their layout is empty (section 8);
-- the Liberty models read up to 44 ps optimistic on port hold (section 8).
+- the Liberty models must not be derated again at the chip (section 8).
 
 The views in ``build/flow/views/`` of run signoff-h were built from its
 final database, and ``make signoff`` at the release commit rebuilds them

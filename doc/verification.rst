@@ -189,14 +189,21 @@ check                      what it holds                                       s
                            entry's clock-gate enable, each reported with its   exception, an unparsed line), each caught
                            count of violating endpoints, all >= 0, and no
                            false or multicycle path in the constraints
-``make views-notch``       the hand-off abstract states the L and has no pin   ``--selftest``: an obstruction, a pin shape
-                           or obstruction in the notch, and the hand-off GDS   and a missing outline planted in the
-                           has no shape there                                  abstract, an M2 shape and a filler cell in
-                                                                               the GDS, each caught
-``make views-readback``    abstract and netlist read in OpenROAD, netlist,     a port name broken in a copy of the
-                           SDC, SPEF and Liberty in OpenSTA, each in a fresh   functional SDC: the reading stops on
-                           session, with the port timing of the model against  warning 366
-                           that of the netlist
+``make views-notch``       the hand-off abstract states the L, has every       ``--selftest``: in the abstract an
+                           shape inside it, obstructions only on M1 to M9      obstruction and a pin in the notch, no
+                           covering the L less pin access on each layer, none  outline, an implant obstruction, a pin 9
+                           within its layer's spacing of a pin, at most 1,000  nm below the die, a gap in the M3 cover,
+                           a layer, and ``VDD`` and ``VSS`` pins on M9; the    an obstruction on a pin, M9 in 1,036
+                           hand-off GDS has no shape outside the L or in the   pieces, no VDD pin and an unknown line; in
+                           notch                                               the GDS metal and a filler in the notch,
+                                                                               M9 9 nm below the die and a label outside
+                                                                               it; each caught
+``make views-readback``    abstract and netlist read in OpenROAD, netlist,     every hold arc of the SS model made 5 ps
+                           SDC, SPEF and Liberty in OpenSTA, each in a fresh   short: the bar fails (caught); earlier, a
+                           session; at SS, TT and FF every timed port and      port name broken in a copy of the
+                           check of the functional mode reads from the model   functional SDC stopped the reading on
+                           at most 2 ps better and at most 25 ps worse than    warning 366
+                           from the netlist
 ``fence_legalise``         in every legalisation of the flow, no more than 1%  place-p's placement stage with the move of
 (flow step)                of the register-file fence members moved more than  joining buffers to their loads left out:
                            5 um (the placer did not pack the group toward the  2,132 of 3,594 moved, the stage stopped
