@@ -299,7 +299,8 @@ showed each and the run or check that covers the fix.
        compares every port at SS, TT and FF against a bar of +2 / -25 ps
        and fails otherwise (commits 1bc2022 and b2b77be).
      - probe model-a on signoff-h's database: 444 checks within +1.0 and
-       -0.2 ps at every corner; release 1.0's models fail the bar
+       -0.2 ps at every corner; release 1.0's models fail the bar; run
+       signoff-j: the same figures, views-readback passes
    * - I14
      - Release 1.0's abstract copied 107,091 obstruction shapes from the
        routed block, 93,281 of them on threshold-implant layers.
@@ -308,7 +309,7 @@ showed each and the run or check that covers the fix.
        access, 1,710 rectangles, with rules for layers, cover, spacing to
        pins, count and supply pins (commit 1bc2022).
      - views-notch with its planted faults; release 1.0's abstract fails
-       the new rules
+       the new rules; run signoff-j: views-notch passes
    * - I15
      - The views record stated that the M9 straps reach 9 nm past the die's
        south and north edges. They end 9 nm past the core's edge, 0.261 um

@@ -10,9 +10,10 @@ is one flat block on ASAP7 with a 1.0 GHz core clock and ten SRAM macros,
 and the chip carries 64 instances of it. The outline is an L whose northeast
 quarter is left to the chip (section 7).
 
-The block is signed off (SIGNOFF PASS, run signoff-i, section 9). The
-views of section 8 come from the routed database of run route-m, made in
-the clean-checkout run signoff-h.
+The block is signed off (SIGNOFF PASS, run signoff-j, section 9). The
+views of section 8 come from the final database of run signoff-j, a clean
+checkout of the release 1.1 commit, which is byte for byte that of run
+route-m (signoff-h, release 1.0).
 
 The table below gives the outline as the chip sees it. Coordinates in this
 chapter are in um from the block's southwest corner.
@@ -123,20 +124,20 @@ delayed until its mean arrival is within 10 ps of that of ``clk`` (the
 datasheet, section 7, Clocks, resets and modes). The chip must therefore
 balance the two pins against each other and must not offset one pin by the
 difference of the insertion delays. The table below gives the insertion
-delays from each pin to the register clock pins as the models of run
-route-g state them (rising edge); they were not read again from the views
-of runs signoff-f and signoff-h.
+delays from each pin to the clock pins of its registers and SRAMs as the
+models of run signoff-j state them (rising edge; min with the early derate,
+max with the late one).
 
 ======  ===============  ===============  =====================  =====================
 corner  ``clk`` min      ``clk`` max      ``s_axil_aclk`` min    ``s_axil_aclk`` max
 ======  ===============  ===============  =====================  =====================
-SS      361 ps           533 ps           446 ps                 480 ps
-TT      277 ps           407 ps           329 ps                 354 ps
-FF      223 ps           341 ps           259 ps                 280 ps
+SS      275 ps           513 ps           375 ps                 445 ps
+TT      207 ps           396 ps           276 ps                 325 ps
+FF      171 ps           330 ps           217 ps                 256 ps
 ======  ===============  ===============  =====================  =====================
 
 In run signoff-c the worst hold path ran from ``clk`` to ``lite_clk``, with
-the 25 ps already included; in run signoff-i hold is met at every corner
+the 25 ps already included; in run signoff-j hold is met at every corner
 (+6.9 ps at FF, inside the block, from a register to an SRAM data pin).
 Flat timing at the chip's top, with the block's SPEF, can read hold inside
 a block a few ps worse than the block alone, so the chip should time the
@@ -242,10 +243,10 @@ sign-off run.
 =======================  ======================  ==========  ==========
 figure                   value                   limit       run
 =======================  ======================  ==========  ==========
-power, workload          74.6 mW                 none        signoff-i
-static IR drop, worst    0.81% (5.7 mV)          3%          signoff-i
-static IR drop, ``VDD``  0.81% (5.7 mV)          3%          signoff-i
-static IR drop, ``VSS``  0.78% (5.4 mV)          3%          signoff-i
+power, workload          74.6 mW                 none        signoff-j
+static IR drop, worst    0.81% (5.7 mV)          3%          signoff-j
+static IR drop, ``VDD``  0.81% (5.7 mV)          3%          signoff-j
+static IR drop, ``VSS``  0.78% (5.4 mV)          3%          signoff-j
 =======================  ======================  ==========  ==========
 
 All three are estimates. The SRAMs are taken at their stated power of 4.0 mW
@@ -354,7 +355,7 @@ Note the following points before using the views.
 - Read in a wrapper against the netlist with its SPEF and the hand-off SDC,
   every timed port and check of the functional mode (444) lies within
   +1.0 ps (model better) and -0.2 ps (model worse) at SS, TT and FF on the
-  views of run signoff-h; ``make views-readback`` fails if any reads more
+  views of run signoff-j; ``make views-readback`` fails if any reads more
   than 2 ps better or 25 ps worse. The SRAM models are typical only, so the
   SS and FF arcs through the SRAMs are estimates.
 - The kit has one extraction rule set, and the three SPEF files hold the
@@ -370,13 +371,13 @@ Note the following points before using the views.
 9. Status and open items
 ========================
 
-The block is signed off. ``make signoff`` from a clean checkout of commit
-a367044 (run signoff-h) met every measured item and passed the seven own
-checks; its verdict was SIGNOFF FAIL only on two open rows that nothing
-failed under any more. With the rows removed (commit 588a154), ``make
-signoff`` on the same build ended SIGNOFF PASS, 28 checks passed (run
-signoff-i), and ``signoff run --release`` on that build is run
-release-1.0. Figures: setup +7.2 ps at SS, hold +6.9 ps at FF, clock slew
+The block is signed off. Release 1.1 is commit b2b77be. ``make signoff``
+from a clean checkout of that commit (run signoff-j) ended SIGNOFF PASS
+with 29 checks passed and the record compared 15 of 15, and the seven own
+checks passed; ``signoff run --release`` on that build is run
+release-1.1. Release 1.1 changes only the views of section 8; its
+databases are those of release 1.0 (commit 588a154, run signoff-h).
+Figures: setup +7.2 ps at SS, hold +6.9 ps at FF, clock slew
 50.3 ps at TT, port skew 45.5 ps at SS, IR drop 0.81%, power 74.6 mW, DRC
 and LVS clean, and the register-file slack check read +7.2 ps on its read
 group and +11.1 ps on its write group. Nothing is open in
@@ -388,6 +389,6 @@ Points for the chip team that stay:
 - the SRAM views are typical only and their layout is empty (section 8);
 - the Liberty models must not be derated again at the chip (section 8).
 
-The views in ``build/flow/views/`` of run signoff-h were built from its
+The views in ``build/flow/views/`` of run signoff-j were built from its
 final database, and ``make signoff`` at the release commit rebuilds them
 from committed files.

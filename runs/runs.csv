@@ -85,3 +85,5 @@ signoff-h,a367044,full make signoff from a clean checkout,2,105337,12604,+7.2,0,
 signoff-i,588a154 (build of signoff-h),make signoff with every open row removed; stages up to date by content,2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF PASS: 28 passed; not applicable frozen antenna rebuilt levels faults record; figures equal to signoff-h's
 release-1.0,588a154 (build of signoff-h),signoff run --release on the build of signoff-h,2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF PASS: 29 passed (record 15 of 15 compared with runs/signoff.csv); not applicable frozen antenna rebuilt levels faults
 model-a,1bc2022 (database of signoff-h),hand-off views rewritten on the final database and read back,2,105337,12604,,,,,,,timing models with derates annotated and clock-to-output arcs set to measured late and early arrivals: 444 port checks within +1.0 and -0.2 ps of the netlist at SS (+0.7 and -0.2 at TT and FF) against a bar of +2 and -25 (wrapper of b2b77be); release 1.0's models 443 443 and 444 of 444 outside at SS TT FF (up to +81.0 ps); abstract 1710 obstruction rectangles on M1 to M9 (was 107091 with implant layers); no shape outside the outline in either GDS
+signoff-j,b2b77be,full make signoff from a clean checkout (release 1.1),2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF PASS: 29 passed; record 15 of 15 compared with runs/signoff.csv; not applicable frozen antenna rebuilt levels faults; own checks 7 passed 0 failed; every database from synthesis to final.odb byte for byte that of signoff-h and the GDS equal but for its record dates; route stage 129 min peak 44.5 GB; views models within +1.0 and -0.2 ps of the netlist at SS TT FF; abstract 1710 obstruction rectangles; 3 h 16 min
+release-1.1,b2b77be (build of signoff-j),signoff run --release on the build of signoff-j,2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF PASS: 29 passed (record 15 of 15 compared with runs/signoff.csv); not applicable frozen antenna rebuilt levels faults; 1184 s

@@ -12,33 +12,39 @@ outline.
 ![routed layout](doc/routed.png)
 
 The picture is the routed design of run signoff-h (`make picture`, copied
-to `doc/routed.png`); `doc/placed.png` is an earlier placement.
+to `doc/routed.png`), which signoff-j made again byte for byte;
+`doc/placed.png` is an earlier placement.
 
-**The block is signed off: SIGNOFF PASS** (run signoff-i, 28 checks
-passed, the rest not applicable with their reasons). The last full build,
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of
-commit a367044 with `build/` linked to an empty folder (run signoff-h,
-`runs/eco_round.rst`, 3 h 19 min), met every measured item, and the seven
-own checks passed; its verdict was SIGNOFF FAIL only because two open rows
-(setup and clocks) no longer had anything failing under them. With every
-open row removed (commit 588a154), `make signoff` on the same clone, whose
-stages were all up to date by the content of their inputs, ended SIGNOFF
-PASS and the own checks passed again (run signoff-i). Release 1.0 is
-commit 588a154; `signoff run
-signoff/caliper_img.toml --release` on that build ended SIGNOFF PASS with
-29 checks passed (run release-1.0, `runs/release_1_0.rst`).
+**The block is signed off: SIGNOFF PASS.** Release 1.1 is commit b2b77be.
+`make signoff` from a clean checkout of that commit, with `build/` linked
+to an empty folder (run signoff-j, `runs/release_1_1.rst`, 3 h 16 min, peak 44.5 GB), printed
+SIGNOFF PASS with 29 checks passed and the record compared 15 of 15 with
+`runs/signoff.csv`, and the seven own checks passed. `signoff run
+signoff/caliper_img.toml --release` on that build ended SIGNOFF PASS as
+well (run release-1.1).
 
-What changed since the previous full run (signoff-f, route-l):
+Release 1.1 changes only the hand-off views; the layout is that of release
+1.0. Every database of signoff-j, from synthesis to the final routed
+database, is byte for byte that of signoff-h (release 1.0's build), and
+its GDS differs only in the dates of its records. What changed:
 
-- the ECO stage repeats rounds on a fresh extraction of its own result
-  until setup, hold, slew and capacitance are met (two rounds in
-  signoff-h: setup -33.6 to -1.1 to +7.2 ps on the extraction); one round
-  had timed the nets that it rebuilt with wire-load models and left -12.7
-  ps on ten register-file read paths;
-- the tree stage splits far register sinks off branch nets as well as leaf
-  nets (clock slew at TT 188.85 to 50.3 ps);
-- the ECO round releases only the cells it locked, so the taps stay
-  LOCKED (the floorplan check on the final database passes).
+- the Liberty models hold the block's derates in every arc, each
+  clock-to-output arc has an early twin, and the read-back holds every
+  port to within 2 ps better and 25 ps worse than the netlist at SS, TT
+  and FF (release 1.0's models read up to 81 ps better on output hold);
+- the LEF abstract covers the L on each routing layer M1 to M9 less pin
+  access (1,710 obstruction rectangles, where release 1.0 copied 107,091
+  shapes of the routed block, implant layers included);
+- the abstract and GDS rules also ask that no shape lies outside the
+  outline. Release 1.0 had none there: the record's statement that the M9
+  straps reach 9 nm past the die was wrong, as they end 9 nm past the
+  core's edge.
+
+Release 1.0 (commit 588a154, `runs/release_1_0.rst`) closed the last
+setup miss with ECO rounds on fresh extractions (two rounds, -33.6 to -1.1
+to +7.2 ps on the extraction), split far register sinks off branch nets
+(clock slew at TT 188.85 to 50.3 ps), and kept the taps LOCKED through the
+ECO round.
 
 Earlier fixes of the closure, kept: the detailed placer no longer packs the
 register-file fence group toward the fence's edges; the core is the L
@@ -58,41 +64,41 @@ assume that the chip feeds every M9 strap of `VDD` and `VSS`.
 
 ## Targets and measured results
 
-Sign-off figures are those of run signoff-i (`make signoff` at commit
-588a154 on the build of run signoff-h, a clean checkout of commit a367044;
-routed database of route-m); the table names the run of every other
-figure.
+Sign-off figures are those of run signoff-j (`make signoff` from a clean
+checkout of commit b2b77be, the release 1.1 commit); every figure equals
+that of signoff-h and signoff-i, whose databases were the same. The table
+names the run of every other figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | signoff-i, commit 588a154 |
-| core clock at SS, setup | 1.0 ns, slack >= 0 | +7.2 ps (func; shift +5.43 ns); met at SS, TT and FF | signoff-i |
-| hold | slack >= 0 at every corner | +6.9 ps at FF, +14.3 ps at SS, +14.4 ps at TT | signoff-i |
-| repair after routing | setup and hold met | two ECO rounds in the routing session: -33.6 to -1.1 to +7.2 ps setup and +3.4 to +0.9 to +6.9 ps hold on the flow's extraction; 123 and 29 cells, 316 and 73 nets rerouted to 0 violations | route-m in signoff-h |
-| detailed routing | no violation | 0 router violations after 12 iterations (67 min at 14 threads), 0 after each ECO route; stage 138 min, peak 45.6 GB | route-m |
-| DRC (kit deck) | none | passes | signoff-i |
-| LVS (pins and nets) | clean | passes | signoff-i |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed, record compared 15 of 15 with `runs/signoff.csv`; not applicable: frozen, antenna, rebuilt, levels, faults | signoff-j, commit b2b77be; release-1.1 |
+| core clock at SS, setup | 1.0 ns, slack >= 0 | +7.2 ps (func; shift +5.43 ns); met at SS, TT and FF | signoff-j |
+| hold | slack >= 0 at every corner | +6.9 ps at FF, +14.3 ps at SS, +14.4 ps at TT | signoff-j |
+| repair after routing | setup and hold met | two ECO rounds in the routing session: -33.6 to -1.1 to +7.2 ps setup and +3.4 to +0.9 to +6.9 ps hold on the flow's extraction; 123 and 29 cells, 316 and 73 nets rerouted to 0 violations | route-m in signoff-h, repeated exactly in signoff-j |
+| detailed routing | no violation | 0 router violations after 12 iterations (67 min at 14 threads), 0 after each ECO route; stage 138 min, peak 45.6 GB (route-m); 129 min, peak 44.5 GB in signoff-j | route-m; signoff-j |
+| DRC (kit deck) | none | passes | signoff-j |
+| LVS (pins and nets) | clean | passes | signoff-j |
 | antennas | none | 0 net and 0 pin violations (router's check; the kit has no antenna rules for sign-off) | route-m |
-| IR drop, static | at most 3% | 0.81% (5.66 mV) on VDD, 0.78% on VSS | signoff-i |
-| power | reported | 74.6 mW on the workload at TT | signoff-i |
-| electrical | Liberty and SDC limits | passes: worst slew 0.294 ns (limit 0.32), worst load 17.7 fF (limit 23.0) | signoff-i |
-| clocks | port skew 50 ps, clock slew 60 ps | port skew 45.5 ps (clk, SS), 7.2 ps (lite_clk); clock slew 50.3 ps at TT, 0 of 6,507 pins over | signoff-i |
-| placement legality | legal | passes | signoff-i |
-| gate-level simulation | every test, every start | passes | signoff-i |
-| equivalence, RTL, structure, crossings, size, macros, grid, corners, parasitics, constraints | pass | pass | signoff-i |
-| cycles per sample | at most 19,500 | 18,604 | signoff-i |
-| die area | at most 65,785 um2 | 65,785 um2 box (324.00 x 203.04 um); the goal passes | signoff-i |
-| cells | 100,000 planned | 96,722 at synthesis; 92,107 without buffers and ties (sign-off's count); 105,337 placed cells without fill | signoff-i; own floorplan check of signoff-h |
-| starting utilisation | 50% | 0.498 over the core at the floorplan; 0.523 on the final database | place-q; signoff-h (own floorplan check) |
-| SLVT share | at most 35% of cells | 1.4% | signoff-h (own floorplan check) |
-| register-file region | at most 12% of the core | 4.6% (47.52 um fence, 3,717 members with all 1,024 register-file flops) | signoff-h (own floorplan check) |
-| register-file read / write slack | >= 0, no exception | at SS: read +7.2 ps (128 endpoints), write +11.1 ps (1,024), clock-gate enables +36.3 ps; no exception | signoff-h and signoff-i, `make regfile-slack` |
-| floorplan, fence and chain check on the final database | pass | passes (taps stay LOCKED) | signoff-h and signoff-i, `make final-floorplan` |
-| scan chains | 8, no clock mixed | 7 on clk (911 or 912 flops), 1 on lite_clk (125); shift simulation passes with its self-test | signoff-h and signoff-i |
-| four-state reset check | no unknown control output | passes | signoff-h netlist |
-| coverage | 90% lines and branches | passes | signoff-i |
-| mutants | 26 of 30, 14 of 20 | passes (28 of 30, 18 of 20); the four survivors are proved equivalent, one within an assumed range (`make mutant-proofs`) | signoff-i; proofs at commit f0009cd |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written from the final database; abstract and GDS free of the notch (`make views-notch` passes); read back in fresh sessions (`make views-readback` passes) | signoff-h and signoff-i |
+| IR drop, static | at most 3% | 0.81% (5.66 mV) on VDD, 0.78% on VSS | signoff-j |
+| power | reported | 74.6 mW on the workload at TT | signoff-j |
+| electrical | Liberty and SDC limits | passes: worst slew 0.294 ns (limit 0.32), worst load 17.7 fF (limit 23.0) | signoff-j |
+| clocks | port skew 50 ps, clock slew 60 ps | port skew 45.5 ps (clk, SS), 7.2 ps (lite_clk); clock slew 50.3 ps at TT, 0 of 6,507 pins over | signoff-j |
+| placement legality | legal | passes | signoff-j |
+| gate-level simulation | every test, every start | passes | signoff-j |
+| equivalence, RTL, structure, crossings, size, macros, grid, corners, parasitics, constraints | pass | pass | signoff-j |
+| cycles per sample | at most 19,500 | 18,604 | signoff-j |
+| die area | at most 65,785 um2 | 65,785 um2 box (324.00 x 203.04 um); the goal passes | signoff-j |
+| cells | 100,000 planned | 96,722 at synthesis; 92,107 without buffers and ties (sign-off's count); 105,337 placed cells without fill | signoff-j; own floorplan check of signoff-j |
+| starting utilisation | 50% | 0.498 over the core at the floorplan; 0.523 on the final database | place-q; signoff-j (own floorplan check) |
+| SLVT share | at most 35% of cells | 1.4% | signoff-j (own floorplan check) |
+| register-file region | at most 12% of the core | 4.6% (47.52 um fence, 3,717 members with all 1,024 register-file flops) | signoff-j (own floorplan check) |
+| register-file read / write slack | >= 0, no exception | at SS: read +7.2 ps (128 endpoints), write +11.1 ps (1,024), clock-gate enables +36.3 ps; no exception | signoff-j, `make regfile-slack` |
+| floorplan, fence and chain check on the final database | pass | passes (taps stay LOCKED) | signoff-j, `make final-floorplan` |
+| scan chains | 8, no clock mixed | 7 on clk (911 or 912 flops), 1 on lite_clk (125); shift simulation passes with its self-test | signoff-j |
+| four-state reset check | no unknown control output | passes | signoff-j netlist |
+| coverage | 90% lines and branches | passes | signoff-j |
+| mutants | 26 of 30, 14 of 20 | passes (28 of 30, 18 of 20); the four survivors are proved equivalent, one within an assumed range (`make mutant-proofs`) | signoff-j; proofs at commit f0009cd |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written from the final database; Liberty models with the derates in their arcs, every port and check within +1.0 and -0.2 ps of the netlist at SS, TT and FF (bar +2 / -25 ps, `make views-readback`); abstract with 1,710 obstruction rectangles on M1 to M9 and no other layer; no shape of the abstract or the GDS outside the L or in the notch (`make views-notch`) | signoff-j |
 
 Run names refer to `runs/runs.csv`; the records in `runs/` give the causes
 and fixes.
@@ -102,7 +108,8 @@ RTL at full size with `LANES` = 2, frozen; the testbench with coverage and
 mutants above their bars, and proofs of the four surviving mutants; the
 constraints by mode; the flow from synthesis to GDS and views with repair
 rounds in the routing session; every sign-off class (SIGNOFF PASS, run
-signoff-i) and every own check; the hand-off views with the notch rules.
+signoff-j) and every own check; the hand-off views with the notch and
+outline rules and the model bar.
 
 Open: nothing in `signoff/pending`, which is empty. Weaknesses found on the
 way stay listed in `runs/eco_round.rst`, `runs/views_readback.rst`, the
@@ -110,7 +117,9 @@ verification notes (mutant 8 rests on an assumed range) and the
 integration notes. The margins are small (setup +7.2 ps at SS, hold
 +6.9 ps at FF); hold inside a block can read a few ps worse in flat timing
 at a chip's top than in the block alone, so the integration notes ask for
-flat timing with the block's SPEF.
+flat timing with the block's SPEF. The timing models hold the block's
+derates and must not be derated again, and their early clock-to-output
+arcs were read in OpenSTA only (`runs/views_readback.rst`).
 
 ## Building
 
@@ -149,8 +158,10 @@ route-d), an iteration 15 to 25 minutes and up to 39 GB at 14 (run
 route-e), the whole stage 1 h 47 min at 14 threads, peak 39.7 GB (run
 route-g), 1 h 39 min with one repair round, peak 43.5 GB (run route-l,
 in signoff-f), and 2 h 18 min with two repair rounds, peak 45.6 GB of the
-machine's 47 GB (run route-m, in signoff-h). The routing stage ends with
-its repair rounds; nothing else large should run beside it.
+machine's 47 GB (run route-m, in signoff-h; 2 h 9 min and 44.5 GB in
+signoff-j). The routing stage ends with its repair rounds; nothing else
+large should run beside it. A whole `make signoff` from a clean checkout
+took 3 h 16 min (run signoff-j).
 
 ## Layout of the repository
 
