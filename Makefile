@@ -36,7 +36,7 @@ OPENROAD  = /usr/bin/time -f "runtime %e s, peak %M kB" openroad -no_init -threa
         picture clean-flow FORCE \
         model bench function early floorplan-selftest fourstate ci count checks signoff \
         final-floorplan scan-shift scan-shift-selftest fourstate-final regfile-slack \
-        views-notch views-readback mutant-proofs
+        views-notch views-readback views-range mutant-proofs power-split power-split-selftest
 
 synth:      $(BUILD)/1_synth.odb
 floorplan:  $(BUILD)/2_floorplan.odb
@@ -226,11 +226,39 @@ views-notch: $(BUILD)/views/caliper_img_FF.lib
 views-readback: $(BUILD)/views/caliper_img_FF.lib
 	FLOW_HOME=$(FLOW_HOME) bash scripts/read_views.sh $(BUILD)/views $(BUILD)/views_readback
 
+# The models' stated range: every data input at 1.1 times the slew of its
+# SDC driver and every output at 1.75 times its SDC load
+views-range: $(BUILD)/views/caliper_img_FF.lib
+	FLOW_HOME=$(FLOW_HOME) POINT=sx1.1_l1.75 bash scripts/read_views.sh $(BUILD)/views $(BUILD)/views_readback
+
 # Formal proofs of the surviving mutants, each with its self-test
 mutant-proofs:
 	bash scripts/mutant_proofs.sh build/mutant_proofs
 
-OWN_CHECKS := final-floorplan scan-shift scan-shift-selftest fourstate-final regfile-slack views-notch views-readback
+# Power of the sign-off run split by unit, cell class and clock gate. The
+# self-test feeds it the same table with a column renamed and one left out,
+# and both must stop it.
+POWER_RUN := build/signoff/full
+
+power-split: $(BUILD)/final.odb
+	python3 scripts/power_split.py $(BUILD)/final.v $(POWER_RUN)/power/instances.tsv \
+	  $(POWER_RUN)/activity/activity.tcl $(if $(RUN),--run $(RUN)) > $(BUILD)/power_split.txt
+	@head -3 $(BUILD)/power_split.txt
+
+power-split-selftest: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/power_split_selftest
+	sed '1s/leakage_w/leak_w/' $(POWER_RUN)/power/instances.tsv > $(BUILD)/power_split_selftest/unknown.tsv
+	cut -f1-5 $(POWER_RUN)/power/instances.tsv > $(BUILD)/power_split_selftest/missing.tsv
+	@for table in unknown missing; do \
+	  if python3 scripts/power_split.py $(BUILD)/final.v $(BUILD)/power_split_selftest/$$table.tsv \
+	       $(POWER_RUN)/activity/activity.tcl > /dev/null 2> $(BUILD)/power_split_selftest/$$table.log; then \
+	    echo "power split took the $$table column"; exit 1; \
+	  fi; \
+	  echo "power split stopped on the $$table column: $$(cat $(BUILD)/power_split_selftest/$$table.log)"; \
+	done
+
+OWN_CHECKS := final-floorplan scan-shift scan-shift-selftest fourstate-final regfile-slack views-notch views-readback \
+              views-range power-split power-split-selftest
 
 checks:
 	@$(MAKE) --no-print-directory count STEPS="$(OWN_CHECKS)"

@@ -9,6 +9,24 @@ export OUT=${2:-build/flow/views_readback}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$OUT"
 
+# At a point other than the SDC's, only the ports are read back
+if [ -n "${POINT:-}" ]; then
+  status=0
+  for corner in SS TT FF; do
+    VIEW=netlist MODE=func CORNER=$corner sta -no_init -threads 2 -exit scripts/read_views_timing.tcl 2>&1 \
+      | grep -v '^Warning 1212' > "$OUT/netlist_${POINT}_$corner.log"
+    VIEW=model CORNER=$corner sta -no_init -threads 2 -exit scripts/read_views_timing.tcl 2>&1 \
+      | grep -v '^Warning 1212' > "$OUT/model_${POINT}_$corner.log"
+    grep -h "^point\|^model " "$OUT/model_${POINT}_$corner.log"
+    grep -q "^model bar  pass ($corner)" "$OUT/model_${POINT}_$corner.log" || status=1
+  done
+  if grep -H -i 'warning\|error' "$OUT"/netlist_"${POINT}"_*.log "$OUT"/model_"${POINT}"_*.log; then
+    status=1
+  fi
+  [ $status -eq 0 ] && echo "views read back at $POINT" || echo "views read back at $POINT with failures"
+  exit $status
+fi
+
 # Abstract and netlist with supply pins
 openroad -no_init -threads 2 -exit scripts/read_views_layout.tcl 2>&1 | tee "$OUT/layout.log"
 

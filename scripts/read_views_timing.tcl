@@ -9,6 +9,15 @@ set mode     func
 if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
   set mode $::env(MODE)
 }
+# POINT=sSLEW_lSCALE reads the ports with every data input at SLEW ps, in
+# place of the SDC's driving cell (s0 keeps the driving cell), and every
+# output at SCALE times its SDC load. With sxFACTOR, each input keeps FACTOR
+# times the slew that its SDC driver gives it.
+set point sdc
+if {[info exists ::env(POINT)] && $::env(POINT) ne ""} {
+  set point $::env(POINT)
+}
+set tag [expr {$point eq "sdc" ? "${mode}_$corner" : "${mode}_${point}_$corner"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 file mkdir $out
@@ -53,6 +62,56 @@ proc port_path {ports option delay} {
   return [list $port $slack $time $clock]
 }
 
+proc apply_point {point views} {
+  if {$point eq "sdc"} {
+    return
+  }
+  if {![regexp {^s(x?)([0-9.]+)_l([0-9.]+)$} $point -> relative slew scale]} {
+    error "unknown point $point"
+  }
+  set loads {}
+  set sdc [open $views/caliper_img_func.sdc]
+  foreach line [split [read $sdc] \n] {
+    if {[regexp {^set_load -pin_load ([0-9.]+) \[get_ports \{([^\}]+)\}\]$} $line -> load name]} {
+      dict set loads $name $load
+    } elseif {[string match set_load* $line]} {
+      error "load not understood: $line"
+    }
+  }
+  close $sdc
+  if {$relative eq "x"} {
+    set slews {}
+    foreach port [all_inputs -no_clocks] {
+      foreach delay {min max} {
+        foreach edge {rise fall} {
+          lappend slews [list $port $delay $edge [get_property $port slew_${delay}_$edge]]
+        }
+      }
+    }
+    foreach port [all_inputs -no_clocks] {
+      sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
+    }
+    foreach entry $slews {
+      lassign $entry port delay edge value
+      set_input_transition -$delay -$edge [expr {$slew * $value}] $port
+    }
+  } elseif {$slew > 0} {
+    foreach port [all_inputs -no_clocks] {
+      sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
+      set_input_transition $slew $port
+    }
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {![dict exists $loads $name]} {
+      error "no SDC load at $name"
+    }
+    set_load -pin_load [expr {$scale * [dict get $loads $name]}] $port
+  }
+  set inputs [expr {$relative eq "x" ? "$slew times the SDC driver's slew" : ($slew > 0 ? "$slew ps" : "the SDC driver's slew")}]
+  puts "point      $point: data inputs at $inputs, outputs at $scale times their SDC load"
+}
+
 proc interface_of {name} {
   foreach {interface patterns} {
     stream  {s_axis_*}
@@ -77,6 +136,7 @@ if {$view eq "netlist"} {
   link_design caliper_img
   read_sdc $views/caliper_img_$mode.sdc
   read_spef $views/caliper_img_$corner.spef
+  apply_point $point $views
   report_parasitic_annotation -report_unannotated
 
   puts "instances [llength [get_cells *]], ports [llength [get_ports *]], clocks [lmap clock [all_clocks] {get_name $clock}]"
@@ -105,11 +165,11 @@ if {$view eq "netlist"} {
       }
     }
   }
-  set channel [open $out/ports_${mode}_$corner.tcl w]
+  set channel [open $out/ports_$tag.tcl w]
   puts $channel "set entries [list $entries]"
   puts $channel "set untimed [list $untimed]"
   close $channel
-  puts "ports      [llength $entries] checks timed, [llength $untimed] without a path (listed in ports_${mode}_$corner.tcl)"
+  puts "ports      [llength $entries] checks timed, [llength $untimed] without a path (listed in ports_$tag.tcl)"
   exit
 }
 
@@ -157,11 +217,12 @@ while {[gets $sdc line] >= 0} {
 }
 close $sdc
 eval [join $kept \n]
+apply_point $point $views
 set_timing_derate -early 1.0 -cell_delay [get_lib_cells caliper_img_$corner/caliper_img]
 set_timing_derate -late  1.0 -cell_delay [get_lib_cells caliper_img_$corner/caliper_img]
 puts "model: [llength $kept] lines of the hand-off SDC applied, model not derated"
 
-source $out/ports_func_$corner.tcl
+source $out/ports_$tag.tcl
 foreach entry $entries {
   lassign $entry interface direction delay port slack time clock
   if {$direction eq "output"} {
@@ -228,7 +289,7 @@ foreach entry $entries {
     dict set worst $key low [list $diff $port]
   }
 }
-set channel [open $out/model_ports_$corner.rpt w]
+set channel [open $out/model_ports_$tag.rpt w]
 puts $channel [join $lines \n]
 close $channel
 
