@@ -321,3 +321,52 @@ showed each and the run or check that covers the fix.
      - views-notch; on release 1.0's flow GDS the rule fails on the
        notch's blockage marker (layer 31/0), which the hand-off GDS leaves
        out
+
+4. SRAM clock gates
+===================
+
+A clock gate in each SRAM wrapper, enabled by the SRAM's chip enable, was
+reviewed against the requirements and the plan by a reviewer who had no part
+in it, before it was built through global routing. The change did not enter
+release 1.2, because global routing left a setup miss of 30 to 48 ps on an
+unrelated clock-gate enable (``runs/power_recovery.rst``, section 3.3). The
+findings stand for a later attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A gate enable held at 1 is the ungated design, and the bench, whose
+       results do not depend on the SRAMs' idle cycles, cannot tell the
+       two apart; a gate stuck open would be seen only in the power
+       report.
+     - medium
+     - With the gates, the power split must fail where an SRAM's clock
+       rises in more workload cycles than its enable is high. It lists both
+       figures already.
+     - not yet built; on release 1.1's activity every SRAM clock rises in
+       100% of cycles against enables of 0.8 to 6.1%
+   * - G2
+     - The plan holds every clock gate open while its domain's reset is
+       asserted. A gate on the chip enable alone breaks that rule, and
+       with the reset term the SRAMs would see edges with the enable low.
+     - low
+     - An exception in the clocking section for the SRAM gates, since the
+       SRAMs have no reset.
+     - bench runs ``core_reset``, ``both_reset`` and ``reset_sweep`` with
+       the gates in place (16 of 16 passed on the RTL of cand-a)
+   * - G3
+     - The enable rates quoted for the change come from the workload, which
+       processes samples in 57% of its cycles. At 19,500 cycles a sample,
+       back to back, the plan's schedule keeps a grid enabled in at least
+       9.2% of cycles and the layer sum in 7.9%.
+     - low
+     - The gain is stated for the workload, and as at least 23 mW of the
+       macros' 26.9 mW clock-pin power for a channel in operation.
+     - ``runs/power_recovery.rst`` section 1.5

@@ -358,6 +358,19 @@ Note the following points before using the views.
   views of run signoff-j; ``make views-readback`` fails if any reads more
   than 2 ps better or 25 ps worse. The SRAM models are typical only, so the
   SS and FF arcs through the SRAMs are estimates.
+- The models keep that bar only near the SDC's drivers and loads, because
+  their input arcs hold the delays taken at the SDC's input slews. With
+  every data input at up to 1.1 times the slew that the SDC's driving cell
+  gives it (7 to 84 ps at SS, by port) and every output at up to 1.75
+  times its SDC load, all 444 checks stay within the bar at SS, TT and FF,
+  and ``make views-range`` holds that range in every ``make signoff``.
+  Beyond it the models read better than the netlist. On release 1.1's
+  views at SS, 1.25 times the slews put 37 checks up to 2.4 ps outside, a
+  fixed 40 ps on every input put 114 checks up to 12.2 ps outside, and
+  320 ps (the cells' limit) put 287 checks outside, up to 62.9 ps better
+  and 56.3 ps worse. Twice the output loads put 60 image outputs up to
+  2.5 ps better. A chip that drives these inputs more slowly or loads the
+  outputs more must time those ports from the netlist and SPEF.
 - The kit has one extraction rule set, and the three SPEF files hold the
   same parasitics.
 - The SDC files refer to register clock pins of the netlist by name

@@ -204,6 +204,14 @@ check                      what it holds                                       s
                            check of the functional mode reads from the model   functional SDC stopped the reading on
                            at most 2 ps better and at most 25 ps worse than    warning 366
                            from the netlist
+``make views-range``       the same read-back of the ports, with every data    the read-back at 1.25 times the slews on
+                           input at 1.1 times its SDC driver's slew and every  release 1.1's views: 37 checks outside the
+                           output at 1.75 times its SDC load, at SS, TT and    bar at SS (caught), and at 320 ps on every
+                           FF                                                  input 287 (caught)
+``make power-split``       the split of a sign-off run's power by unit, class  ``make power-split-selftest``: the power
+                           and clock gate; every netlist instance has a row,   table with ``leakage_w`` renamed and with
+                           every activity line is read, and the table's        ``total_w`` left out, both stopped with the
+                           columns are exactly sign-off's                      columns named
 ``fence_legalise``         in every legalisation of the flow, no more than 1%  place-p's placement stage with the move of
 (flow step)                of the register-file fence members moved more than  joining buffers to their loads left out:
                            5 um (the placer did not pack the group toward the  2,132 of 3,594 moved, the stage stopped

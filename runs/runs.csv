@@ -87,3 +87,17 @@ release-1.0,588a154 (build of signoff-h),signoff run --release on the build of s
 model-a,1bc2022 (database of signoff-h),hand-off views rewritten on the final database and read back,2,105337,12604,,,,,,,timing models with derates annotated and clock-to-output arcs set to measured late and early arrivals: 444 port checks within +1.0 and -0.2 ps of the netlist at SS (+0.7 and -0.2 at TT and FF) against a bar of +2 and -25 (wrapper of b2b77be); release 1.0's models 443 443 and 444 of 444 outside at SS TT FF (up to +81.0 ps); abstract 1710 obstruction rectangles on M1 to M9 (was 107091 with implant layers); no shape outside the outline in either GDS
 signoff-j,b2b77be,full make signoff from a clean checkout (release 1.1),2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF PASS: 29 passed; record 15 of 15 compared with runs/signoff.csv; not applicable frozen antenna rebuilt levels faults; own checks 7 passed 0 failed; every database from synthesis to final.odb byte for byte that of signoff-h and the GDS equal but for its record dates; route stage 129 min peak 44.5 GB; views models within +1.0 and -0.2 ps of the netlist at SS TT FF; abstract 1710 obstruction rectangles; 3 h 16 min
 release-1.1,b2b77be (build of signoff-j),signoff run --release on the build of signoff-j,2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF PASS: 29 passed (record 15 of 15 compared with runs/signoff.csv); not applicable frozen antenna rebuilt levels faults; 1184 s
+estimate-a,ac90e4e (database of signoff-j),power estimate on the final database,2,105337,12604,,,,,,,flow/scripts/power_estimate.tcl with sign-off's TT extraction and workload activity: standard cells 8.856 mW against sign-off's 8.873 (-0.2%); 8.738 mW at the tree stage and 6.134 mW at detailed placement (ideal clocks) of the same flow
+cts-q1,ac90e4e (databases of signoff-j),clock tree,2,,,-9.0,,-10.2,,,,BUFx4 and BUFx8 below the root and no balancing loads: tree-stage estimate 8.506 mW (clock 2.59) against 8.738 (2.82); 94 ps between neighbouring registers of one branch; hold repair stopped with 54 buffers; not kept
+cts-q2,ac90e4e (databases of signoff-j),clock tree,2,,,-6.0,,-10.3,,,,as cts-q1 with clusters of 30 within 50 um: 8.394 mW (clock 2.46); setup skew 362 ps against 284; hold repair stopped with 124 buffers; not kept
+cts-q3,ac90e4e (databases of signoff-j),clock tree,2,,,-6.8,,+12.7,,,,no balancing load cells (431 in signoff-j): 8.582 mW (clock 2.67); setup skew 280 ps; 1736 hold buffers; kept
+place-q48,ac90e4e (databases of signoff-j),detailed placement,2,,,+21.2,0,,,,,repair fanout limit 48 in place of 24: 1565 buffers in place of 2370; 5.950 mW with ideal clocks against 6.134
+place-q96,ac90e4e (databases of signoff-j),detailed placement,2,,,+21.5,0,,,,,repair fanout limit 96: 1141 buffers in place of 2370; 5.879 mW with ideal clocks; kept
+cts-q48,ac90e4e (placement of place-q48),clock tree,2,,,-5.1,,-8.3,,,,cts-q3's setting: 8.450 mW; hold repair stopped with 142 buffers; not kept
+cts-q96,ac90e4e (placement of place-q96),clock tree,2,,,-9.8,,+12.4,,,,cts-q3's setting: 8.328 mW (clock 2.67 combinational 3.68); 1724 hold buffers; kept
+cts-q96r,ac90e4e (placement of place-q96),clock tree,2,,,0.0,,-19.2,,,,RVT clock buffers: 8.210 mW (clock 2.51); insertion delay 496 ps against 420 and setup skew 349 ps; hold repair stopped with 224 buffers; not kept
+vt-a,ac90e4e (database of cts-q96),Vt swap without timing,2,,,,,,,,,every flip-flop to RVT 8.233 mW and every clock cell to RVT 8.183 mW against 8.328; not kept
+grt-q96,ac90e4e (database of cts-q96),global route,2,,,-3.3,0.0033,+10.2,0,,,cts-q3 and fanout 96 after global-route repair; signoff-j at that stage +1.9 and +5.9
+cand-a,ac90e4e with SRAM clock gates in the wrappers,global route,2,,,-48.2,0.523,+9.8,0,,,a clock gate on each SRAM's chip enable with cts-q96's settings: tree stage +1.3 / -30.8 ps and 8.214 mW standard cells with its own workload activity (SRAM Liberty power 2.3 mW against 28.2); after global route -48.2 ps on m_axis_tready to u_axis_out's head-gate enable; not kept
+cand-b,ac90e4e with SRAM clock gates in the wrappers,global route,2,,,-29.6,0.047,+10.0,0,,,as cand-a with balancing loads: tree stage 8.337 mW +5.4 / -34.6 ps; after global route -29.6 ps on the same path; not kept
+model-range,b2b77be (views of signoff-j),views read back at other slews and loads,2,105337,12604,,,,,,,all 444 checks within the bar at 1.1 times the SDC driver's input slews and 1.75 times the SDC loads at SS TT FF; 37 outside at 1.25 times the slews; 60 outside at twice the loads; 287 outside at 320 ps on every input (up to +62.9 ps)

@@ -1,0 +1,344 @@
+Power recovery
+==============
+
+This record splits the block's power on the sign-off workload, sets the
+standard-cell target from that split, and judges each change at placement
+and after the clock tree before the routed run of release 1.2.
+
+1. Where the power goes
+=======================
+
+1.1 Sign-off figures
+--------------------
+
+The power check of run signoff-j (release 1.1, TT, functional mode, the
+workload test at the signed-off period) gave these figures.
+
+============================  =========
+figure                        mW
+============================  =========
+``power_mw``                  74.637
+``macro_power_mw``            65.764
+``internal_power_mw``         31.438
+``switching_power_mw``        4.319
+``leakage_power_mw``          1.380
+``clock_power_mw``            2.776
+``sequential_power_mw``       1.978
+``combinational_power_mw``    4.119
+``pad_power_mw``              0
+============================  =========
+
+``macro_power_mw`` is the stated power of the ten SRAMs (9 x 4.0 + 1.5 =
+37.5 mW, from the ``[power]`` table) added to their Liberty power on the
+workload (28.264 mW, of which 26.906 mW is internal power on the clock
+pin). ``internal_``, ``switching_`` and ``leakage_power_mw`` are the sums
+over every instance of ``power/instances.tsv`` (37.137 mW), the SRAMs'
+Liberty power included, and leave the stated 37.5 mW out. The standard
+cells therefore draw ``power_mw`` less ``macro_power_mw``, 8.873 mW, which
+is also the sum of the clock, sequential and combinational groups: 4.531 mW
+internal, 4.251 mW switching and 0.091 mW leakage. Internal power is not
+the standard cells' largest part. Of the 31.4 mW internal power, 26.9 mW is
+the SRAMs' clock-pin energy.
+
+1.2 Split by unit and class
+---------------------------
+
+``scripts/power_split.py`` (``make power-split``) reads the final netlist,
+``power/instances.tsv`` and the workload's activity file of a sign-off run.
+It traces both clocks from their ports through buffers and clock gates to
+the registers, and gives every other cell the unit of the nearest register
+or port that it drives. Its output for signoff-j is committed as
+``runs/power_split_signoff_j.txt``. It stops on a table with a missing or
+unknown column (``make power-split-selftest`` renames one column and drops
+another, and was seen to stop on both), on an unparsed activity line, and
+on any netlist instance without a row.
+
+The standard cells split by unit as follows.
+
+==============  ======  ============  ============  ==========  ========  =====
+unit            cells   internal mW   switching mW  leakage mW  total mW  share
+==============  ======  ============  ============  ==========  ========  =====
+clock tree      1,555   1.313         1.453         0.010       2.776     31.3%
+fft_lane 1      33,362  1.132         1.122         0.027       2.281     25.7%
+fft_lane 0      32,984  1.113         1.066         0.024       2.203     24.8%
+regfile         4,333   0.126         0.280         0.005       0.412     4.6%
+sequencer       1,390   0.341         0.049         0.001       0.392     4.4%
+image_acc       17,190  0.226         0.131         0.012       0.369     4.2%
+gridder         1,855   0.134         0.006         0.002       0.142     1.6%
+cfg_port        942     0.029         0.031         0.001       0.061     0.7%
+hold buffers    4,675   0.028         0.022         0.001       0.050     0.6%
+top level       1,472   0.017         0.024         0.001       0.041     0.5%
+axis_out        3,607   0.025         0.006         0.005       0.036     0.4%
+axil_regs       591     0.011         0.008         0.001       0.019     0.2%
+axis_in         159     0.017         0.000         0.000       0.017     0.2%
+==============  ======  ============  ============  ==========  ========  =====
+
+The clock tree row holds the tree's buffers, its 431 load cells and the 78
+clock gates. The register file is the fence's cells with the buffers that
+repair placed on its nets. By cell class the same power is:
+
+=============  ======  ============  ============  ==========  ========  =====
+class          cells   internal mW   switching mW  leakage mW  total mW  share
+=============  ======  ============  ============  ==========  ========  =====
+combinational  92,600  1.393         2.614         0.062       4.069     45.9%
+clock buffer   1,477   1.279         1.445         0.010       2.734     30.8%
+flip-flop      6,507   1.797         0.162         0.019       1.978     22.3%
+hold buffer    4,675   0.028         0.022         0.001       0.050     0.6%
+clock gate     78      0.034         0.007         0.000       0.042     0.5%
+=============  ======  ============  ============  ==========  ========  =====
+
+Leakage is 1% of the standard cells' power, so a Vt change pays only
+through internal power. The repair buffers of placement and routing
+(``place``, ``fanout``, ``wire``, ``load_slew``, ``rebuffer`` and
+``max_length`` cells) draw 1.725 mW. Traced back through each buffer chain
+to its source, 0.42 mW of it sits on the register file's read addresses
+(the sequencer's ``rd_addr_q``, which select every 32-to-1 read
+multiplexer), 0.39 mW on their inverted copies, 0.14 mW on the lanes' write
+data into the register file, 0.18 mW on the lanes' coefficient registers
+and 0.21 mW on the multiplier operands.
+
+1.3 Clock gating
+----------------
+
+The clock tree splits into the part above the gates, which toggles on every
+edge, the gates, and the branches below them.
+
+=======================  =====  ===========  ============  ==========  ========
+part                     cells  internal mW  switching mW  leakage mW  total mW
+=======================  =====  ===========  ============  ==========  ========
+buffers above the gates  156    0.654        0.808         0.001       1.463
+clock gates              78     0.034        0.007         0.000       0.042
+buffers below the gates  1,321  0.625        0.637         0.009       1.271
+=======================  =====  ===========  ============  ==========  ========
+
+Of the 6,507 flip-flops, 6,008 are behind a clock gate. Each gate's
+flip-flops and the share of workload cycles in which it is enabled (its
+output's toggle rate over its input's) are listed below, one row for each
+group of alike gates.
+
+==================================  =====  ======  ==========  ==============  ========
+gate                                gates  flops   enabled     branch mW       flops mW
+==================================  =====  ======  ==========  ==============  ========
+lane ``u_partial_gate``             2      803     37.8%       0.312           0.447
+lane ``u_issue_gate``               2      291     37.8%       0.264           0.188
+lane ``u_product_gate``             2      295     37.8%       0.236           0.185
+lane ``u_sum_gate``                 2      303     37.8%       0.189           0.185
+lane ``u_output_gate``              2      161     41.0/53.6%  0.129           0.137
+register file entries               32     1,024   4.7%        0.110           0.095
+``image_acc`` (9 gates)             9      1,472   0.4-3.2%    0.048           0.060
+``axis_out`` entries and head       17     1,105   0.1-0.8%    0.010           0.006
+``cfg_port`` word                   1      128     2.6%        0.007           0.009
+``gridder`` word and result         2      256     0.8%        0.005           0.004
+``axis_in`` beat                    1      38      1.0%        0.001           0.001
+``sequencer`` length                1      16      0.0%        0.000           0.000
+``axil_regs`` (5 gates)             5      116     0.0-5.1%    0.003           0.003
+==================================  =====  ======  ==========  ==============  ========
+
+The lanes' gates open whenever a butterfly is in the stage behind them, in
+37.8% of the workload's cycles, and their branches and flip-flops draw
+2.27 mW. Every other gate is open in at most 5.1% of cycles.
+
+The 499 flip-flops behind no gate draw 0.65 mW. The share of clock cycles
+in which their D differs from Q (each output toggle is one such cycle) is:
+
+===========  ========  =====  ======  ======  =========  ========
+unit         clock     flops  mean    median  under 5%   flops mW
+===========  ========  =====  ======  ======  =========  ========
+sequencer    clk       246    6.6%    1.6%    144        0.339
+gridder      clk       101    1.8%    0.8%    100        0.129
+image_acc    clk       95     4.8%    0.2%    68         0.122
+axis_out     clk       15     0.2%    0.1%    15         0.019
+axis_in      clk       13     0.2%    0.0%    13         0.016
+axil_regs    lite_clk  9      5.7%    10.2%   4          0.006
+lanes        clk       15     5.6%    7.9%    5          0.019
+cfg_port     clk       4      5.1%    5.1%    0          0.005
+top level    clk       1      0.0%    0.0%    1          0.001
+===========  ========  =====  ======  ======  =========  ========
+
+Only 102 of them have an enable in the RTL (a hold multiplexer that could
+become a gate), mostly counters of the sequencer. The rest are pipeline
+and control registers that load every cycle (the gridder's stage
+registers, ``image_acc``'s address pipeline) or change every few cycles
+(the sequencer's coefficient and address registers, 9 to 18%).
+
+1.4 SRAM enables
+----------------
+
+Every SRAM's chip enable is low whenever no access is made. The enable
+rates on the workload, read from the activity file, are below. The macros'
+clocks are not gated, so the Liberty power of each macro (2.82 mW, 95% of
+it clock-pin energy) does not follow its enable.
+
+====================  ===========  ===========
+macro                 enable high  write high
+====================  ===========  ===========
+``u_grid0`` to 3      6.1%         2.0%
+``u_screen1`` to 3    2.4%         0.8%
+``u_sum``             4.7%         2.4%
+``u_image``           0.8%         0.4%
+``u_table``           1.2%         0.2%
+====================  ===========  ===========
+
+1.5 The workload
+----------------
+
+The workload (``+test=workload``) loads the table and the three screens
+over AXI4-Lite, streams four samples of 64 beats, integrates them into one
+image and reads the image out in 1,024 beats. It runs 129,997 ``clk``
+cycles (130.0 us), of which 4 x 18,604 = 74,416 (57%) process samples. A
+channel in operation brings one sample every 20 us, back to back, so the
+engine works in 93% of cycles, and loads its tables and reads an image
+only once in an integration of many samples. The workload is therefore a
+lighter load than a channel in operation: its lane gates are open in 37.8%
+of cycles, where a channel in operation would keep them open in about
+62%. The figures here and the target below are those of the locked
+workload.
+
+2. Target
+=========
+
+The target is 15% below release 1.1's standard-cell power on the same
+workload, 0.85 x 8.873 = 7.54 mW of ``power_mw`` less ``macro_power_mw``,
+with no other figure given away. A ceiling of 31.5 mW on that difference,
+taken from 15% below the 37.1 mW sum of every instance's power, would
+already be met by release 1.1 at 8.873 mW, because that sum holds the
+SRAMs' Liberty power.
+
+2.1 Estimate at placement and after the tree
+--------------------------------------------
+
+``flow/scripts/power_estimate.tcl`` reads a stage's database at TT, the
+SDC, and the activity file of a sign-off run, and reports the standard
+cells' power with wires estimated from placement. Pins that the activity
+file does not name (cells that a later stage adds or renames) take the
+activity that the timer propagates to them. Before the tree the clocks are
+ideal with 20 ps edges (``IDEAL_CLOCKS=1``), since the unbuffered clock
+nets' slew would give the flip-flops 20 mW of internal power.
+
+The estimate was compared once with sign-off on the same database (run
+estimate-a). On signoff-j's final database with sign-off's TT extraction
+and activity it reads 8.856 mW against sign-off's 8.873 mW (-0.2%). With
+wires estimated from placement, the same flow's databases read 6.134 mW
+after detailed placement (ideal clocks) and 8.738 mW after the tree, so
+the tree stage reads 1.5% under the routed figure.
+
+3. Changes judged
+=================
+
+Every probe below starts from signoff-j's databases and takes the tree
+stage's estimate on signoff-j's workload activity, unless its row says
+otherwise. The setup and hold figures are the tree stage's own, after its
+repair and before global routing, with wires estimated from placement.
+
+==========  =======================================  ========  ========  ==========  ======  ======  ==========
+probe       change                                   cells mW  clock mW  combin. mW  setup   hold    hold buf.
+==========  =======================================  ========  ========  ==========  ======  ======  ==========
+signoff-j   release 1.1                              8.738     2.82      3.94        -14.7   +14.8   1,946
+cts-q1      BUFx4 and BUFx8 below the root, no       8.506     2.59      3.94        -9.0    -10.2   54
+            balancing loads
+cts-q2      as cts-q1, clusters of 30 within 50 um   8.394     2.46      3.95        -6.0    -10.3   124
+cts-q3      no balancing loads                       8.582     2.67      3.94        -6.8    +12.7   1,736
+cts-q48     cts-q3 on a placement with a fanout      8.450     2.67      3.80        -5.1    -8.3    142
+            limit of 48 (place-q48)
+cts-q96     cts-q3 on a placement with a fanout      8.328     2.67      3.68        -9.8    +12.4   1,724
+            limit of 96 (place-q96)
+cts-q96r    cts-q96 with RVT clock buffers           8.210     2.51      3.72        0.0     -19.2   224
+cand-a      SRAM clock gates, cts-q96's settings,    8.214     2.57      3.67        +1.3    -30.8   123
+            own workload activity
+cand-b      as cand-a with balancing loads           8.337     2.69      3.67        +5.4    -34.6   244
+==========  =======================================  ========  ========  ==========  ======  ======  ==========
+
+3.1 Clock tree
+--------------
+
+The tree builder adds load cells (431 in signoff-j) to balance its branches.
+They carry no sink and toggle with the clock, so leaving them out
+(cts-q3) took 0.16 mW off the estimate and did not widen the tree's skew
+(280 ps setup skew against 284 ps). Smaller buffers below the root (cts-q1)
+and larger clusters (cts-q2) took up to 0.34 mW off, but the skew between
+neighbouring registers of one branch grew to 94 ps, and hold repair left a
+scan path 10 ps short at FF. RVT clock buffers (cts-q96r) took another
+0.12 mW off but lengthened the insertion delay from 420 to 496 ps and the
+setup skew from 280 to 349 ps, and hold repair again stopped 19 ps short.
+Only cts-q3's setting was kept.
+
+3.2 Repair buffers
+------------------
+
+The fanout limit of 24 split every net of more than 24 loads, which put
+buffer trees on the register file's read addresses and on the lanes'
+operand and coefficient registers (section 1.2). A limit of 96 keeps the
+register file's write nets split, as before, and leaves the others to slew
+and timing repair. Detailed placement then inserted 1,141 buffers in place
+of 2,370, its worst slack was 21.5 ps in place of 19.7 (place-q96), and the
+placed design's estimate fell from 6.134 to 5.879 mW with ideal clocks.
+After the tree, with cts-q3's setting, the estimate was 8.328 mW, and after
+global routing the worst setup slack was -3.3 ps with hold at +10.2 ps
+(grt-q96), against +1.9 and +5.9 ps for signoff-j at that stage. A limit
+of 48 (cts-q48) gave less and left hold 8 ps short. The limit of 96 was
+kept.
+
+3.3 SRAM clock gates
+--------------------
+
+The SRAMs' Liberty power (28.3 mW) is clock-pin energy on every edge,
+while their enables are high in 0.8 to 6.1% of cycles (section 1.4). A
+clock gate in each SRAM wrapper, enabled by the chip enable, was built
+through the tree stage (cand-a). The power check's own simulation of the
+workload, run on cand-a's tree-stage database (the check itself then
+stopped, since that database has no routing), showed the SRAMs' Liberty power at 2.3 mW, 25.9
+mW less, and the standard cells at 8.214 mW, because the SRAMs' read data
+now holds between accesses. The bench passed on the RTL (16 of 16 runs),
+the mutant run met its bars, and a new survivor (the table's enable held
+high by configuration accesses) was proved equivalent. Global routing,
+however, left the worst setup slack at -48.2 ps (cand-a) and -29.6 ps
+(cand-b), on the path from ``m_axis_tready`` to the enable of
+``u_axis_out``'s head-word clock gate, where signoff-j had +36.1 ps. The
+input's reference clock arrival stood 210 ps after the gate's clock,
+against 134 ps in signoff-j. No cause was found in the time left, so the gates are not in
+release 1.2. The change was reviewed against the requirements and the plan
+(``doc/design_review.rst``, items I16 to I18).
+
+3.4 Not tried
+-------------
+
+Gating the 499 free-running flip-flops could save at most their own
+0.65 mW less a gate's cost for each group. 397 of them load every cycle in
+the RTL and have no enable, so each would need an enable of its own and a
+proof that no update is lost. Vt was not changed for power, since leakage
+is 1% of the standard cells' power. Swapping every flip-flop of cts-q96 to
+RVT (probe vt-a, without timing) read 0.095 mW less.
+
+5. Model range
+==============
+
+The release 1.1 models were read back at other points than the SDC's
+(``POINT`` in ``scripts/read_views_timing.tcl``), with signoff-j's views.
+At each point the netlist with its SPEF and the model were read with the
+same input slews and output loads. The table gives the checks outside the
+bar of +2 / -25 ps, of 444.
+
+==================================================  ======  ======  ======  ==================
+point                                               SS      TT      FF      furthest (SS)
+==================================================  ======  ======  ======  ==================
+SDC driver's slew, 1.5 times the SDC loads          0       -       -       -
+SDC driver's slew, 1.75 times the SDC loads         0       0       0       -
+SDC driver's slew, twice the SDC loads              60      -       -       +2.5 ps
+1.1 times the SDC driver's slew                     0       -       -       -
+1.2 times the SDC driver's slew                     1       -       -       +2.1 ps
+1.25 times the SDC driver's slew                    37      -       -       +2.4 ps
+1.5 and 2 times the SDC driver's slew               114     -       -       -
+20, 30 or 40 ps on every input                      114     -       -       +12.2 ps (40 ps)
+160 ps on every input                               227     -       -       -
+320 ps on every input, twice the SDC loads          287     227     -       +62.9 / -56.3 ps
+1.1 times the slew, 1.75 times the loads            0       0       0       -
+==================================================  ======  ======  ======  ==================
+
+The models' input arcs carry the delays annotated at the SDC's input
+slews, so they do not follow a slower input edge, and their output tables
+keep the driver's load slope around the arrival measured at the SDC's load.
+The range is stated in the integration notes (section 8) rather than the
+tables widened, and ``make views-range`` reads the views back at its edge
+(1.1 times the slews, 1.75 times the loads) at SS, TT and FF in every
+``make signoff``. At 320 ps the block itself misses its input budget on
+``rst_n`` (-10.4 ps at SS), since the budgets assume the SDC's driver.
