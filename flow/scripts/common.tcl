@@ -70,14 +70,14 @@ proc save_stage {} {
 # The write-enable and write-data nets of the register file reach 100 or more
 # mux inputs spread over the fence. Without a fanout limit, repair built a
 # chain of four buffers of 37 to 119 loads on one of them (0.59 ns, the worst
-# setup path of run signoff-a), so repair splits every net above 96 loads.
-# A limit of 24 had split the register file's read-address and the lanes'
-# operand nets as well, whose buffers drew 1.2 mW on the workload at TT
-# (run signoff-j); at 96, detailed placement inserts 1,141 buffers in place
-# of 2,370, its slack is 21.5 ps in place of 19.7, and the placed design
-# draws 0.26 mW less on the workload (probe place-q96).
+# setup path of run signoff-a), so repair splits every net above 24 loads.
+# A limit of 96 took 0.25 mW of buffers off the register file's read
+# addresses and the lanes' operands at the tree stage (probe cts-q96), but
+# after detailed routing the read paths from the sequencer's read address
+# into the lanes missed setup by 74 ps, against 34 ps with 24 (run
+# signoff-k).
 proc flow_design_rules {} {
-  set_max_fanout 96 [current_design]
+  set_max_fanout 24 [current_design]
 }
 
 # Register-file fence: repair buffers

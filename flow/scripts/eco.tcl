@@ -132,7 +132,16 @@ proc eco_repair {round} {
   # margins and the next round's extraction cover them.
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 5
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+  # Rebuffering builds each net's tree from its global route and stops the
+  # session where a route reaches fewer pins than the net has (RSZ-0074,
+  # round 2 of run signoff-k). The round is then repaired without it.
+  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "ECO round $round: setup repair stopped on RSZ-0074, repeated without buffering"
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_buffering
+  }
   repair_timing -hold -hold_margin 8 -skip_buffer_removal
 
   # Unchanged movable cells are locked for the legalisation and set PLACED
