@@ -244,15 +244,20 @@ sign-off run.
 figure                   value                   limit       run
 =======================  ======================  ==========  ==========
 power, workload          74.6 mW                 none        signoff-j
+SRAMs, stated            37.5 mW                 none        signoff-j
+SRAMs, Liberty           28.3 mW                 none        signoff-j
+standard cells           8.87 mW                 none        signoff-j
 static IR drop, worst    0.81% (5.7 mV)          3%          signoff-j
 static IR drop, ``VDD``  0.81% (5.7 mV)          3%          signoff-j
 static IR drop, ``VSS``  0.78% (5.4 mV)          3%          signoff-j
 =======================  ======================  ==========  ==========
 
-All three are estimates. The SRAMs are taken at their stated power of 4.0 mW
-for each 256x128 macro and 1.5 mW for the 256x32 table, and the switching
-activity of the ``workload`` test comes from a simulation without cell
-delays, so glitch power is left out.
+All of them are estimates. Sign-off adds the SRAMs' stated power of 4.0 mW
+for each 256x128 macro and 1.5 mW for the 256x32 table to the power that
+their Liberty views give on the workload, nearly all of it clock-pin energy
+on every edge, although each SRAM is enabled in only 0.8 to 6.1% of the
+workload's cycles. The switching activity of the ``workload`` test comes
+from a simulation without cell delays, so glitch power is left out.
 
 7. Notch
 ========
@@ -393,8 +398,10 @@ databases are those of release 1.0 (commit 588a154, run signoff-h).
 Figures: setup +7.2 ps at SS, hold +6.9 ps at FF, clock slew
 50.3 ps at TT, port skew 45.5 ps at SS, IR drop 0.81%, power 74.6 mW, DRC
 and LVS clean, and the register-file slack check read +7.2 ps on its read
-group and +11.1 ps on its write group. Nothing is open in
-``signoff/pending``.
+group and +11.1 ps on its write group. The power target of release 1.2
+(15% less standard-cell power on the workload) is open in
+``signoff/pending`` as ``power_recovery``, and release 1.2 has not been
+built (``runs/power_recovery.rst``).
 
 Points for the chip team that stay:
 

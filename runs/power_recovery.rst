@@ -275,8 +275,12 @@ placed design's estimate fell from 6.134 to 5.879 mW with ideal clocks.
 After the tree, with cts-q3's setting, the estimate was 8.328 mW, and after
 global routing the worst setup slack was -3.3 ps with hold at +10.2 ps
 (grt-q96), against +1.9 and +5.9 ps for signoff-j at that stage. A limit
-of 48 (cts-q48) gave less and left hold 8 ps short. The limit of 96 was
-kept.
+of 48 (cts-q48) gave less and left hold 8 ps short. The limit of 96 went
+into run signoff-k (section 4), where detailed routing showed its cost: the
+read paths from the sequencer's read address through the register file's
+multiplexers into the lanes missed setup by 73.7 ps, against 33.6 ps in
+signoff-j, because the sparser buffer trees left long wires on those nets.
+The limit is back at 24.
 
 3.3 SRAM clock gates
 --------------------
@@ -342,3 +346,45 @@ tables widened, and ``make views-range`` reads the views back at its edge
 (1.1 times the slews, 1.75 times the loads) at SS, TT and FF in every
 ``make signoff``. At 320 ps the block itself misses its input budget on
 ``rst_n`` (-10.4 ps at SS), since the budgets assume the SDC's driver.
+
+4. Release 1.2
+==============
+
+4.1 Run signoff-k
+-----------------
+
+``make signoff`` ran from a clean clone of commit ac90e4e (no balancing
+loads, fanout limit 96), with ``build/`` linked to an empty folder. Its
+databases up to global placement equal signoff-j's byte for byte (synthesis
+netlist aside, which differs in its source paths), and global routing ended
+at -3.3 ps setup and +10.2 ps hold, as probe grt-q96 had. The first
+detailed route was clean after 12 iterations, and its extraction read::
+
+    ECO round 1, before repair
+    worst slack max -73.74
+    worst slack min -7.40
+
+The first ECO round changed 313 cells and rerouted 780 nets, and the next
+extraction still read -57.8 ps on 94 endpoints, nearly all of them
+``g_lane[1].u_lane.g_mult[0].x_re`` and ``x_im`` behind the read address
+``u_sequencer.iss_dst_a[5]``, whose path crossed a buffer chain with
+84 to 120 ps stages. The second round's setup repair then stopped the
+session::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_sequencer.iss_dst_b\[5\]$_DFF_P_/QN' and net '_005803_' at grid
+    (49875, 77805): found route to 1 pins, expected 3
+
+The run ended there after 2 h 7 min, with no final database. Two changes
+followed (commit 7536c6d). The fanout limit is 24 again, since the routed
+read paths cost more than the 0.25 mW that it saved. An ECO round whose
+setup repair stops on RSZ-0074 repeats the repair without rebuffering
+(``-skip_buffering``), which builds no tree from global routes. That
+branch had not run when this record was written.
+
+4.2 Run signoff-l
+-----------------
+
+``make signoff`` from a clean clone of commit 7536c6d (no balancing loads,
+fanout limit 24) started after signoff-k. Its result is recorded here when
+the run has ended.

@@ -40,6 +40,24 @@ its GDS differs only in the dates of its records. What changed:
   straps reach 9 nm past the die was wrong, as they end 9 nm past the
   core's edge.
 
+Release 1.2, standard-cell power at the same clock and outline, is not
+finished. On the sign-off workload at TT the standard cells of release 1.1
+draw 8.873 mW (`power_mw` 74.6 less `macro_power_mw` 65.8, which is the
+SRAMs' stated 37.5 mW plus their Liberty power of 28.3 mW); the lanes take
+4.5 mW and the clock tree 2.8 mW (`runs/power_recovery.rst`, split by
+`make power-split`). The target of 15% less, 7.54 mW, is not met and stands
+in `signoff/pending` as `power_recovery`. Of three changes judged at the
+tree stage, one is kept: clock trees without balancing load cells (0.16 mW
+less in the estimate). A repair fanout limit of 96 saved 0.25 mW more, but
+its routed read paths from the register file missed setup by 74 ps and run
+signoff-k stopped in its ECO round; SRAM clock gates cut the SRAMs'
+Liberty power from 28.3 to 2.3 mW but left a 30 to 48 ps setup miss at
+global routing and are not in the RTL. Run signoff-l, a clean `make
+signoff` of commit 7536c6d, was started to build release 1.2 and had not
+ended when this was written. Until a release 1.2 run ends SIGNOFF PASS,
+release 1.1 (commit b2b77be, built from a clean checkout with the installed
+tools in run signoff-j) is the signed-off release.
+
 Release 1.0 (commit 588a154, `runs/release_1_0.rst`) closed the last
 setup miss with ECO rounds on fresh extractions (two rounds, -33.6 to -1.1
 to +7.2 ps on the extraction), split far register sinks off branch nets
@@ -111,7 +129,10 @@ rounds in the routing session; every sign-off class (SIGNOFF PASS, run
 signoff-j) and every own check; the hand-off views with the notch and
 outline rules and the model bar.
 
-Open: nothing in `signoff/pending`, which is empty. Weaknesses found on the
+Open: the power target (`power_recovery` in `signoff/pending`, see
+above). The timing models keep their bar only near the SDC's drivers and
+loads (inputs up to 1.1 times the SDC driver's slew, outputs up to 1.75
+times the SDC load, checked by `make views-range`). Weaknesses found on the
 way stay listed in `runs/eco_round.rst`, `runs/views_readback.rst`, the
 verification notes (mutant 8 rests on an assumed range) and the
 integration notes. The margins are small (setup +7.2 ps at SS, hold
@@ -146,10 +167,15 @@ rebuilds everything from a clean checkout to the GDS and the hand-off views
 the floorplan, chain and SLVT check on the routed database, the scan shift
 simulation through every chain with its self-test, the four-state check on
 the routed netlist, the register-file slack check, the notch rules of the
-abstract and GDS and the read-back of the views. Other targets: `make
+abstract and GDS, the read-back of the views at the SDC's drivers and loads
+and at the edge of the models' range, and the power split of the sign-off
+run with its self-test. `flow/scripts/power_estimate.tcl` estimates the
+workload's power on any stage's database (`runs/power_recovery.rst`,
+section 2.1). Other targets: `make
 synth`, `floorplan`, `pdn`, `scan`, `place`, `stitch`, `cts`,
 `global-route`, `route`, `final`, `gds`, `views`, `checks`, `bench`,
-`function`, `early`, `picture`, `mutant-proofs` (13 minutes at 4 jobs). Outputs go to `build/`, and a stage is
+`function`, `early`, `picture`, `views-range`, `power-split`,
+`mutant-proofs` (13 minutes at 4 jobs). Outputs go to `build/`, and a stage is
 rerun only when the content of its inputs changes. Stages up to global
 routing run on `THREADS` (8); detailed routing and the ECO round on
 `ROUTE_THREADS` (14), since the router repeats exactly only at a fixed
