@@ -386,5 +386,22 @@ branch had not run when this record was written.
 -----------------
 
 ``make signoff`` from a clean clone of commit 7536c6d (no balancing loads,
-fanout limit 24) started after signoff-k. Its result is recorded here when
-the run has ended.
+fanout limit 24) started after signoff-k. Its databases up to the stitched
+placement equal signoff-j's byte for byte, and the tree stage and global
+routing read:
+
+==============  ===============  ===============
+stage           setup (ps)       hold (ps)
+==============  ===============  ===============
+tree            -6.8 (-14.7)     +12.7 (+14.8)
+global route    +2.1 (+1.9)      +10.1 (+5.9)
+first route     -64.5 (-33.6)    -10.2 (+3.4)
+==============  ===============  ===============
+
+(signoff-j in parentheses). The first ECO round changed 293 cells and
+rerouted 706 nets, and estimated -2.0 ps of setup and +8.1 ps of hold after
+its repair. The run was in its ECO rounds when this record was written, so
+its sign-off figures, the power of release 1.2 and the comparison with
+release 1.1 are not recorded yet. A first route 31 ps further from setup
+than signoff-j's, from the tree's change alone, shows how far the routed
+read paths of the register file move from one tree to the next.
