@@ -400,7 +400,11 @@ first route     -64.5 (-33.6)    -10.2 (+3.4)
 
 (signoff-j in parentheses). The first ECO round changed 293 cells and
 rerouted 706 nets, and estimated -2.0 ps of setup and +8.1 ps of hold after
-its repair. The run was in its ECO rounds when this record was written, so
+its repair, but the next extraction read -58.7 ps and +7.1 ps. The second
+round's setup repair stopped on RSZ-0074 as in signoff-k, was repeated
+without buffering (the new branch of ``eco.tcl``), changed 33 cells and
+estimated -1.0 ps. The run was in its third round when this record was
+written, so
 its sign-off figures, the power of release 1.2 and the comparison with
 release 1.1 are not recorded yet. A first route 31 ps further from setup
 than signoff-j's, from the tree's change alone, shows how far the routed

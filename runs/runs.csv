@@ -102,4 +102,4 @@ cand-a,ac90e4e with SRAM clock gates in the wrappers,global route,2,,,-48.2,0.52
 cand-b,ac90e4e with SRAM clock gates in the wrappers,global route,2,,,-29.6,0.047,+10.0,0,,,as cand-a with balancing loads: tree stage 8.337 mW +5.4 / -34.6 ps; after global route -29.6 ps on the same path; not kept
 model-range,b2b77be (views of signoff-j),views read back at other slews and loads,2,105337,12604,,,,,,,all 444 checks within the bar at 1.1 times the SDC driver's input slews and 1.75 times the SDC loads at SS TT FF; 37 outside at 1.25 times the slews; 60 outside at twice the loads; 287 outside at 320 ps on every input (up to +62.9 ps)
 signoff-k,ac90e4e,full make signoff from a clean checkout; stopped in the routing stage's second ECO round,2,,,-57.8,1.10,+6.8,0,0 router violations after the first route and the first ECO route,,no balancing loads and fanout limit 96: databases to global placement byte for byte those of signoff-j; global route -3.3 / +10.2 ps; first detailed route -73.7 / -7.4 ps on the extraction; ECO round 1 313 cells and 780 nets; round 2 read -57.8 ps on 94 endpoints (register-file read address into the lanes) and its setup repair stopped on RSZ-0074; 2 h 7 min
-signoff-l,7536c6d,full make signoff from a clean checkout; in its routing stage's ECO rounds when recorded,2,,,-64.5,,-10.2,0,0 router violations after the first route,,no balancing loads and fanout limit 24: databases to the stitched placement byte for byte those of signoff-j; tree stage -6.8 / +12.7 ps; global route +2.1 / +10.1 ps; first detailed route -64.5 / -10.2 ps on the extraction (signoff-j -33.6 / +3.4); ECO round 1 293 cells and 706 nets with an estimate of -2.0 / +8.1 ps; result not recorded
+signoff-l,7536c6d,full make signoff from a clean checkout; in its routing stage's ECO rounds when recorded,2,,,-64.5,,-10.2,0,0 router violations after the first route,,no balancing loads and fanout limit 24: databases to the stitched placement byte for byte those of signoff-j; tree stage -6.8 / +12.7 ps; global route +2.1 / +10.1 ps; first detailed route -64.5 / -10.2 ps on the extraction (signoff-j -33.6 / +3.4); ECO round 1 293 cells and 706 nets with an estimate of -2.0 / +8.1 ps; round 2 read -58.7 / +7.1 ps and its setup repair stopped on RSZ-0074 and was repeated without buffering (33 cells); result not recorded
