@@ -367,7 +367,7 @@ shift   10 ns      10 ns       1          1
 ======  =========  ==========  =========  ===========
 
 Both clock trees are built after placement, with clusters of 16 sinks
-within 40 um and no balancing load cells. The SRAM clock pins are taken off
+within 40 um and the builder's balancing load cells. The SRAM clock pins are taken off
 the net while the tree is built, and each then hangs, through a buffer
 beside its pin, on the register tree net that brings it nearest the mean
 flip-flop arrival. The ``lite_clk``

@@ -29,14 +29,15 @@ foreach inst [$block getInsts] {
 # Clusters of 16 sinks within 40 um cut the spread of flop arrivals at SS
 # from 80 to 58 ps (5th to 95th percentile) against the default clusters.
 # The builder's balancing loads (431 cells in run signoff-j) toggle with the
-# clock and carry no sink, so they are left out. That took 0.16 mW off the
-# tree stage's estimate on the workload, and its worst setup slack went from
-# -14.7 to -6.8 ps (probe cts-q3).
+# clock and carry no sink. Leaving them out took 0.16 mW off the tree stage's
+# estimate on the workload (probe cts-q3), but in run signoff-l the first
+# detailed route then missed setup by 64.5 ps on the register-file read paths
+# into the lanes, against 33.6 ps with them (signoff-j), and two ECO rounds
+# left 58.7 ps open. They are kept.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -dont_use_dummy_load
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
