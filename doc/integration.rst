@@ -10,10 +10,10 @@ is one flat block on ASAP7 with a 1.0 GHz core clock and ten SRAM macros,
 and the chip carries 64 instances of it. The outline is an L whose northeast
 quarter is left to the chip (section 7).
 
-The block is signed off (SIGNOFF PASS, run signoff-j, section 9). The
-views of section 8 come from the final database of run signoff-j, a clean
-checkout of the release 1.1 commit, which is byte for byte that of run
-route-m (signoff-h, release 1.0).
+The block is signed off (SIGNOFF PASS, run signoff-m, section 9). The
+views of section 8 come from the final database of run signoff-m, a clean
+checkout of the release 1.2 commit. Its layout and figures are those of
+release 1.1 (run signoff-j) and release 1.0 (run route-m in signoff-h).
 
 The table below gives the outline as the chip sees it. Coordinates in this
 chapter are in um from the block's southwest corner.
@@ -238,18 +238,18 @@ die edges. They belong to the block's grid and are not feed points.
 The static IR-drop figures assume that the chip feeds every M9 strap of
 ``VDD`` and ``VSS``. The drop of the chip's grid up to the straps comes
 on top of them. The table below gives the figures of the last full
-sign-off run.
+sign-off run, which equal release 1.1's.
 
 =======================  ======================  ==========  ==========
 figure                   value                   limit       run
 =======================  ======================  ==========  ==========
-power, workload          74.6 mW                 none        signoff-j
-SRAMs, stated            37.5 mW                 none        signoff-j
-SRAMs, Liberty           28.3 mW                 none        signoff-j
-standard cells           8.87 mW                 none        signoff-j
-static IR drop, worst    0.81% (5.7 mV)          3%          signoff-j
-static IR drop, ``VDD``  0.81% (5.7 mV)          3%          signoff-j
-static IR drop, ``VSS``  0.78% (5.4 mV)          3%          signoff-j
+power, workload          74.6 mW                 none        signoff-m
+SRAMs, stated            37.5 mW                 none        signoff-m
+SRAMs, Liberty           28.3 mW                 none        signoff-m
+standard cells           8.87 mW                 none        signoff-m
+static IR drop, worst    0.81% (5.7 mV)          3%          signoff-m
+static IR drop, ``VDD``  0.81% (5.7 mV)          3%          signoff-m
+static IR drop, ``VSS``  0.78% (5.4 mV)          3%          signoff-m
 =======================  ======================  ==========  ==========
 
 All of them are estimates. Sign-off adds the SRAMs' stated power of 4.0 mW
@@ -360,7 +360,7 @@ Note the following points before using the views.
 - Read in a wrapper against the netlist with its SPEF and the hand-off SDC,
   every timed port and check of the functional mode (444) lies within
   +1.0 ps (model better) and -0.2 ps (model worse) at SS, TT and FF on the
-  views of run signoff-j; ``make views-readback`` fails if any reads more
+  views of runs signoff-j and signoff-m; ``make views-readback`` fails if any reads more
   than 2 ps better or 25 ps worse. The SRAM models are typical only, so the
   SS and FF arcs through the SRAMs are estimates.
 - The models keep that bar only near the SDC's drivers and loads, because
@@ -389,19 +389,24 @@ Note the following points before using the views.
 9. Status and open items
 ========================
 
-The block is signed off. Release 1.1 is commit b2b77be. ``make signoff``
-from a clean checkout of that commit (run signoff-j) ended SIGNOFF PASS
-with 29 checks passed and the record compared 15 of 15, and the seven own
+The block is signed off. Release 1.2 is commit 4ece770. ``make signoff``
+from a clean checkout of that commit (run signoff-m) ended SIGNOFF PASS
+with 29 checks passed and the record compared 15 of 15, and the ten own
 checks passed; ``signoff run --release`` on that build is run
-release-1.1. Release 1.1 changes only the views of section 8; its
-databases are those of release 1.0 (commit 588a154, run signoff-h).
-Figures: setup +7.2 ps at SS, hold +6.9 ps at FF, clock slew
+release-1.2. Figures: setup +7.2 ps at SS, hold +6.9 ps at FF, clock slew
 50.3 ps at TT, port skew 45.5 ps at SS, IR drop 0.81%, power 74.6 mW, DRC
 and LVS clean, and the register-file slack check read +7.2 ps on its read
-group and +11.1 ps on its write group. The power target of release 1.2
-(15% less standard-cell power on the workload) is open in
-``signoff/pending`` as ``power_recovery``, and release 1.2 has not been
-built (``runs/power_recovery.rst``).
+group and +11.1 ps on its write group.
+
+Release 1.2 was to take 15% off the standard cells' power on the workload
+(8.873 mW in release 1.1, target 7.54 mW). The target is missed and open
+in ``signoff/pending`` as ``power_recovery``: no change that was judged
+saved power without losing routed timing (``runs/power_recovery.rst``,
+section 3). Its layout, figures and views are therefore release 1.1's
+(commit b2b77be, run signoff-j), which changed only the views of release
+1.0 (commit 588a154, run signoff-h). Release 1.2 adds the power split of
+section 6, a power estimate for any stage, and the read-back of the views
+at the edge of their range (section 8).
 
 Points for the chip team that stay:
 
@@ -409,6 +414,6 @@ Points for the chip team that stay:
 - the SRAM views are typical only and their layout is empty (section 8);
 - the Liberty models must not be derated again at the chip (section 8).
 
-The views in ``build/flow/views/`` of run signoff-j were built from its
+The views in ``build/flow/views/`` of run signoff-m were built from its
 final database, and ``make signoff`` at the release commit rebuilds them
 from committed files.

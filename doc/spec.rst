@@ -367,10 +367,9 @@ shift   10 ns      10 ns       1          1
 ======  =========  ==========  =========  ===========
 
 Both clock trees are built after placement, with clusters of 16 sinks
-within 40 um and the builder's balancing load cells. The SRAM clock pins are taken off
-the net while the tree is built, and each then hangs, through a buffer
-beside its pin, on the register tree net that brings it nearest the mean
-flip-flop arrival. The ``lite_clk``
+within 40 um. The SRAM clock pins are taken off the net while the tree is
+built, and each then hangs, through a buffer beside its pin, on the register
+tree net that brings it nearest the mean flip-flop arrival. The ``lite_clk``
 root is delayed by buffers until its mean arrival is within 10 ps of that of
 ``clk``.
 
@@ -680,3 +679,14 @@ are placed on a pitch of 0.34 by 0.08 um and V8 cuts on 0.114 um, because
 the generator's default arrays break the deck's cut spacing. M8 and M9 take
 8.4 and 8.9 mohm a square from the extraction rules, since the platform
 gives them no resistance.
+
+On the sign-off workload at TT the block draws 74.6 mW (run signoff-m).
+65.8 mW of it is the SRAMs': their stated power (4.0 mW for each 256x128
+macro, 1.5 mW for the table) plus the power of their Liberty views, nearly
+all clock-pin energy on every edge, although each SRAM is enabled in 0.8
+to 6.1% of the workload's cycles. The standard cells draw 8.87 mW: the
+clock tree 2.78 mW, the lanes 2.20 and 2.28 mW, the rest 1.6 mW. 6,008 of the
+6,507 flip-flops sit behind 78 clock gates; the lanes' gates are open in
+38 to 54% of the workload's cycles and every other gate in at most 5.1%,
+while the tree above the gates toggles every cycle (1.46 mW). The split is
+made by ``make power-split`` from the sign-off run's power report.

@@ -301,51 +301,45 @@ however, left the worst setup slack at -48.2 ps (cand-a) and -29.6 ps
 input's reference clock arrival stood 210 ps after the gate's clock,
 against 134 ps in signoff-j. No cause was found in the time left, so the gates are not in
 release 1.2. The change was reviewed against the requirements and the plan
-(``doc/design_review.rst``, items I16 to I18).
+(``doc/design_review.rst``, items G1 to G3).
 
-3.4 Not tried
+3.4 Vt
+------
+
+Leakage is 1% of the standard cells' power, so Vt can only help through
+the lower internal energy of RVT cells. Probe vt-b bounds that gain on the
+routed design: on the final database of run signoff-m, every LVT cell of
+one class was swapped to its RVT twin by ``swapMaster`` (same footprint
+and pins, so the extraction stays valid), with no regard to timing, and
+the workload's power estimated with sign-off's TT extraction and activity
+(``flow/scripts/power_estimate.tcl``):
+
+=================================  ============  ===========
+cells swapped to RVT               cells         standard cells (mW)
+=================================  ============  ===========
+none                               -             8.856
+clock buffers, load cells, gates   1,169         8.742 (-0.114)
+flip-flops                         6,507         8.758 (-0.098)
+all other cells                    every one     8.711 (-0.145)
+=================================  ============  ===========
+
+Swapping every cell would save at most 0.36 mW, 4% of the standard cells'
+power, before any timing cost. Its timing cost was not measured: the
+routed setup margin is 7.2 ps at SS, RVT cells are slower, and the clock
+buffers alone move every insertion delay (cts-q96r). A Vt change can
+therefore not reach the target of 15% and was not pursued into the flow.
+The swap script and its databases were a probe outside the repository.
+
+3.5 Not tried
 -------------
 
 Gating the 499 free-running flip-flops could save at most their own
 0.65 mW less a gate's cost for each group. 397 of them load every cycle in
 the RTL and have no enable, so each would need an enable of its own and a
-proof that no update is lost. Vt was not changed for power, since leakage
-is 1% of the standard cells' power. Swapping every flip-flop of cts-q96 to
-RVT (probe vt-a, without timing) read 0.095 mW less.
-
-5. Model range
-==============
-
-The release 1.1 models were read back at other points than the SDC's
-(``POINT`` in ``scripts/read_views_timing.tcl``), with signoff-j's views.
-At each point the netlist with its SPEF and the model were read with the
-same input slews and output loads. The table gives the checks outside the
-bar of +2 / -25 ps, of 444.
-
-==================================================  ======  ======  ======  ==================
-point                                               SS      TT      FF      furthest (SS)
-==================================================  ======  ======  ======  ==================
-SDC driver's slew, 1.5 times the SDC loads          0       -       -       -
-SDC driver's slew, 1.75 times the SDC loads         0       0       0       -
-SDC driver's slew, twice the SDC loads              60      -       -       +2.5 ps
-1.1 times the SDC driver's slew                     0       -       -       -
-1.2 times the SDC driver's slew                     1       -       -       +2.1 ps
-1.25 times the SDC driver's slew                    37      -       -       +2.4 ps
-1.5 and 2 times the SDC driver's slew               114     -       -       -
-20, 30 or 40 ps on every input                      114     -       -       +12.2 ps (40 ps)
-160 ps on every input                               227     -       -       -
-320 ps on every input, twice the SDC loads          287     227     -       +62.9 / -56.3 ps
-1.1 times the slew, 1.75 times the loads            0       0       0       -
-==================================================  ======  ======  ======  ==================
-
-The models' input arcs carry the delays annotated at the SDC's input
-slews, so they do not follow a slower input edge, and their output tables
-keep the driver's load slope around the arrival measured at the SDC's load.
-The range is stated in the integration notes (section 8) rather than the
-tables widened, and ``make views-range`` reads the views back at its edge
-(1.1 times the slews, 1.75 times the loads) at SS, TT and FF in every
-``make signoff``. At 320 ps the block itself misses its input budget on
-``rst_n`` (-10.4 ps at SS), since the budgets assume the SDC's driver.
+proof that no update is lost. Operand isolation in the lanes, whose
+cells other than their gated flip-flops draw 3.3 of their 4.5 mW (section
+1.2 less the flip-flop column of section 1.3), needs an RTL change with
+its own proof and a routed run of its own; it was not started.
 
 4. Release 1.2
 ==============
@@ -403,9 +397,92 @@ rerouted 706 nets, and estimated -2.0 ps of setup and +8.1 ps of hold after
 its repair, but the next extraction read -58.7 ps and +7.1 ps. The second
 round's setup repair stopped on RSZ-0074 as in signoff-k, was repeated
 without buffering (the new branch of ``eco.tcl``), changed 33 cells and
-estimated -1.0 ps. The run was in its third round when this record was
-written, so
-its sign-off figures, the power of release 1.2 and the comparison with
-release 1.1 are not recorded yet. A first route 31 ps further from setup
-than signoff-j's, from the tree's change alone, shows how far the routed
-read paths of the register file move from one tree to the next.
+estimated -1.0 ps. The run was ended in its third round, when the
+session that started it ended, and has no sign-off result. Its build was
+lost with the machine. A first route 31 ps further from setup than
+signoff-j's, and an extraction 57 ps worse than the ECO's own estimate
+after round 1, from the tree's change alone, show how far the routed read
+paths of the register file move from one tree to the next. The 0.16 mW
+that the change saved at the tree stage did not pay for that, so the
+balancing loads are back in the tree (commit 4ece770), and the flow is
+release 1.1's again but for the RSZ-0074 branch of ``eco.tcl``, which acts
+only on that error.
+
+4.3 Run signoff-m and release 1.2
+---------------------------------
+
+``make signoff`` from a clean clone of commit 4ece770, whose flow is
+release 1.1's with the balancing loads back, ended SIGNOFF PASS with the
+ten own checks passing, and ``signoff run --release`` on its build passed
+(run release-1.2). Its figures equal release 1.1's, power included
+(74.637 mW, standard cells 8.873 mW), and its split equals section 1's
+line for line. Its databases through the tree stage equal those of a clean
+build of release 1.1 on the same machine byte for byte
+(``runs/release_1_2.rst``, section 2).
+
+4.4 Result
+----------
+
+The target of 7.54 mW is missed. Four different changes were judged
+against the split, at the tree stage and, where they got that far, after
+routing:
+
+==============================  ==============  ==========================================
+change                          gain (mW)       what stopped it
+==============================  ==============  ==========================================
+clock tree without balancing    0.16            routed setup 31 ps worse on the
+loads (cts-q3, signoff-l)                       register-file read paths (signoff-l)
+smaller clock buffers, larger   up to 0.34;     hold repair 10 to 19 ps short at the
+clusters, RVT clock buffers     0.12 more       tree stage
+(cts-q1, cts-q2, cts-q96r)
+repair fanout limit 96          0.25 more       routed setup 40 ps worse on the same
+(cts-q96, signoff-k)                            paths; ECO stopped on RSZ-0074
+SRAM clock gates (cand-a,       0.11 of the     setup -30 to -48 ps at global routing on
+cand-b)                         standard cells  the output stream's head-gate enable;
+                                on cts-q96's    cause not found
+                                settings, 25.9
+                                of the SRAMs'
+==============================  ==============  ==========================================
+
+A Vt swap is bounded at 0.36 mW before any timing cost (section 3.4). What
+limits the figure: 3.3 mW is the lanes' datapath and 1.46 mW the tree
+above the gates, which toggles every cycle; the tree and the repair
+buffers are what the changes above touched, and each such change moved
+the routed register-file read paths by tens of ps against a setup margin
+of 7.2 ps. The item stays open as ``power_recovery`` in
+``signoff/pending``, with its best figure (8.58 mW at the tree stage,
+cts-q3).
+
+5. Model range
+==============
+
+The release 1.1 models were read back at other points than the SDC's
+(``POINT`` in ``scripts/read_views_timing.tcl``), with signoff-j's views.
+At each point the netlist with its SPEF and the model were read with the
+same input slews and output loads. The table gives the checks outside the
+bar of +2 / -25 ps, of 444.
+
+==================================================  ======  ======  ======  ==================
+point                                               SS      TT      FF      furthest (SS)
+==================================================  ======  ======  ======  ==================
+SDC driver's slew, 1.5 times the SDC loads          0       -       -       -
+SDC driver's slew, 1.75 times the SDC loads         0       0       0       -
+SDC driver's slew, twice the SDC loads              60      -       -       +2.5 ps
+1.1 times the SDC driver's slew                     0       -       -       -
+1.2 times the SDC driver's slew                     1       -       -       +2.1 ps
+1.25 times the SDC driver's slew                    37      -       -       +2.4 ps
+1.5 and 2 times the SDC driver's slew               114     -       -       -
+20, 30 or 40 ps on every input                      114     -       -       +12.2 ps (40 ps)
+160 ps on every input                               227     -       -       -
+320 ps on every input, twice the SDC loads          287     227     -       +62.9 / -56.3 ps
+1.1 times the slew, 1.75 times the loads            0       0       0       -
+==================================================  ======  ======  ======  ==================
+
+The models' input arcs carry the delays annotated at the SDC's input
+slews, so they do not follow a slower input edge, and their output tables
+keep the driver's load slope around the arrival measured at the SDC's load.
+The range is stated in the integration notes (section 8) rather than the
+tables widened, and ``make views-range`` reads the views back at its edge
+(1.1 times the slews, 1.75 times the loads) at SS, TT and FF in every
+``make signoff``. At 320 ps the block itself misses its input budget on
+``rst_n`` (-10.4 ps at SS), since the budgets assume the SDC's driver.

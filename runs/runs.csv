@@ -64,10 +64,10 @@ grt-i,9e2bd48,global route,2,,,-61.25,-0.581,-4.79,0,,,on cts-n; -116.81 ps and 
 route-i,29c8239,detailed route,2,,,,,,0,34097 after iteration 1 (stopped),,on grt-i at 14 threads; 54955 34097; 26544 of 28504 listed markers within the fence and 10 um round it; global-route demand 6.4% over grt-f (M5 +26%; M7 3.9x); stopped after 51 min before its ECO round; peak 40.5 GB
 cts-o,119227f (probe),clock tree,2,,,-29.22,-0.246,-8.20,,,,on place-p; stock tree with grouped far sinks; no leaf or gate moves
 grt-j,119227f (probe),global route,2,,,-11.81,-0.063,+8.13,0,,,on cts-o; -96.20 ps before repair; demand 1534606 as grt-i: the moves cost setup but not demand
-route-j,8fe5503 (probe),detailed route (2 iterations),2,,,,,,0,21450 after iteration 1,,on grt-j at 14 threads; 44119 21450; 19089 of 21329 listed markers within the fence and 10 um round it, most at its west edge
+route-j,8fe5503 (probe),detailed route (2 iterations),2,,,,,,0,21450 after iteration 1,,on grt-j at 14 threads; 44119 21450; 19089 of 21329 listed markers within the fence and 10 um round it; most at its west edge
 dpl-a,a837fa8 (probe),detailed placement (probe),2,,,,,,,,,place-p's global placement and repair; each adopted buffer moved to its loads before legalisation: 0 of 3131 members moved more than 5 um (without the move 1823; 127 of the 463 adopted buffers stood outside the fence)
 dpl-b,9ff5bcf (probe),detailed placement (probe),2,,,,,,,,,fence_legalise on a bad input (the move to the loads left out): stopped with 2132 of 3594 members moved more than 5 um
-place-q,9ff5bcf (work tree),detailed placement,2,,,+19.67,0.00,,,,,8 threads; no fence member moved more than 5 um in any legalisation; 5.4 um bins over the fence and 10 um round it: 2 over 0.70, none over 0.85 (densest 0.77); 2456 nets cross the fence edge
+place-q,9ff5bcf (work tree),detailed placement,2,,,+19.67,0.00,,,,,8 threads; no fence member moved more than 5 um in any legalisation; 5.4 um bins over the fence and 10 um round it: 2 over 0.70; none over 0.85 (densest 0.77); 2456 nets cross the fence edge
 cts-p,9ff5bcf (work tree),clock tree and repair,2,,,-14.65,-0.036,+14.76,,,,26 leaves split and 48 far-sink buffers; 1872 hold buffers; 111 buffers joined the fence
 grt-k,9ff5bcf (work tree),global route and repair,2,101656,,+4.38,0.00,+10.10,0,,,before repair -62.50 ps; demand 1471317 (route-g's grt-f 1440887; grt-j 1534606); wirelength 1031200 um; 3711 fence members
 route-k,aef0d4c,detailed route and ECO round (in signoff-e),2,,,-43.13 before the round; +10.41 estimated after,-1.517 before the round,-11.53 before; +8.06 estimated,0,0 after iteration 11; ECO route 0,,14 threads; 30261 6163 5355 578 155 52 41 41 2 2 2 0 in 67 min; 168 ECO cells and 421 nets; ECO route 5168 300 135 17 3 3 0; then stopped on ODB-0269 (unsubstituted report path in the retry wrapper); nothing of the round saved; peak 44.0 GB
@@ -102,4 +102,8 @@ cand-a,ac90e4e with SRAM clock gates in the wrappers,global route,2,,,-48.2,0.52
 cand-b,ac90e4e with SRAM clock gates in the wrappers,global route,2,,,-29.6,0.047,+10.0,0,,,as cand-a with balancing loads: tree stage 8.337 mW +5.4 / -34.6 ps; after global route -29.6 ps on the same path; not kept
 model-range,b2b77be (views of signoff-j),views read back at other slews and loads,2,105337,12604,,,,,,,all 444 checks within the bar at 1.1 times the SDC driver's input slews and 1.75 times the SDC loads at SS TT FF; 37 outside at 1.25 times the slews; 60 outside at twice the loads; 287 outside at 320 ps on every input (up to +62.9 ps)
 signoff-k,ac90e4e,full make signoff from a clean checkout; stopped in the routing stage's second ECO round,2,,,-57.8,1.10,+6.8,0,0 router violations after the first route and the first ECO route,,no balancing loads and fanout limit 96: databases to global placement byte for byte those of signoff-j; global route -3.3 / +10.2 ps; first detailed route -73.7 / -7.4 ps on the extraction; ECO round 1 313 cells and 780 nets; round 2 read -57.8 ps on 94 endpoints (register-file read address into the lanes) and its setup repair stopped on RSZ-0074; 2 h 7 min
-signoff-l,7536c6d,full make signoff from a clean checkout; in its routing stage's ECO rounds when recorded,2,,,-64.5,,-10.2,0,0 router violations after the first route,,no balancing loads and fanout limit 24: databases to the stitched placement byte for byte those of signoff-j; tree stage -6.8 / +12.7 ps; global route +2.1 / +10.1 ps; first detailed route -64.5 / -10.2 ps on the extraction (signoff-j -33.6 / +3.4); ECO round 1 293 cells and 706 nets with an estimate of -2.0 / +8.1 ps; round 2 read -58.7 / +7.1 ps and its setup repair stopped on RSZ-0074 and was repeated without buffering (33 cells); result not recorded
+signoff-l,7536c6d,full make signoff from a clean checkout; ended in its routing stage's third ECO round when its session ended,2,,,-64.5,,-10.2,0,0 router violations after the first route,,no balancing loads and fanout limit 24: databases to the stitched placement byte for byte those of signoff-j; tree stage -6.8 / +12.7 ps; global route +2.1 / +10.1 ps; first detailed route -64.5 / -10.2 ps on the extraction (signoff-j -33.6 / +3.4); ECO round 1 293 cells and 706 nets with an estimate of -2.0 / +8.1 ps; round 2 read -58.7 / +7.1 ps and its setup repair stopped on RSZ-0074 and was repeated without buffering (33 cells); no sign-off result; balancing loads restored in 4ece770
+rel11-cts,b2b77be,make cts from a clean checkout (release 1.1),2,,,,,,,,,release 1.1 rebuilt through the tree stage on the machine of signoff-m: 1_synth.odb to 8_cts.odb byte for byte those of signoff-m
+vt-b,4ece770 (database of signoff-m),Vt swap without timing on the final database,2,,,,,,,,,every LVT cell of one class swapped to RVT and the workload estimated with sign-off's TT extraction: 8.856 mW unswapped; clock cells 8.742; flip-flops 8.758; all other cells 8.711; at most 0.36 mW for all together before any timing cost; not kept
+signoff-m,4ece770,full make signoff from a clean checkout (release 1.2),2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF PASS: 29 passed; record 15 of 15 compared with runs/signoff.csv; not applicable frozen antenna rebuilt levels faults; own checks 10 passed 0 failed; databases to 8_cts.odb byte for byte those of rel11-cts; routing stage step for step that of signoff-j (first route -33.55 / +3.40 ps; ECO rounds 123 and 29 cells); power 74.637 mW of which standard cells 8.873; views models within +1.0 and -0.2 ps of the netlist at SS TT FF and within the bar at the range edge; route stage 127 min peak 44.3 GB; 3 h 7 min
+release-1.2,4ece770 (build of signoff-m),signoff run --release on the build of signoff-m,2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF PASS: 29 passed (record 15 of 15 compared with runs/signoff.csv); not applicable frozen antenna rebuilt levels faults; 1271 s

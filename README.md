@@ -12,21 +12,58 @@ outline.
 ![routed layout](doc/routed.png)
 
 The picture is the routed design of run signoff-h (`make picture`, copied
-to `doc/routed.png`), which signoff-j made again byte for byte;
-`doc/placed.png` is an earlier placement.
+to `doc/routed.png`), which signoff-j and signoff-m made again byte for
+byte; `doc/placed.png` is an earlier placement.
 
-**The block is signed off: SIGNOFF PASS.** Release 1.1 is commit b2b77be.
+**The block is signed off: SIGNOFF PASS.** Release 1.2 is commit 4ece770.
 `make signoff` from a clean checkout of that commit, with `build/` linked
-to an empty folder (run signoff-j, `runs/release_1_1.rst`, 3 h 16 min, peak 44.5 GB), printed
-SIGNOFF PASS with 29 checks passed and the record compared 15 of 15 with
-`runs/signoff.csv`, and the seven own checks passed. `signoff run
-signoff/caliper_img.toml --release` on that build ended SIGNOFF PASS as
-well (run release-1.1).
+to an empty folder (run signoff-m, `runs/release_1_2.rst`, 3 h 7 min, peak
+44.3 GB), printed SIGNOFF PASS with 29 checks passed and the record
+compared 15 of 15 with `runs/signoff.csv`, and the ten own checks passed.
+`signoff run signoff/caliper_img.toml --release` on that build ended
+SIGNOFF PASS as well (run release-1.2).
 
-Release 1.1 changes only the hand-off views; the layout is that of release
-1.0. Every database of signoff-j, from synthesis to the final routed
-database, is byte for byte that of signoff-h (release 1.0's build), and
-its GDS differs only in the dates of its records. What changed:
+**Release 1.2 misses its power target.** It was to take 15% off the
+standard cells' power on the sign-off workload at TT, at the same clock,
+outline and function. Release 1.1's standard cells draw 8.873 mW
+(`power_mw` 74.637 less `macro_power_mw` 65.764, which is the SRAMs'
+stated 37.5 mW plus their Liberty power of 28.3 mW); the clock tree takes
+2.78 mW, the two lanes 4.48 mW (`runs/power_recovery.rst`, split by `make
+power-split`). The target, 7.54 mW, is not met and stands in
+`signoff/pending` as `power_recovery`. Four changes were judged at the tree
+stage with a workload power estimate that reads within 0.2% of sign-off:
+
+- clock trees without balancing load cells (0.16 mW less, 8.58 mW at the
+  tree stage, the lowest estimate of a change that met timing at global
+  routing): in run signoff-l the first detailed route then missed setup by
+  64.5 ps on the register-file read paths into the lanes, against 33.6 ps
+  with them, and two ECO rounds left 58.7 ps open;
+- smaller clock buffers below the root or larger clusters (up to 0.34 mW
+  less) and RVT clock buffers (0.12 mW more): hold repair stopped 10 to
+  19 ps short at the tree stage;
+- a repair fanout limit of 96 in place of 24 (0.25 mW more): its routed
+  read paths missed setup by 74 ps (run signoff-k);
+- clock gates on the SRAMs' chip enables (SRAM Liberty power 28.3 to
+  2.3 mW, standard cells 8.21 mW at the tree stage): 30 to 48 ps of setup
+  open at global routing, so not in the RTL.
+
+Swapping every LVT cell to RVT on the routed design would save at most
+0.36 mW (4%) before any timing cost (probe vt-b). What limits the figure:
+the largest parts of the standard cells' power are the lanes' datapath
+(3.3 mW without their flip-flops) and a clock tree that toggles every cycle above its gates
+(1.46 mW), and the changes that touch the tree or the repair buffers move
+the routed register-file read paths by tens of ps against a setup margin
+of 7.2 ps. No change was kept, so release 1.2's layout and figures are
+release 1.1's (section 2 of `runs/release_1_2.rst`): it adds the power
+split and estimate, the read-back of the timing models at the edge of
+their range, and a guard in the ECO round.
+
+Release 1.1 is commit b2b77be (run signoff-j, `runs/release_1_1.rst`). A
+clean checkout of it built through the tree stage on signoff-m's machine
+(run rel11-cts) gave every database that it made, synthesis to
+`8_cts.odb`, byte for byte that of signoff-m.
+Release 1.1 changed only the hand-off views; its layout is that of
+release 1.0. What it changed:
 
 - the Liberty models hold the block's derates in every arc, each
   clock-to-output arc has an early twin, and the read-back holds every
@@ -39,24 +76,6 @@ its GDS differs only in the dates of its records. What changed:
   outline. Release 1.0 had none there: the record's statement that the M9
   straps reach 9 nm past the die was wrong, as they end 9 nm past the
   core's edge.
-
-Release 1.2, standard-cell power at the same clock and outline, is not
-finished. On the sign-off workload at TT the standard cells of release 1.1
-draw 8.873 mW (`power_mw` 74.6 less `macro_power_mw` 65.8, which is the
-SRAMs' stated 37.5 mW plus their Liberty power of 28.3 mW); the lanes take
-4.5 mW and the clock tree 2.8 mW (`runs/power_recovery.rst`, split by
-`make power-split`). The target of 15% less, 7.54 mW, is not met and stands
-in `signoff/pending` as `power_recovery`. Of three changes judged at the
-tree stage, one is kept: clock trees without balancing load cells (0.16 mW
-less in the estimate). A repair fanout limit of 96 saved 0.25 mW more, but
-its routed read paths from the register file missed setup by 74 ps and run
-signoff-k stopped in its ECO round; SRAM clock gates cut the SRAMs'
-Liberty power from 28.3 to 2.3 mW but left a 30 to 48 ps setup miss at
-global routing and are not in the RTL. Run signoff-l, a clean `make
-signoff` of commit 7536c6d, was started to build release 1.2 and had not
-ended when this was written. Until a release 1.2 run ends SIGNOFF PASS,
-release 1.1 (commit b2b77be, built from a clean checkout with the installed
-tools in run signoff-j) is the signed-off release.
 
 Release 1.0 (commit 588a154, `runs/release_1_0.rst`) closed the last
 setup miss with ECO rounds on fresh extractions (two rounds, -33.6 to -1.1
@@ -82,41 +101,42 @@ assume that the chip feeds every M9 strap of `VDD` and `VSS`.
 
 ## Targets and measured results
 
-Sign-off figures are those of run signoff-j (`make signoff` from a clean
-checkout of commit b2b77be, the release 1.1 commit); every figure equals
-that of signoff-h and signoff-i, whose databases were the same. The table
-names the run of every other figure.
+Sign-off figures are those of run signoff-m (`make signoff` from a clean
+checkout of commit 4ece770, the release 1.2 commit); every figure equals
+that of signoff-j (release 1.1) and of signoff-h and signoff-i before it.
+The table names the run of every other figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed, record compared 15 of 15 with `runs/signoff.csv`; not applicable: frozen, antenna, rebuilt, levels, faults | signoff-j, commit b2b77be; release-1.1 |
-| core clock at SS, setup | 1.0 ns, slack >= 0 | +7.2 ps (func; shift +5.43 ns); met at SS, TT and FF | signoff-j |
-| hold | slack >= 0 at every corner | +6.9 ps at FF, +14.3 ps at SS, +14.4 ps at TT | signoff-j |
-| repair after routing | setup and hold met | two ECO rounds in the routing session: -33.6 to -1.1 to +7.2 ps setup and +3.4 to +0.9 to +6.9 ps hold on the flow's extraction; 123 and 29 cells, 316 and 73 nets rerouted to 0 violations | route-m in signoff-h, repeated exactly in signoff-j |
-| detailed routing | no violation | 0 router violations after 12 iterations (67 min at 14 threads), 0 after each ECO route; stage 138 min, peak 45.6 GB (route-m); 129 min, peak 44.5 GB in signoff-j | route-m; signoff-j |
-| DRC (kit deck) | none | passes | signoff-j |
-| LVS (pins and nets) | clean | passes | signoff-j |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed, record compared 15 of 15 with `runs/signoff.csv`; not applicable: frozen, antenna, rebuilt, levels, faults | signoff-m, commit 4ece770; release-1.2 |
+| core clock at SS, setup | 1.0 ns, slack >= 0 | +7.2 ps (func; shift +5.43 ns); met at SS, TT and FF | signoff-m |
+| hold | slack >= 0 at every corner | +6.9 ps at FF, +14.3 ps at SS, +14.4 ps at TT | signoff-m |
+| repair after routing | setup and hold met | two ECO rounds in the routing session: -33.6 to -1.1 to +7.2 ps setup and +3.4 to +0.9 to +6.9 ps hold on the flow's extraction; 123 and 29 cells, 316 and 73 nets rerouted to 0 violations | route-m in signoff-h, repeated exactly in signoff-j and signoff-m |
+| detailed routing | no violation | 0 router violations after 12 iterations (67 min at 14 threads), 0 after each ECO route; stage 138 min, peak 45.6 GB (route-m); 129 min, peak 44.5 GB in signoff-j; 127 min, peak 44.3 GB in signoff-m | route-m; signoff-j; signoff-m |
+| DRC (kit deck) | none | passes | signoff-m |
+| LVS (pins and nets) | clean | passes | signoff-m |
 | antennas | none | 0 net and 0 pin violations (router's check; the kit has no antenna rules for sign-off) | route-m |
-| IR drop, static | at most 3% | 0.81% (5.66 mV) on VDD, 0.78% on VSS | signoff-j |
-| power | reported | 74.6 mW on the workload at TT | signoff-j |
-| electrical | Liberty and SDC limits | passes: worst slew 0.294 ns (limit 0.32), worst load 17.7 fF (limit 23.0) | signoff-j |
-| clocks | port skew 50 ps, clock slew 60 ps | port skew 45.5 ps (clk, SS), 7.2 ps (lite_clk); clock slew 50.3 ps at TT, 0 of 6,507 pins over | signoff-j |
-| placement legality | legal | passes | signoff-j |
-| gate-level simulation | every test, every start | passes | signoff-j |
-| equivalence, RTL, structure, crossings, size, macros, grid, corners, parasitics, constraints | pass | pass | signoff-j |
-| cycles per sample | at most 19,500 | 18,604 | signoff-j |
-| die area | at most 65,785 um2 | 65,785 um2 box (324.00 x 203.04 um); the goal passes | signoff-j |
-| cells | 100,000 planned | 96,722 at synthesis; 92,107 without buffers and ties (sign-off's count); 105,337 placed cells without fill | signoff-j; own floorplan check of signoff-j |
-| starting utilisation | 50% | 0.498 over the core at the floorplan; 0.523 on the final database | place-q; signoff-j (own floorplan check) |
-| SLVT share | at most 35% of cells | 1.4% | signoff-j (own floorplan check) |
-| register-file region | at most 12% of the core | 4.6% (47.52 um fence, 3,717 members with all 1,024 register-file flops) | signoff-j (own floorplan check) |
-| register-file read / write slack | >= 0, no exception | at SS: read +7.2 ps (128 endpoints), write +11.1 ps (1,024), clock-gate enables +36.3 ps; no exception | signoff-j, `make regfile-slack` |
-| floorplan, fence and chain check on the final database | pass | passes (taps stay LOCKED) | signoff-j, `make final-floorplan` |
-| scan chains | 8, no clock mixed | 7 on clk (911 or 912 flops), 1 on lite_clk (125); shift simulation passes with its self-test | signoff-j |
-| four-state reset check | no unknown control output | passes | signoff-j netlist |
-| coverage | 90% lines and branches | passes | signoff-j |
-| mutants | 26 of 30, 14 of 20 | passes (28 of 30, 18 of 20); the four survivors are proved equivalent, one within an assumed range (`make mutant-proofs`) | signoff-j; proofs at commit f0009cd |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written from the final database; Liberty models with the derates in their arcs, every port and check within +1.0 and -0.2 ps of the netlist at SS, TT and FF (bar +2 / -25 ps, `make views-readback`); abstract with 1,710 obstruction rectangles on M1 to M9 and no other layer; no shape of the abstract or the GDS outside the L or in the notch (`make views-notch`) | signoff-j |
+| IR drop, static | at most 3% | 0.81% (5.66 mV) on VDD, 0.78% on VSS | signoff-m |
+| power | reported | 74.6 mW on the workload at TT: SRAMs 65.8 mW (stated 37.5, Liberty 28.3), standard cells 8.87 mW (clock tree 2.78, lanes 4.48, the rest 1.61) | signoff-m; `make power-split` |
+| standard-cell power, release 1.2 | 7.54 mW (15% below release 1.1) | 8.873 mW, not met (`power_recovery` in `signoff/pending`) | signoff-m |
+| electrical | Liberty and SDC limits | passes: worst slew 0.294 ns (limit 0.32), worst load 17.7 fF (limit 23.0) | signoff-m |
+| clocks | port skew 50 ps, clock slew 60 ps | port skew 45.5 ps (clk, SS), 7.2 ps (lite_clk); clock slew 50.3 ps at TT, 0 of 6,507 pins over | signoff-m |
+| placement legality | legal | passes | signoff-m |
+| gate-level simulation | every test, every start | passes | signoff-m |
+| equivalence, RTL, structure, crossings, size, macros, grid, corners, parasitics, constraints | pass | pass | signoff-m |
+| cycles per sample | at most 19,500 | 18,604 | signoff-m |
+| die area | at most 65,785 um2 | 65,785 um2 box (324.00 x 203.04 um); the goal passes | signoff-m |
+| cells | 100,000 planned | 96,722 at synthesis; 92,107 without buffers and ties (sign-off's count); 105,337 placed cells without fill | signoff-m; own floorplan check of signoff-m |
+| starting utilisation | 50% | 0.498 over the core at the floorplan; 0.523 on the final database | place-q; signoff-m (own floorplan check) |
+| SLVT share | at most 35% of cells | 1.4% | signoff-m (own floorplan check) |
+| register-file region | at most 12% of the core | 4.6% (47.52 um fence, 3,717 members with all 1,024 register-file flops) | signoff-m (own floorplan check) |
+| register-file read / write slack | >= 0, no exception | at SS: read +7.2 ps (128 endpoints), write +11.1 ps (1,024), clock-gate enables +36.3 ps; no exception | signoff-m, `make regfile-slack` |
+| floorplan, fence and chain check on the final database | pass | passes (taps stay LOCKED) | signoff-m, `make final-floorplan` |
+| scan chains | 8, no clock mixed | 7 on clk (911 or 912 flops), 1 on lite_clk (125); shift simulation passes with its self-test | signoff-m |
+| four-state reset check | no unknown control output | passes | signoff-m netlist |
+| coverage | 90% lines and branches | passes | signoff-m |
+| mutants | 26 of 30, 14 of 20 | passes (28 of 30, 18 of 20); the four survivors are proved equivalent, one within an assumed range (`make mutant-proofs`) | signoff-m; proofs at commit f0009cd |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written from the final database; Liberty models with the derates in their arcs, every port and check within +1.0 and -0.2 ps of the netlist at SS, TT and FF (bar +2 / -25 ps, `make views-readback`); abstract with 1,710 obstruction rectangles on M1 to M9 and no other layer; no shape of the abstract or the GDS outside the L or in the notch (`make views-notch`) | signoff-m |
 
 Run names refer to `runs/runs.csv`; the records in `runs/` give the causes
 and fixes.
@@ -126,11 +146,15 @@ RTL at full size with `LANES` = 2, frozen; the testbench with coverage and
 mutants above their bars, and proofs of the four surviving mutants; the
 constraints by mode; the flow from synthesis to GDS and views with repair
 rounds in the routing session; every sign-off class (SIGNOFF PASS, run
-signoff-j) and every own check; the hand-off views with the notch and
-outline rules and the model bar.
+signoff-m) and every own check; the hand-off views with the notch and
+outline rules and the model bar; the split of the block's power by unit,
+cell class and clock gate, and a power estimate for any stage.
 
-Open: the power target (`power_recovery` in `signoff/pending`, see
-above). The timing models keep their bar only near the SDC's drivers and
+Open: the power target of release 1.2 (`power_recovery` in
+`signoff/pending`, see above). Not tried for it: gating the 499
+free-running flip-flops (at most 0.65 mW) and operand isolation in the
+lanes, which both need RTL changes with their own proofs and a routed run;
+the SRAM clock gates' setup miss at global routing has no cause found. The timing models keep their bar only near the SDC's drivers and
 loads (inputs up to 1.1 times the SDC driver's slew, outputs up to 1.75
 times the SDC load, checked by `make views-range`). Weaknesses found on the
 way stay listed in `runs/eco_round.rst`, `runs/views_readback.rst`, the
@@ -187,7 +211,7 @@ in signoff-f), and 2 h 18 min with two repair rounds, peak 45.6 GB of the
 machine's 47 GB (run route-m, in signoff-h; 2 h 9 min and 44.5 GB in
 signoff-j). The routing stage ends with its repair rounds; nothing else
 large should run beside it. A whole `make signoff` from a clean checkout
-took 3 h 16 min (run signoff-j).
+took 3 h 16 min (run signoff-j) and 3 h 7 min (run signoff-m).
 
 ## Layout of the repository
 
