@@ -36,7 +36,7 @@ OPENROAD  = /usr/bin/time -f "runtime %e s, peak %M kB" openroad -no_init -threa
         picture clean-flow FORCE \
         model bench function early floorplan-selftest fourstate ci count checks signoff \
         final-floorplan scan-shift scan-shift-selftest fourstate-final regfile-slack \
-        views-notch views-readback views-range mutant-proofs power-split power-split-selftest
+        views-notch views-readback views-range mutant-proofs gate-proofs power-split power-split-selftest
 
 synth:      $(BUILD)/1_synth.odb
 floorplan:  $(BUILD)/2_floorplan.odb
@@ -235,9 +235,14 @@ views-range: $(BUILD)/views/caliper_img_FF.lib
 mutant-proofs:
 	bash scripts/mutant_proofs.sh build/mutant_proofs
 
+# Stream units' clock gates against release 1.2, each with its self-test
+gate-proofs:
+	bash scripts/gate_proofs.sh
+
 # Power of the sign-off run split by unit, cell class and clock gate. The
 # self-test feeds it the same table with a column renamed and one left out,
-# and both must stop it.
+# and the activity with u_grid0's clock running in every cycle, and each
+# must stop it.
 POWER_RUN := build/signoff/full
 
 power-split: $(BUILD)/final.odb
@@ -256,6 +261,13 @@ power-split-selftest: $(BUILD)/final.odb
 	  fi; \
 	  echo "power split stopped on the $$table column: $$(cat $(BUILD)/power_split_selftest/$$table.log)"; \
 	done
+	sed 's/^\(set "::so::activity(u_grid0\.u_ram\.clk)"\) .*/\1 {2e+09 0.5}/' $(POWER_RUN)/activity/activity.tcl \
+	  > $(BUILD)/power_split_selftest/open_gate.tcl
+	@if python3 scripts/power_split.py $(BUILD)/final.v $(POWER_RUN)/power/instances.tsv \
+	     $(BUILD)/power_split_selftest/open_gate.tcl > /dev/null 2> $(BUILD)/power_split_selftest/open_gate.log; then \
+	  echo "power split took u_grid0's clock running in every cycle"; exit 1; \
+	fi; \
+	echo "power split stopped on u_grid0's open gate: $$(cat $(BUILD)/power_split_selftest/open_gate.log)"
 
 OWN_CHECKS := final-floorplan scan-shift scan-shift-selftest fourstate-final regfile-slack views-notch views-readback \
               views-range power-split power-split-selftest

@@ -341,8 +341,11 @@ Both resets are active low and synchronous to their own clock. Each is
 registered once at the port and then distributed. ``rst_n`` must be held for
 at least 4 ``clk`` cycles and ``s_axil_aresetn`` for at least 2 ``lite_clk``
 cycles, so that each domain sees the other's reset. No flip-flop has an
-asynchronous reset. Every clock gate is held open while its domain's reset is
-asserted, so that the synchronous reset reaches gated registers.
+asynchronous reset. Every clock gate of a register is held open while its
+domain's reset is asserted, so that the synchronous reset reaches gated
+registers. The SRAM gates are the exception: the macros have no reset, and
+a gate held open in reset would give them clock edges with the chip enable
+low, so each SRAM's gate follows its chip enable alone.
 
 A reset of one domain alone leaves the other domain running:
 
@@ -366,10 +369,52 @@ func    1.0 ns     2.0 ns      0          0
 shift   10 ns      10 ns       1          1
 ======  =========  ==========  =========  ===========
 
+Every clock gate is an ICG cell behind the ``clock_gate`` wrapper, with its
+test enable on ``test_mode``, so shift mode holds every gate open. The
+gates and their enables are listed below. No enable of a ``clk`` gate
+depends on an input port, because a gate's enable is timed against the
+gate's own clock pin, which the tree places ahead of the registers' clock
+from which the port budgets are measured. The stream ports therefore only
+select the next value of a register whose gate opens whenever the port
+could load it. Only the AXI4-Lite gates see their ports, through one level
+of logic, inside a budget of 1 ns of the 2 ns ``lite_clk`` cycle.
+
+=============================  =====  ==================================================
+gate                           gates  enable (``rst`` is the domain's registered reset)
+=============================  =====  ==================================================
+SRAM (in each wrapper)         10     the macro's chip enable
+``axis_in`` beat register      1      ready and not discarding, or an antenna taken,
+                                      or ``rst``
+``axis_out`` buffer entry      16     a push into that entry, or ``rst``
+``axis_out`` head register     1      the buffer holds a word, or ``rst``
+``regfile`` entry              32     a write to the entry on any port, or ``rst``
+lane stages                    10     the stage ahead of each holds a butterfly (the
+                                      output stage also on a load), or ``rst``
+``gridder`` word and result    2      stage 3 and stage 4 loads, or ``rst``
+``image_acc`` stages           9      that stage's valid (and layer, where it loads
+                                      only for some layers), or ``rst``
+``cfg_port`` word              1      a merge, or the clear
+``sequencer`` length           1      the length copy at an integration's start, or
+                                      ``rst``
+``axil_regs``                  5      the address, response, length and read data
+                                      transfers, or ``lite_rst``
+=============================  =====  ==================================================
+
+An SRAM's clock therefore rises only in cycles in which the macro is read
+or written, and its read data holds between accesses. The ``axis_in`` beat
+register and the ``axis_out`` head register load through a hold
+multiplexer when their gate is open and no transfer takes place, and a
+formal proof compares both units with their form in release 1.2 cycle by
+cycle (``make gate-proofs``).
+
 Both clock trees are built after placement, with clusters of 16 sinks
-within 40 um. The SRAM clock pins are taken off the net while the tree is
-built, and each then hangs, through a buffer beside its pin, on the register
-tree net that brings it nearest the mean flip-flop arrival. The ``lite_clk``
+within 40 um. The SRAMs and their gates are taken off the net while the
+tree is built, since the tree builder balances a gate as a sink of its own
+and an SRAM gate with no load during building moved the whole register
+tree (``runs/sram_clock_gates.rst``). Each gate is then placed beside its
+macro's clock pin, sized to ICGx4, and connected to whichever of the eight
+nearest ungated tree nets brings the macro's clock closest to the mean
+flip-flop arrival at both the slow and the fast corner. The ``lite_clk``
 root is delayed by buffers until its mean arrival is within 10 ps of that of
 ``clk``.
 

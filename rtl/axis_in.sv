@@ -84,11 +84,17 @@ module axis_in (
   // --------------------------------------------------------------------------
   // Beat register
   // --------------------------------------------------------------------------
+  // The gate opens in every cycle that can bring a beat, and the stream
+  // ports only select the register's next value, because a clock gate's
+  // enable is timed against the gate's own, earlier clock.
   logic beat_gclk;
+  logic beat_en;
+
+  assign beat_en = (ready_q & !discard_q) | ant_take | rst;
 
   clock_gate u_beat_gate (
     .clk     (clk),
-    .en      (keep | ant_take | rst),
+    .en      (beat_en),
     .test_en (test_mode),
     .gclk    (beat_gclk)
   );
@@ -101,7 +107,7 @@ module axis_in (
     end else if (keep) begin
       beat_data_q <= s_axis_tdata;
       beat_num_q  <= count_q;
-    end else begin
+    end else if (ant_take) begin
       beat_data_q <= {8'd0, beat_data_q[31:8]};
     end
   end
@@ -125,6 +131,8 @@ module axis_in (
         else $error("axis_in: antenna taken from an empty beat register");
       assert (!keep || !full_q)
         else $error("axis_in: beat loaded into a full beat register");
+      assert (!(keep || ant_take) || beat_en)
+        else $error("axis_in: beat register update behind a closed gate");
     end
   end
 

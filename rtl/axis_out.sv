@@ -105,12 +105,19 @@ module axis_out (
   // --------------------------------------------------------------------------
   // Output register
   // --------------------------------------------------------------------------
+  // The gate opens whenever the buffer holds a word, and m_axis_tready only
+  // selects whether the register loads. A clock gate's enable is timed
+  // against the gate's own clock, ahead of the registers' clock that the port
+  // budget is measured from, so no port drives an enable.
   logic [64:0] head_q;
   logic        head_gclk;
+  logic        head_en;
+
+  assign head_en = load_taken | rst;
 
   clock_gate u_head_gate (
     .clk     (clk),
-    .en      (load | rst),
+    .en      (head_en),
     .test_en (test_mode),
     .gclk    (head_gclk)
   );
@@ -118,7 +125,7 @@ module axis_out (
   always_ff @(posedge head_gclk) begin
     if (rst) begin
       head_q <= '0;
-    end else begin
+    end else if (load) begin
       head_q <= entries[read_ptr_q];
     end
   end
@@ -135,6 +142,8 @@ module axis_out (
     if (!rst) begin
       assert (!(acc_push && count_q == 5'd16))
         else $error("axis_out: push into a full buffer");
+      assert (!load || head_en)
+        else $error("axis_out: head register load behind a closed gate");
     end
   end
 

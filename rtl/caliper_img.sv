@@ -447,6 +447,7 @@ module caliper_img #(
   // --------------------------------------------------------------------------
   sram_256x128 u_grid0 (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (grid_ce[0]),
     .we    (grid_we[0]),
     .addr  (grid_addr[0]),
@@ -456,6 +457,7 @@ module caliper_img #(
 
   sram_256x128 u_grid1 (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (grid_ce[1]),
     .we    (grid_we[1]),
     .addr  (grid_addr[1]),
@@ -465,6 +467,7 @@ module caliper_img #(
 
   sram_256x128 u_grid2 (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (grid_ce[2]),
     .we    (grid_we[2]),
     .addr  (grid_addr[2]),
@@ -474,6 +477,7 @@ module caliper_img #(
 
   sram_256x128 u_grid3 (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (grid_ce[3]),
     .we    (grid_we[3]),
     .addr  (grid_addr[3]),
@@ -483,6 +487,7 @@ module caliper_img #(
 
   sram_256x128 u_screen1 (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (scr_ce[0]),
     .we    (scr_we[0]),
     .addr  (scr_addr[0]),
@@ -492,6 +497,7 @@ module caliper_img #(
 
   sram_256x128 u_screen2 (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (scr_ce[1]),
     .we    (scr_we[1]),
     .addr  (scr_addr[1]),
@@ -501,6 +507,7 @@ module caliper_img #(
 
   sram_256x128 u_screen3 (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (scr_ce[2]),
     .we    (scr_we[2]),
     .addr  (scr_addr[2]),
@@ -510,6 +517,7 @@ module caliper_img #(
 
   sram_256x128 u_sum (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (sum_ce),
     .we    (sum_we),
     .addr  (sum_addr),
@@ -519,6 +527,7 @@ module caliper_img #(
 
   sram_256x128 u_image (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (img_ce),
     .we    (img_we),
     .addr  (img_addr),
@@ -528,6 +537,7 @@ module caliper_img #(
 
   sram_256x32 u_table (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (tbl_ce),
     .we    (tbl_we),
     .addr  (tbl_addr),

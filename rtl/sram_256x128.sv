@@ -3,6 +3,7 @@
 // ============================================================================
 module sram_256x128 (
   input  logic         clk,
+  input  logic         test_mode,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -10,8 +11,20 @@ module sram_256x128 (
   output logic [127:0] rdata
 );
 
-  fakeram_256x128 u_ram (
+  // The clock runs only in cycles with an access. The gate has no reset
+  // term, because the macro has no reset and must see no edge with its
+  // enable low.
+  logic gclk;
+
+  clock_gate u_clock_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (test_mode),
+    .gclk    (gclk)
+  );
+
+  fakeram_256x128 u_ram (
+    .clk     (gclk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

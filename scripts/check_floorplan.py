@@ -257,7 +257,7 @@ class Checker:
         for name in set(NORTH_ROW) | set(SOUTH_ROW):
             if name not in found:
                 self.fail("macros", f"{name} is missing")
-        table = [inst for inst in self.block.getInsts() if inst.getName().startswith("u_table")]
+        table = [inst for inst in self.block.getInsts() if inst.getName().startswith("u_table") and inst.getMaster().isBlock()]
         grids = [inst for inst in self.block.getInsts() if inst.getName().startswith("u_grid") and inst.getMaster().isBlock()]
         if table and grids:
             if table[0].getBBox().xMin() > min(grid.getBBox().xMin() for grid in grids):
@@ -466,7 +466,7 @@ def report(checker):
 def selftest(block):
     outline = Outline(block)
     planted = {}
-    macro = next(inst for inst in block.getInsts() if inst.getName().startswith("u_grid1"))
+    macro = next(inst for inst in block.getInsts() if inst.getName().startswith("u_grid1") and inst.getMaster().isBlock())
     macro.setPlacementStatus("PLACED")
     macro.setOrient("R90")
     planted["macros"] = "u_grid1 turned R90"

@@ -360,7 +360,12 @@ def main():
     table("Clock network", ["part", "cells", "internal mW", "switching mW", "leakage mW",
                             "total mW"], rows)
     # SRAM clocks against their enables
+    # A gated SRAM clock rises once in each cycle that its enable is high. An
+    # SRAM whose clock rises in more cycles than that has a gate held open,
+    # which no functional test sees, so it fails here. The margin of 0.1% of
+    # the cycles takes up the partial cycles at the ends of the simulation.
     rows = []
+    open_gates = []
     for name in sorted(n for n in instances if cell_class(instances[n][0]) == "macro"):
         clock = rates.get(f"{name}.clk")
         enable = rates.get(f"{name}.ce_in")
@@ -368,6 +373,8 @@ def main():
             fail(f"no activity on the clock or enable of {name}")
         port = gate_of_sink.get(name, (None, "clk"))[1]
         edges = clock[0] / 2 / frequency[port]
+        if edges > enable[1] + 0.001:
+            open_gates.append(f"{name} ({100 * edges:.2f}% against {100 * enable[1]:.2f}%)")
         rows.append([name, f"{100 * enable[1]:.2f}%", f"{100 * edges:.2f}%"])
     table("SRAM clocks (share of clock cycles)", ["macro", "enable high", "clock edges"], rows)
 
@@ -375,6 +382,8 @@ def main():
                 if g is not None and cell_class(instances[s][0]) == "flip-flop")
     flops = sum(1 for s in gate_of_sink if cell_class(instances[s][0]) == "flip-flop")
     print(f"\nflip-flops {flops}, behind a gate {gated}, behind none {flops - gated}")
+    if open_gates:
+        fail("SRAM clock rises in more cycles than its enable is high: " + ", ".join(open_gates))
 
 
 if __name__ == "__main__":

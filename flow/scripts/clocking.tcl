@@ -75,6 +75,25 @@ proc report_stage {} {
 # u_gridder.s3_read_sel[3] hung on a second-level branch 91 um from its
 # driver (188.85 ps at TT). Register sinks of branch nets are therefore
 # split off in the same way; buffer loads stay where they are.
+# An SRAM's clock gate is placed at its macro and tapped where the macro's
+# clock meets the registers' (cts.tcl), so it is no far sink. A buffer put in
+# front of u_image's gate added 68 ps there.
+proc sram_gate {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc split_far_leaves {limit_um} {
   set limit  [dbu $limit_um]
   set reach  [expr {$limit / 4}]
@@ -89,6 +108,7 @@ proc split_far_leaves {limit_um} {
     set far {}
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      if {[sram_gate [$iterm getInst]]} continue
       lassign [$iterm getAvgXY] found x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance > $limit} {

@@ -192,7 +192,12 @@ proc fence_legalise {args} {
   foreach inst [$group getInsts] {
     dict set before $inst [$inst getLocation]
   }
-  detailed_placement {*}$args
+  # The pin channels between the south macros keep no row, and the global
+  # placer still puts cells there. A cell deep in one can lie more than the
+  # default 500 sites (27 um) from the nearest free site on a row (DPL-0036
+  # on u_image_acc.old_q[38] at 201.5, 13.2 um in a build with the SRAM
+  # gates), so the search reaches 60 um each way.
+  detailed_placement -max_displacement {60 60} {*}$args
   set limit [dbu 5.0]
   set moved 0
   dict for {inst location} $before {

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock trees, SRAM clock pins and timing repair
+# cts.tcl : clock trees, SRAM clock gates and timing repair
 # ============================================================================
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocking.tcl]
@@ -9,17 +9,23 @@ set db [ord::get_db]
 read_constraints
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ----------------------------------------------------------------------------
 # The tree builder puts macros on a tree of their own that arrives well ahead
-# of the flops. The SRAM clock pins leave the net here and join the nearest
-# register leaf after the tree is built.
-set sram_pins {}
+# of the flops, and it balances a clock gate as one more sink beside the
+# registers. Each SRAM's gate therefore leaves the clock net here, and joins
+# the nearest register leaf after the tree is built, so that the registers'
+# tree is the one built without SRAM gates.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    dict set sram_pins $pin [[$pin getNet] getName]
-    $pin disconnect
+    set gate [[driver_of [[$inst findITerm clk] getNet]] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: the clock pin of [$inst getName] is not driven by a clock gate"
+    }
+    set input [$gate findITerm CLK]
+    dict set sram_gates $inst [list $gate [[$input getNet] getName]]
+    $input disconnect
   }
 }
 
@@ -40,7 +46,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_constraints
@@ -62,8 +68,9 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
+# Late arrivals are the slow corner's, early ones the fast corner's
+proc arrival {pin {edge arrival_max_rise}} {
+  return [get_property [get_pins $pin] $edge]
 }
 
 # Scan flop clock pins of each clock
@@ -74,11 +81,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc mean_arrival {port} {
+proc mean_arrival {port {edge arrival_max_rise}} {
   set total 0.0
   set pins  [dict get $::clock_pins $port]
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [get_property $pin $edge]}]
   }
   return [expr {$total / [llength $pins]}]
 }
@@ -101,53 +108,130 @@ proc tree_nets {root} {
   return $nets
 }
 
-# Each SRAM gets a buffer beside its clock pin. Its input goes to whichever
-# of the nearest tree nets, below the net that the SRAM was on, brings the
-# SRAM closest to the mean arrival at the scan flops.
-set target [mean_arrival clk]
-puts [format "mean scan flop clock arrival %.1f ps" $target]
+# Each SRAM's gate moves beside the SRAM's clock pin, on the side that the
+# pins face. Its clock input goes to whichever of the 16 nearest tree nets,
+# below the net that the gate was on, brings the SRAM closest, at both
+# corners, to the mean clock arrival of the registers that drive its
+# inputs. Against the mean of all scan flops, the gate's 100 ps delay and the
+# few taps near the south row left u_image's clock 120 ps after its
+# write-data registers' at FF, and hold repair stopped 48 ps short
+# (RSZ-0064). The south row has few tree nets nearby, so 16 are tried.
+puts [format "mean scan flop clock arrival %.1f ps late, %.1f ps early" \
+  [mean_arrival clk] [mean_arrival clk arrival_min_rise]]
 
-set candidates {}
-foreach root [lsort -unique [dict values $sram_pins]] {
-  dict set candidates $root [tree_nets $root]
+# Clock pins of the registers whose outputs reach an SRAM's inputs through
+# logic alone
+proc input_registers {inst} {
+  set found   {}
+  set visited {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend pending $iterm
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    set clock [$cell findITerm CLK]
+    if {$clock ne "NULL"} {
+      dict set found [$cell getName] 1
+      continue
+    }
+    foreach next [$cell getITerms] {
+      if {[$next isInputSignal]} {
+        lappend pending $next
+      }
+    }
+  }
+  return [dict keys $found]
 }
 
-set sram_buffer [$db findMaster BUFx4_ASAP7_75t_L]
-dict for {pin root} $sram_pins {
-  set name   [[$pin getInst] getName]
-  lassign [pin_centre $pin] x y
-  set buffer [odb::dbInst_create $block $sram_buffer ${name}_clock_buffer]
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  $pin connect $output
-  $buffer setLocation [expr {$x - [dbu 3.0]}] $y
-  $buffer setPlacementStatus PLACED
+proc input_register_arrivals {inst} {
+  set late  {}
+  set early {}
+  foreach name [input_registers $inst] {
+    set pin [get_pins $name/CLK]
+    lappend late  [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  if {![llength $late]} {
+    error "cts: no register drives the inputs of [$inst getName]"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
+               [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [llength $late]]
+}
+
+set candidates {}
+foreach entry [dict values $sram_gates] {
+  set root [lindex $entry 1]
+  if {![dict exists $candidates $root]} {
+    dict set candidates $root [tree_nets $root]
+  }
+}
+
+# The pin channels keep no row, so the gates are legalised before their taps
+# are chosen, and each tap is judged with the gate where it will stand. The
+# wrapper's ICGx1 drives the macro's 25 fF clock pin through the channel
+# with a slew of 291 ps at SS (probe cand-c), so each gate becomes an ICGx4,
+# LVT like the tree's buffers.
+set sram_gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+dict for {inst entry} $sram_gates {
+  set gate [lindex $entry 0]
+  $gate swapMaster $sram_gate_master
+  lassign [pin_centre [$inst findITerm clk]] x y
+  set box [$inst getBBox]
+  if {$x - [$box xMin] > [$box xMax] - $x} {
+    set x [expr {[$box xMax] + [dbu 3.0]}]
+  } else {
+    set x [expr {[$box xMin] - [dbu 3.0] - [[$gate getMaster] getWidth]}]
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+fence_legalise
+
+dict for {inst entry} $sram_gates {
+  lassign $entry gate root
+  set name  [$inst getName]
+  set input [$gate findITerm CLK]
+  lassign [pin_centre $input] x y
+  lassign [input_register_arrivals $inst] target target_early registers
 
   # Arrivals below come from incremental estimates on top of this one.
   estimate_parasitics -placement
   set nearest {}
-  foreach entry [dict get $candidates $root] {
-    lassign $entry net net_x net_y
+  foreach candidate [dict get $candidates $root] {
+    lassign $candidate net net_x net_y
     lappend nearest [list [expr {abs($net_x - $x) + abs($net_y - $y)}] $net]
   }
   set best     ""
   set best_gap inf
-  foreach entry [lrange [lsort -real -index 0 $nearest] 0 7] {
-    lassign $entry distance net
-    [$buffer findITerm A] connect $net
-    set gap [expr {abs([arrival $name/clk] - $target)}]
+  foreach candidate [lrange [lsort -real -index 0 $nearest] 0 15] {
+    lassign $candidate distance net
+    $input connect $net
+    set gap [expr {max(abs([arrival $name/clk] - $target),
+                       abs([arrival $name/clk arrival_min_rise] - $target_early))}]
     if {$gap < $best_gap} {
       set best     $net
       set best_gap $gap
     }
-    [$buffer findITerm A] disconnect
+    $input disconnect
   }
   if {$best eq ""} {
     error "cts: no tree net of $root near $name"
   }
-  [$buffer findITerm A] connect $best
-  puts [format "SRAM %-16s from %-32s arrival %6.1f ps" $name [$best getName] [arrival $name/clk]]
+  $input connect $best
+  lassign [pin_centre [$inst findITerm clk]] pin_x pin_y
+  set reach [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  puts [format "SRAM %-16s from %-32s arrival %6.1f / %6.1f ps against %6.1f / %6.1f ps at %d registers, gate %5.1f um from the pin" \
+    $name [$best getName] [arrival $name/clk] [arrival $name/clk arrival_min_rise] $target $target_early \
+    $registers $reach]
 }
 
 # ----------------------------------------------------------------------------

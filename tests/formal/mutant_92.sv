@@ -1,11 +1,11 @@
 // ============================================================================
-// mutant_93.sv : sequencer whose step_q takes an unknown value in reset
+// mutant_92.sv : sequencer whose step_q takes an unknown value in reset
 // ============================================================================
 // The proof script connects step_unknown to the D input of step_q, which
 // covers the original (0) and the mutant (step_d). Store tag and data count
 // only with st_valid[0]. Each output must be known wherever a unit reads it.
 // The self-test connects sample_count_unknown to sample_count_q instead.
-module mutant_93 (
+module mutant_92 (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 drop,
