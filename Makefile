@@ -226,10 +226,11 @@ views-notch: $(BUILD)/views/caliper_img_FF.lib
 views-readback: $(BUILD)/views/caliper_img_FF.lib
 	FLOW_HOME=$(FLOW_HOME) bash scripts/read_views.sh $(BUILD)/views $(BUILD)/views_readback
 
-# The models' stated range: every data input at 1.1 times the slew of its
-# SDC driver and every output at 1.75 times its SDC load
+# Far corner of the models' range: every data input at the cells' 320 ps
+# max_transition and every output at the max_capacitance that its model
+# states
 views-range: $(BUILD)/views/caliper_img_FF.lib
-	FLOW_HOME=$(FLOW_HOME) POINT=sx1.1_l1.75 bash scripts/read_views.sh $(BUILD)/views $(BUILD)/views_readback
+	FLOW_HOME=$(FLOW_HOME) POINT=s320_lmax bash scripts/read_views.sh $(BUILD)/views $(BUILD)/views_readback
 
 # Formal proofs of the surviving mutants, each with its self-test
 mutant-proofs:

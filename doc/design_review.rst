@@ -327,10 +327,12 @@ showed each and the run or check that covers the fix.
 
 A clock gate in each SRAM wrapper, enabled by the SRAM's chip enable, was
 reviewed against the requirements and the plan by a reviewer who had no part
-in it, before it was built through global routing. The change did not enter
-release 1.2, because global routing left a setup miss of 30 to 48 ps on an
-unrelated clock-gate enable (``runs/power_recovery.rst``, section 3.3). The
-findings stand for a later attempt.
+in it, before it was first built through global routing (G1 to G3). It did
+not enter release 1.2, because global routing left a setup miss of 30 to
+48 ps on the output stream's head-register gate. Release 1.3 carries it,
+with the cause of that miss fixed (``runs/sram_clock_gates.rst``), and the
+change as built was given to a second reviewer with the requirements and
+the plan alone (S1 to S5).
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +352,10 @@ findings stand for a later attempt.
      - With the gates, the power split must fail where an SRAM's clock
        rises in more workload cycles than its enable is high. It lists both
        figures already.
-     - not yet built; on release 1.1's activity every SRAM clock rises in
-       100% of cycles against enables of 0.8 to 6.1%
+     - ``make power-split``, which stops on an SRAM clock that rises more
+       often than its enable is high (seen to stop on release 1.2's
+       activity, every SRAM at 100% against 0.8 to 6.1%), and whose self-test
+       plants ``u_grid0``'s clock running in every cycle
    * - G2
      - The plan holds every clock gate open while its domain's reset is
        asserted. A gate on the chip enable alone breaks that rule, and
@@ -360,7 +364,7 @@ findings stand for a later attempt.
      - An exception in the clocking section for the SRAM gates, since the
        SRAMs have no reset.
      - bench runs ``core_reset``, ``both_reset`` and ``reset_sweep`` with
-       the gates in place (16 of 16 passed on the RTL of cand-a)
+       the gates in place (16 of 16 passed on the RTL of commit bff840e)
    * - G3
      - The enable rates quoted for the change come from the workload, which
        processes samples in 57% of its cycles. At 19,500 cycles a sample,
@@ -370,3 +374,48 @@ findings stand for a later attempt.
      - The gain is stated for the workload, and as at least 23 mW of the
        macros' 26.9 mW clock-pin power for a channel in operation.
      - ``runs/power_recovery.rst`` section 1.5
+   * - S1
+     - The channels beside the macros' pins keep no row, so a gate placed
+       beside its macro's clock pin is legalised away from it, and an ICGx1
+       then drives the macro's 25 fF pin over a long wire (291 ps slew at SS
+       in probe cand-c), with the tap chosen for a position the gate does
+       not keep.
+     - moderate
+     - Each gate is sized to ICGx4, placed on the side that the pins face
+       and legalised before its tap is chosen. The planned blockages over
+       the channels were not used, because the global placer counts every
+       blockage against the register-file fence's capacity.
+     - ``flow/scripts/clock_report.tcl`` on the global-route database of
+       cand-e: gates 3.7 to 7.0 um from their pins and 64 to 68 ps of slew at
+       SS, except the table's, 37.4 um away and 108.6 ps
+   * - S2
+     - The tap rule could pick a gated or inverted tree net, so that a macro
+       is clocked only when a register gate is open.
+     - moderate
+     - No change: the candidates are the nets reached from the gate's
+       original clock net through buffers alone (``tree_nets`` in
+       ``cts.tcl``), which excludes every gated and inverted net.
+     - sign-off's gate-level simulation of the routed netlist with the
+       workload and every other bench test
+   * - S3
+     - The SRAM power rests on the macros' abstract Liberty views, and the
+       workload processes samples in only part of its cycles.
+     - low
+     - The figures are marked as estimates on the SRAM views, and the gain
+       is given for the workload and for a channel in operation.
+     - ``runs/sram_clock_gates.rst``; integration notes, power section
+   * - S4
+     - The plan holds every gate open in reset, and the SRAM gates are not.
+     - low
+     - The datasheet's clocking section states the exception and lists
+       every gate with its enable.
+     - four-state check of the synthesized and routed netlists
+   * - S5
+     - The change edits frozen RTL and the floorplan and clock scripts, so
+       it must be a new implementation rather than an ECO on the routed
+       block.
+     - low
+     - Release 1.3 is a full implementation from synthesis, and the
+       ``axis_in`` and ``axis_out`` changes are proved equal to release 1.2
+       (``make gate-proofs``).
+     - ``make signoff`` of the release commit

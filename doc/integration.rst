@@ -351,31 +351,45 @@ Note the following points before using the views.
   late data against an early clock and hold arcs early data against a late
   clock. Each clock-to-output arc comes twice, the latest arrival and an
   early twin marked ``sdf_cond : "early"``, so that a timer takes the late
-  one for setup and the early one for hold. Both are set to the arrival
-  that the block's own timing gives at the output's load in the SDC (10 fF
-  on the image stream, 5 fF elsewhere), and follow the output driver's
-  load slope around it. Input pins carry the block's own capacitance, and
-  the setup and hold arcs were taken at the input slews that the SDC's
-  driving cell gives.
+  one for setup and the early one for hold. Both are tables over the
+  output's load, from 1 fF to the output's limit, of the arrivals and
+  slews that the block's own timing gives at each load with its parasitics
+  and derates. Input pins carry the block's own capacitance, and each setup
+  and hold arc is a table over the data pin's slew, from 5 to 320 ps and at
+  the slew that the SDC's driving cell gives.
 - Read in a wrapper against the netlist with its SPEF and the hand-off SDC,
   every timed port and check of the functional mode (444) lies within
   +1.0 ps (model better) and -0.2 ps (model worse) at SS, TT and FF on the
   views of runs signoff-j and signoff-m; ``make views-readback`` fails if any reads more
   than 2 ps better or 25 ps worse. The SRAM models are typical only, so the
   SS and FF arcs through the SRAMs are estimates.
-- The models keep that bar only near the SDC's drivers and loads, because
-  their input arcs hold the delays taken at the SDC's input slews. With
-  every data input at up to 1.1 times the slew that the SDC's driving cell
-  gives it (7 to 84 ps at SS, by port) and every output at up to 1.75
-  times its SDC load, all 444 checks stay within the bar at SS, TT and FF,
-  and ``make views-range`` holds that range in every ``make signoff``.
-  Beyond it the models read better than the netlist. On release 1.1's
-  views at SS, 1.25 times the slews put 37 checks up to 2.4 ps outside, a
-  fixed 40 ps on every input put 114 checks up to 12.2 ps outside, and
-  320 ps (the cells' limit) put 287 checks outside, up to 62.9 ps better
-  and 56.3 ps worse. Twice the output loads put 60 image outputs up to
-  2.5 ps better. A chip that drives these inputs more slowly or loads the
-  outputs more must time those ports from the netlist and SPEF.
+- The models keep the bar over the range that their pins state. Every
+  data input states a ``max_transition`` of 320 ps, the limit of the cells
+  that it drives. Every timed output states a ``max_transition`` of 320 ps
+  and a ``max_capacitance``, which is the largest load at which its output
+  buffer (BUFx2_ASAP7_75t_L) stays within its ``max_transition`` and its
+  ``max_capacitance`` of 92.16 fF. The table below gives the range by
+  corner. A chip signed off at all three corners is held by the SS limits.
+
+  ======  ===========  ===================  ============================
+  corner  input slew   output load          limited by
+  ======  ===========  ===================  ============================
+  SS      5 to 320 ps  1 to 50.7-51.5 fF    buffer's ``max_transition``
+  TT      5 to 320 ps  1 to 77.3-79.2 fF    buffer's ``max_transition``
+  FF      5 to 320 ps  1 to 92.0-92.1 fF    buffer's ``max_capacitance``
+  ======  ===========  ===================  ============================
+
+  Read back at ten points of that range on release 1.2's database (probe
+  model-b), its four corners and 100 ps with 25 fF among them, all 444
+  checks lie within +1.5 ps (model better) and -0.7 ps (model worse) at
+  SS, TT and FF, and ``make views-range`` reads the far corner (320 ps on
+  every data input, every output at its limit) at SS, TT and FF in every
+  ``make signoff``. At SS the block does not meet its own input budgets
+  over the whole range: with 320 ps on every input, ``s_axis_tlast``
+  misses setup by 25.6 ps and ``rst_n`` by 10.4 ps on that database, and
+  the models give the same misses within 1.0 ps. The clock pins' slew is
+  not an axis of the tables, so a chip clock driver other than the SDC's
+  is not covered.
 - The kit has one extraction rule set, and the three SPEF files hold the
   same parasitics.
 - The SDC files refer to register clock pins of the netlist by name

@@ -71,11 +71,14 @@ the datasheet requires every accumulator to saturate.
 3. Mutants
 ==========
 
-The sign-off mutant run catches 28 of 30 mutants over all modules and 18 of
-20 in control logic (bars 26 and 14), with 99.3% of lines and 97.5% of
-branches covered. The four survivors are proved equivalent to the original
-design with SymbiYosys and the ABC PDR engine (``make mutant-proofs``), one
-of them within the reachable range of section 2. The table below lists them.
+The sign-off mutant run on the RTL of release 1.3 (commit bff840e) catches
+27 of 30 mutants over all modules and 18 of 20 in control logic (bars 26
+and 14), with 99.3% of lines and 97.5% of branches covered. The RTL change
+of that release drew the mutants again, so mutants 93 and 104 of the
+earlier draw are now 92 and 103, and mutant 1 is new. The five survivors
+are proved equivalent to the original design with SymbiYosys and the ABC
+PDR engine (``make mutant-proofs``), one of them within the reachable range
+of section 2. The table below lists them.
 
 ======  =============================================  ===================================================
 number  mutant                                         result
@@ -83,11 +86,14 @@ number  mutant                                         result
 0       gridder ``idle_q`` ignores ``ant_take`` and    equivalent, since ``rows_start`` and
         the first two pipeline stages                  ``drop_clear`` come out the same with the mutant's
                                                        idle flags in every cycle
+1       the table's chip enable held at 1, so the      equivalent, since the gridder and ``cfg_port``
+        table is read and clocked in every cycle       use the read data only in the cycle after a
+                                                       read that the original makes as well
 8       bit 9 of the square of the high byte of a      equivalent within the reachable range, since the
         layer-3 sum, stuck at 0                        bit is 0 whenever the partial stage loads it
-93      the sequencer's ``step_q`` loses its reset     equivalent, since an unknown ``step_q`` after
+92      the sequencer's ``step_q`` loses its reset     equivalent, since an unknown ``step_q`` after
                                                        reset reaches no value that a unit reads
-104     the register file's reset copy stuck at 0      equivalent, since an unknown reset reaches no
+103     the register file's reset copy stuck at 0      equivalent, since an unknown reset reaches no
                                                        value that a unit reads
 ======  =============================================  ===================================================
 
@@ -111,7 +117,22 @@ then lies within -16 to 15 and its square is at most 256. The assumption is
 about twice the bound of 2,070 derived in section 2 and is not itself
 proved.
 
-Mutants 93 and 104 each remove a reset. Their proofs give the register an
+Mutant 1 holds ``tbl_ce`` at 1, so the table is read, and its clock gate
+is open, in every cycle. This changes only ``tbl_rdata``, which the gridder
+loads into its second pipeline stage and ``cfg_port`` into its merged word.
+The proof rebuilds both units beside the original ones on the whole block
+and gives them the mutant's read data, which equals the original's in the
+cycle after a table read by the original and is free otherwise. The
+original's own read data is free in every cycle, which covers a macro that
+keeps its last word while its clock is stopped. Every output of the two
+rebuilt units equals the original one wherever it is read. The proof
+assumes that ``cfg_target`` holds from the read of a configuration access
+to its merge, which ``cfg_port`` asserts in simulation (``request_held``)
+and no proof shows, and it fails without that assumption. It is two-valued,
+so the kit's SRAM model, which clears its contents when clocked with an
+unknown address, is not covered before both resets.
+
+Mutants 92 and 103 each remove a reset. Their proofs give the register an
 unknown value wherever the original and the mutant differ and show, by
 x-propagation, that no unknown value reaches a value that a unit reads. A
 value that stays known is the same in both designs. The units are proved one
@@ -146,18 +167,20 @@ below.
 proof          change                                           counterexample
 =============  ===============================================  ==============
 0              mutant idle flag held at 1                       step 16
+1              fresh read data only after a gridder read        step 262
 8              bit 8 checked instead of bit 9                   step 5
 sequencer      ``sample_count_q`` unknown after reset           step 1
 register file  entries read without having been written         step 1
 lane           read data unknown at an issue                    step 6
 ``image_acc``  store data unknown at a store                    step 4
-block          writes on port 3 not counted                     step 870
+block          writes on port 3 not counted                     step 912
 =============  ===============================================  ==============
 
-A run at 4 jobs takes 13 minutes, 12 of them for the sequencer proof. A
+A run at 4 jobs took 12 min 44 s on the RTL of release 1.3, 763 s of it
+for the sequencer proof. A
 time-out, an undecided proof or a self-test that passes fails the run. Scan
 mode and the behaviour before the first reset were not compared, and the way
-the unit results combine for mutants 93 and 104 is argued above rather than
+the unit results combine for mutants 92 and 103 is argued above rather than
 checked by a tool.
 
 4. Own checks
@@ -211,15 +234,23 @@ check                      what it holds                                       s
 ``make power-split``       the split of a sign-off run's power by unit, class  ``make power-split-selftest``: the power
                            and clock gate; every netlist instance has a row,   table with ``leakage_w`` renamed and with
                            every activity line is read, and the table's        ``total_w`` left out, both stopped with the
-                           columns are exactly sign-off's                      columns named
+                           columns are exactly sign-off's, and no SRAM clock   columns named; the activity with
+                           rises in more workload cycles than its enable is    ``u_grid0``'s clock running in every
+                           high                                                cycle stopped on that gate; release 1.2's
+                                                                               activity stopped on all ten SRAMs
 ``fence_legalise``         in every legalisation of the flow, no more than 1%  place-p's placement stage with the move of
 (flow step)                of the register-file fence members moved more than  joining buffers to their loads left out:
                            5 um (the placer did not pack the group toward the  2,132 of 3,594 moved, the stage stopped
                            fence's edges)                                      (probe dpl-b)
-``make mutant-proofs``     the four surviving mutants equivalent to the        a second, visibly different change for
+``make mutant-proofs``     the five surviving mutants equivalent to the        a second, visibly different change for
                            original design (section 3), every proof decided    each proof, each failing with a
                            within its time limit                               counterexample; a 5 s limit, under which
-                                                                               10 of 14 runs time out and the run fails
+                                                                               12 of 16 runs time out and the run fails
+``make gate-proofs``       ``axis_in`` and ``axis_out`` equal, on every        a gate enable that misses one kind of
+                           output and register in every cycle after a reset,   update in each unit (the head register's
+                           to their form in release 1.2, whose stream ports    loads of a word being taken, the beat
+                           reached their clock-gate enables                    register's shifts): each fails with a
+                                                                               counterexample in the base case
 =========================  ==================================================  ==========================================
 
 The scan shift simulation has no timing. Its run-time models give each

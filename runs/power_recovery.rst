@@ -486,3 +486,41 @@ tables widened, and ``make views-range`` reads the views back at its edge
 (1.1 times the slews, 1.75 times the loads) at SS, TT and FF in every
 ``make signoff``. At 320 ps the block itself misses its input budget on
 ``rst_n`` (-10.4 ps at SS), since the budgets assume the SDC's driver.
+
+The tables were then widened (probe model-b, on release 1.2's final
+database). The views session now times every data input at the slew of
+the SDC's driving cell and at 5 to 320 ps, and moves each setup and hold
+constraint of the written model by the change in the block's worst slack
+from that port and edge. Every output is timed at 1, 5 and 10 fF, along
+its buffer's load index and at its limit, and its clock-to-output tables
+hold the late and early arrivals and the slew measured there. A net's
+reduced parasitics keep the load that was in force when they were made,
+so the output nets are read again after every change of load, and the
+read-back's netlist session reads its SPEF again after a point's loads
+are set. The views stage took 818 s at 4 threads, against about 465 s
+for release 1.2's views.
+
+The table gives the checks outside the bar, of 444, and the widest
+deviation in ps (model better / model worse) for release 1.2's models
+and for the table models on the same netlist.
+
+===================================  ===================  ===============  ===============  ===============
+point                                release 1.2, SS      tables, SS       tables, TT       tables, FF
+===================================  ===================  ===============  ===============  ===============
+SDC driver's slew and loads          0 (+1.0 / -0.2)      0 (+1.3 / -0.3)  0 (+0.9 / -0.3)  0 (+0.7 / -0.2)
+1.1 times the slews, 1.75 the loads  0 (+1.9 / -1.2)      0 (+1.3 / -0.6)  0 (+0.9 / -0.5)  0 (+0.7 / -0.3)
+40 ps on every input                 114 (+12.2 / -10.5)  0 (+1.0 / -0.2)  0 (+0.7 / -0.2)  0 (+0.8 / -0.2)
+twice the SDC loads                  60 (+2.5 / +0.2)     0 (+1.5 / -0.6)  0 (+1.2 / -0.7)  0 (+0.9 / -0.6)
+320 ps, 50 fF (tables: limit)        368 (+62.9 / -56.3)  0 (+1.0 / -0.2)  0 (+0.7 / -0.2)  0 (+1.3 / -0.2)
+5 ps, 1 fF                           -                    0 (+1.0 / -0.2)  0 (+0.7 / -0.2)  0 (+0.8 / -0.2)
+100 ps, 25 fF                        -                    0 (+1.3 / -0.4)  0 (+0.9 / -0.5)  0 (+0.8 / -0.4)
+===================================  ===================  ===============  ===============  ===============
+
+``make views-range`` now reads the far corner (``POINT=s320_lmax``). On
+release 1.2's models it stops, since their output pins state no
+max_capacitance. The planted fault of the read-back, every SS hold table
+5 ps short, still puts 114 checks outside the bar. Not checked: a chip
+clock driver other than the SDC's, and any timer other than OpenSTA.
+Between load points a model reads up to about 0.5 ps further from the
+netlist than at the points, and at 320 ps the first cells behind the ports
+see up to 0.22 ps over their 320 ps limit after the port's wire.

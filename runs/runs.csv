@@ -107,3 +107,10 @@ rel11-cts,b2b77be,make cts from a clean checkout (release 1.1),2,,,,,,,,,release
 vt-b,4ece770 (database of signoff-m),Vt swap without timing on the final database,2,,,,,,,,,every LVT cell of one class swapped to RVT and the workload estimated with sign-off's TT extraction: 8.856 mW unswapped; clock cells 8.742; flip-flops 8.758; all other cells 8.711; at most 0.36 mW for all together before any timing cost; not kept
 signoff-m,4ece770,full make signoff from a clean checkout (release 1.2),2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF PASS: 29 passed; record 15 of 15 compared with runs/signoff.csv; not applicable frozen antenna rebuilt levels faults; own checks 10 passed 0 failed; databases to 8_cts.odb byte for byte those of rel11-cts; routing stage step for step that of signoff-j (first route -33.55 / +3.40 ps; ECO rounds 123 and 29 cells); power 74.637 mW of which standard cells 8.873; views models within +1.0 and -0.2 ps of the netlist at SS TT FF and within the bar at the range edge; route stage 127 min peak 44.3 GB; 3 h 7 min
 release-1.2,4ece770 (build of signoff-m),signoff run --release on the build of signoff-m,2,105337,12604,+7.2,0,+6.9,0,drc passes,0.523,SIGNOFF PASS: 29 passed (record 15 of 15 compared with runs/signoff.csv); not applicable frozen antenna rebuilt levels faults; 1271 s
+cand-c,4ece770 with SRAM clock gates in the wrappers (release 1.2 flow),tree stage,2,,,,,,,,,gates taken for the SRAM pins' place as unloaded sinks of the tree builder: 74 delay buffers against 46 (a chain of 19 on the north row) and the registers' mean arrival 396.7 to 434.8 ps at SS; port reference 145.1 ps after the head-register gate against 78.5; m_axis_tready to the gate -110.6 ps and hold -522 ps (SS) before repair; repair stopped on ODB-0445; SRAM pin slew 291 ps from ICGx1; not kept
+cand-d,bff840e less the final tap rule (taps against the mean of all scan flops at SS and FF),global route,2,,,-9.44,,+9.01,0,,,tree stage +0.75 / -47.7 ps with hold repair stopped on u_image write data (RSZ-0064; a far-leaf buffer before u_image's gate added 68 ps in an earlier build); global route -9.44 / +9.01 on a lane path; tree-stage estimate 8.491 mW standard cells and 2.32 mW SRAM Liberty power with the gated netlist's own activity; not kept
+cand-e,bff840e,global route,2,,,-0.35,0.000,+10.05,0,,,SRAM gates off the tree and tapped at their input registers' arrival at SS and FF as ICGx4 beside their pins; tree stage +0.85 / -36.1 ps; global route before repair -67.55 / -17.96 and after -0.35 ps on one lane endpoint with hold +10.05; tree-stage estimate 8.533 mW standard cells; SRAM Liberty 2.32 mW; block 48.4 mW with the stated 37.5; the flow of the release 1.3 commit
+gate-proofs-a,bff840e,make gate-proofs,2,,,,,,,,,axis_in and axis_out equal to release 1.2 on every output and register after a reset (k-induction at depth 24): both pass; both self-tests fail with a base-case counterexample
+model-b,191a755 (database of signoff-m),views stage and read-back with table models,2,,,,,,,,,every data input timed at its SDC driver's slew and at 5 to 320 ps and every output from 1 fF to its limit (SS 50.7-51.5 fF; TT 77.3-79.2; FF 92.0-92.1): 444 checks within +1.5 / -0.7 ps at ten points of the range at SS TT FF; release 1.2's models 368 outside at 320 ps and 50 fF; planted short hold tables caught; views stage 818 s at 4 threads
+mutant-proofs-b,bff840e,make mutant-proofs (JOBS 4),2,,,,,,,,,16 of 16 runs give their expected verdict (proofs of survivors 0 1 8 92 103 pass; every self-test fails with a counterexample); sequencer proof 491 s
+ci-n,bff840e,.ci/run on a clean clone with an empty HOME and THREADS 4,2,,,,,,,,,6 passed 0 failed in 906 s

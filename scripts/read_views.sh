@@ -51,11 +51,18 @@ rm "$planted/views/caliper_img_SS.lib"
 python3 - "$VIEWS/caliper_img_SS.lib" "$planted/views/caliper_img_SS.lib" <<'PLANT'
 import re, sys
 text = open(sys.argv[1]).read()
-def shorter(group):
-    return re.sub(r'values\("([-0-9.]+)"\)', lambda m: f'values("{float(m.group(1)) - 5:.5f}")', group.group(0))
-text, count = re.subn(r"timing_type : hold_rising;.*?\n      \}\n", shorter, text, flags=re.S)
+tables = 0
+def shorter(match):
+    global tables
+    tables += 1
+    return 'values("' + ", ".join(f"{float(value) - 5:.5f}" for value in match.group(1).split(",")) + '")'
+def hold_arc(group):
+    return re.sub(r'values\("([-0-9., ]+)"\)', shorter, group.group(0))
+text, count = re.subn(r"timing_type : hold_rising;.*?\n      \}\n", hold_arc, text, flags=re.S)
+if count == 0 or tables != 2 * count:
+    sys.exit(f"planted  {count} hold arcs with {tables} tables, not two each")
 open(sys.argv[2], "w").write(text)
-print(f"planted  {count} hold arcs 5 ps short")
+print(f"planted  {count} hold arcs 5 ps short ({tables} tables)")
 PLANT
 cp "$OUT/ports_func_SS.tcl" "$planted/"
 VIEWS="$planted/views" OUT="$planted" VIEW=model CORNER=SS sta -no_init -threads 2 -exit scripts/read_views_timing.tcl 2>&1 \

@@ -9,10 +9,12 @@ set mode     func
 if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
   set mode $::env(MODE)
 }
-# POINT=sSLEW_lSCALE reads the ports with every data input at SLEW ps, in
-# place of the SDC's driving cell (s0 keeps the driving cell), and every
-# output at SCALE times its SDC load. With sxFACTOR, each input keeps FACTOR
-# times the slew that its SDC driver gives it.
+# POINT=sSLEW_lLOAD reads the ports at another input slew and output load.
+# sSLEW puts every data input at SLEW ps in place of the SDC's driving cell
+# (s0 keeps the driving cell), and sxFACTOR at FACTOR times the slew that its
+# SDC driver gives it. lSCALE puts every output at SCALE times its SDC load,
+# lVALUEfF at VALUE fF, and lmax at the max_capacitance that the corner's
+# model states for it, less the pin's own capacitance.
 set point sdc
 if {[info exists ::env(POINT)] && $::env(POINT) ne ""} {
   set point $::env(POINT)
@@ -62,18 +64,40 @@ proc port_path {ports option delay} {
   return [list $port $slack $time $clock]
 }
 
-proc apply_point {point views} {
+# Largest external load of each output that the model allows
+proc model_load_limits {library} {
+  set limits {}
+  set channel [open $library]
+  set pin ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(pin|bus)\("?([^")]+)"?\)\s*\{} $line -> kind name]} {
+      set pin [expr {$kind eq "pin" ? $name : ""}]
+      set capacitance ""
+    } elseif {$pin ne "" && [regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> value]} {
+      set capacitance $value
+    } elseif {$pin ne "" && [regexp {^\s*max_capacitance : ([-0-9.eE+]+);} $line -> value]} {
+      if {$capacitance eq ""} {
+        error "$library: max_capacitance of $pin ahead of its capacitance"
+      }
+      dict set limits $pin [expr {$value - $capacitance}]
+    }
+  }
+  close $channel
+  return $limits
+}
+
+proc apply_point {point views corner} {
   if {$point eq "sdc"} {
     return
   }
-  if {![regexp {^s(x?)([0-9.]+)_l([0-9.]+)$} $point -> relative slew scale]} {
+  if {![regexp {^s(x?)([0-9.]+)_l(max|[0-9.]+fF|[0-9.]+)$} $point -> relative slew load]} {
     error "unknown point $point"
   }
   set loads {}
   set sdc [open $views/caliper_img_func.sdc]
   foreach line [split [read $sdc] \n] {
-    if {[regexp {^set_load -pin_load ([0-9.]+) \[get_ports \{([^\}]+)\}\]$} $line -> load name]} {
-      dict set loads $name $load
+    if {[regexp {^set_load -pin_load ([0-9.]+) \[get_ports \{([^\}]+)\}\]$} $line -> value name]} {
+      dict set loads $name $value
     } elseif {[string match set_load* $line]} {
       error "load not understood: $line"
     }
@@ -101,15 +125,46 @@ proc apply_point {point views} {
       set_input_transition $slew $port
     }
   }
+
+  # Output loads
+  if {$load eq "max"} {
+    set limits [model_load_limits $views/caliper_img_$corner.lib]
+    if {[dict size $limits] == 0} {
+      error "no max_capacitance in $views/caliper_img_$corner.lib"
+    }
+  }
+  set limited 0
   foreach port [all_outputs] {
     set name [get_full_name $port]
     if {![dict exists $loads $name]} {
       error "no SDC load at $name"
     }
-    set_load -pin_load [expr {$scale * [dict get $loads $name]}] $port
+    set value [dict get $loads $name]
+    if {$load eq "max"} {
+      if {[dict exists $limits $name]} {
+        set value [dict get $limits $name]
+        incr limited
+      }
+    } elseif {[string match *fF $load]} {
+      set value [string range $load 0 end-2]
+    } else {
+      set value [expr {$load * $value}]
+    }
+    set_load -pin_load $value $port
   }
+  if {$load eq "max" && $limited != [dict size $limits]} {
+    error "[dict size $limits] output limits in the model, $limited of them on the netlist's outputs"
+  }
+
   set inputs [expr {$relative eq "x" ? "$slew times the SDC driver's slew" : ($slew > 0 ? "$slew ps" : "the SDC driver's slew")}]
-  puts "point      $point: data inputs at $inputs, outputs at $scale times their SDC load"
+  if {$load eq "max"} {
+    set outputs "their limit in the model ($limited outputs, the rest at their SDC load)"
+  } elseif {[string match *fF $load]} {
+    set outputs [string map {fF { fF}} $load]
+  } else {
+    set outputs "$load times their SDC load"
+  }
+  puts "point      $point: data inputs at $inputs, outputs at $outputs"
 }
 
 proc interface_of {name} {
@@ -136,7 +191,13 @@ if {$view eq "netlist"} {
   link_design caliper_img
   read_sdc $views/caliper_img_$mode.sdc
   read_spef $views/caliper_img_$corner.spef
-  apply_point $point $views
+
+  # The reduced parasitics of a net keep the load that was in force when they
+  # were made, so the SPEF is read again after the point's loads are set.
+  if {$point ne "sdc"} {
+    apply_point $point $views $corner
+    read_spef $views/caliper_img_$corner.spef
+  }
   report_parasitic_annotation -report_unannotated
 
   puts "instances [llength [get_cells *]], ports [llength [get_ports *]], clocks [lmap clock [all_clocks] {get_name $clock}]"
@@ -217,7 +278,7 @@ while {[gets $sdc line] >= 0} {
 }
 close $sdc
 eval [join $kept \n]
-apply_point $point $views
+apply_point $point $views $corner
 set_timing_derate -early 1.0 -cell_delay [get_lib_cells caliper_img_$corner/caliper_img]
 set_timing_derate -late  1.0 -cell_delay [get_lib_cells caliper_img_$corner/caliper_img]
 puts "model: [llength $kept] lines of the hand-off SDC applied, model not derated"

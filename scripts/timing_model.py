@@ -1,16 +1,21 @@
 #!/usr/bin/env python3
 # ============================================================================
-# timing_model.py : derates folded into the block's timing model
+# timing_model.py : derates, slews and loads folded into the block's model
 # ============================================================================
 """Usage: timing_model.py sdf SDC RAW.sdf OUT.sdf
-       timing_model.py lib LATE.lib ARRIVALS.tsv OUT.lib
+       timing_model.py spef FULL.spef OUT.spef
+       timing_model.py lib LATE.lib ARRIVALS.tsv INPUTS.tsv LIMITS.tsv OUT.lib
 
-sdf  scales the delays of an SDF written without derates by the SDC's
-     set_timing_derate factors: the first value of each triple (min) by the
-     early factor, the last (max) by the late factor.
-lib  sets each clock-to-output arc of a model written on those delays to
-     the latest arrival that the session measured at the port's load, and
-     adds an early twin set to the earliest arrival there."""
+sdf   scales the delays of an SDF written without derates by the SDC's
+      set_timing_derate factors: the first value of each triple (min) by the
+      early factor, the last (max) by the late factor.
+spef  keeps the nets of the output ports alone.
+lib   turns each setup and hold arc of a model written on those delays into
+      a table over the data pin's slew, moved by the change in the block's
+      slack from the slew at which the model was written, and each
+      clock-to-output arc into a table over the load of the latest arrivals
+      measured there, with an early twin of the earliest arrivals. Each pin
+      is given the limits of the tables' range."""
 
 import re
 import sys
@@ -92,47 +97,255 @@ def scale_sdf(sdc, source, target):
 
 
 # ----------------------------------------------------------------------------
-# Clock-to-output arcs at the measured arrivals
+# Output nets of a SPEF
 # ----------------------------------------------------------------------------
-def interpolate(axis, values, point):
-    """Linear interpolation on a one-dimensional table, linear beyond its ends."""
-    index = 1
-    while index < len(axis) - 1 and axis[index] < point:
-        index += 1
-    x0, x1 = axis[index - 1], axis[index]
-    y0, y1 = values[index - 1], values[index]
-    return y0 + (y1 - y0) * (point - x0) / (x1 - x0)
+def output_spef(source, target):
+    header, names, ports, nets = [], {}, [], []
+    with open(source) as spef:
+        lines = iter(spef)
+        for line in lines:
+            if line.startswith("*NAME_MAP"):
+                break
+            header.append(line)
+        for line in lines:
+            if line.startswith("*PORTS"):
+                ports.append(line)
+                break
+            words = line.split()
+            if len(words) == 2:
+                names[words[0]] = words[1]
+        for line in lines:
+            if line.startswith("*D_NET"):
+                block = [line]
+                break
+            ports.append(line)
+        else:
+            sys.exit(f"{source}: no *D_NET section")
+        output = False
+        for line in lines:
+            if line.startswith("*D_NET"):
+                if output:
+                    nets.append(block)
+                block, output = [line], False
+                continue
+            block.append(line)
+            words = line.split()
+            if words[:1] == ["*P"] and len(words) > 2 and words[2] == "O":
+                output = True
+        if output:
+            nets.append(block)
+    if not nets:
+        sys.exit(f"{source}: no output port nets")
+    used = set()
+    for line in ports + [line for block in nets for line in block]:
+        used.update(re.findall(r"\*\d+", line))
+    with open(target, "w") as out:
+        out.writelines(header)
+        out.write("*NAME_MAP\n")
+        out.writelines(f"{key} {value}\n" for key, value in names.items() if key in used)
+        out.write("\n")
+        out.writelines(ports)
+        for block in nets:
+            out.writelines(block)
+    print(f"spef      {len(nets)} output nets, {target}")
 
 
-def clocked_arcs(source, arrivals_path, target):
-    arrivals = {}
-    for number, line in enumerate(open(arrivals_path), 1):
+# ----------------------------------------------------------------------------
+# Measurements of the session
+# ----------------------------------------------------------------------------
+def read_rows(path, width):
+    for number, line in enumerate(open(path), 1):
         words = line.split()
-        if not words or words[0].startswith("#"):
+        if not words:
             continue
-        if len(words) != 6 or words[2] not in ("rise", "fall"):
-            sys.exit(f"{arrivals_path}:{number}: line not understood: {line.strip()}")
-        port, clock_port, edge = words[:3]
-        load, late, early = (float(word) for word in words[3:])
+        if len(words) != width:
+            sys.exit(f"{path}:{number}: line not understood: {line.strip()}")
+        yield number, words
+
+
+def read_arrivals(path):
+    """Latest and earliest arrival and slew at each output, by clock, edge and load."""
+    arrivals = {}
+    for number, words in read_rows(path, 9):
+        port, clock_port, edge, point = words[:4]
+        if edge not in ("rise", "fall") or point not in ("table", "limit"):
+            sys.exit(f"{path}:{number}: line not understood: {' '.join(words)}")
+        load, late, early, late_slew, early_slew = (float(word) for word in words[4:])
         if early > late:
-            sys.exit(f"{arrivals_path}:{number}: early arrival after the late one at {port}")
-        arrivals[(port, clock_port, edge)] = (load, late, early)
+            sys.exit(f"{path}:{number}: early arrival after the late one at {port}")
+        entry = arrivals.setdefault((port, clock_port, edge), {"table": {}, "limit": None, "rows": 0})
+        if point == "limit":
+            entry["limit"] = load
+        else:
+            entry["rows"] += 1
+        entry["table"][round(load, 4)] = (late, early, late_slew, early_slew)
+    loads = {entry["rows"] for entry in arrivals.values()}
+    for key, entry in arrivals.items():
+        if entry["limit"] is None or entry["rows"] != max(loads):
+            sys.exit(f"{path}: {' '.join(key)} lacks its limit or one of the {max(loads)} table loads")
+    return arrivals
+
+
+def read_inputs(path):
+    """Slack from each data input and edge at the driving cell's slew and at the table's slews."""
+    inputs = {}
+    for number, words in read_rows(path, 6):
+        port, delay, edge, point = words[:4]
+        if delay not in ("max", "min") or edge not in ("rise", "fall") or point not in ("sdc", "table"):
+            sys.exit(f"{path}:{number}: line not understood: {' '.join(words)}")
+        slew, slack = float(words[4]), float(words[5])
+        entry = inputs.setdefault((port, delay, edge), {"sdc": None, "table": []})
+        if point == "sdc":
+            entry["sdc"] = (slew, slack)
+        else:
+            entry["table"].append((slew, slack))
+    slews = {len(entry["table"]) for entry in inputs.values()}
+    for key, entry in inputs.items():
+        if entry["sdc"] is None or len(entry["table"]) != max(slews):
+            sys.exit(f"{path}: {' '.join(key)} lacks the driving cell's slew or one of the {max(slews)} table slews")
+    return inputs
+
+
+def read_limits(path):
+    limits = {}
+    for number, words in read_rows(path, 4):
+        port, direction = words[:2]
+        if direction == "input" and words[3] == "-":
+            limits[port] = (float(words[2]), None)
+        elif direction == "output":
+            limits[port] = (float(words[2]), float(words[3]))
+        else:
+            sys.exit(f"{path}:{number}: line not understood: {' '.join(words)}")
+    return limits
+
+
+# ----------------------------------------------------------------------------
+# Arcs over slew and load
+# ----------------------------------------------------------------------------
+def numbers(values):
+    return ", ".join(f"{value:.5f}" for value in values)
+
+
+def table(indent, kind, template, index, values):
+    return [f"{indent}{kind}({template}) {{",
+            f'{indent}  index_1("{numbers(index)}");',
+            f'{indent}  values("{numbers(values)}");',
+            f"{indent}}}"]
+
+
+def constraint_tables(group, port, delay, inputs, used):
+    """Scalar setup or hold constraints turned into tables over the data pin's slew."""
+    output = []
+    tables = 0
+    index = 0
+    while index < len(group):
+        text = group[index]
+        found = re.match(r"(\s*)(rise|fall)_constraint\(scalar\)\s*\{", text)
+        if not found:
+            output.append(text)
+            index += 1
+            continue
+        indent, edge = found.groups()
+        value = re.match(r'\s*values\("([-0-9.eE+]+)"\);', group[index + 1])
+        if not value or group[index + 2].strip() != "}":
+            sys.exit(f"{port}: {edge}_constraint not understood: {group[index + 1].strip()}")
+        key = (port, delay, edge)
+        if key not in inputs:
+            sys.exit(f"no slack from {port} ({delay}, {edge}) for its {edge}_constraint")
+        used.add(key)
+        sdc_slew, sdc_slack = inputs[key]["sdc"]
+        points = {round(sdc_slew, 4): sdc_slack}
+        for slew, slack in inputs[key]["table"]:
+            if abs(slew - sdc_slew) > 0.01:
+                points[round(slew, 4)] = slack
+        slews = sorted(points)
+        constraint = float(value.group(1))
+        values = [constraint - (points[slew] - sdc_slack) for slew in slews]
+        output.extend(table(indent, f"{edge}_constraint", "constraint_slew", slews, values))
+        tables += 1
+        index += 3
+    return output, tables
+
+
+def clocked_tables(group, port, related, capacitance, limit, arrivals):
+    """Late and early copies of a clock-to-output arc, over the load up to the output's limit."""
+    copies = {"late": [], "early": []}
+    kinds = 0
+    index = 0
+    while index < len(group):
+        text = group[index]
+        found = re.match(r"(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\(", text)
+        if not found:
+            for copy in copies.values():
+                copy.append(text)
+            index += 1
+            continue
+        indent, kind = found.groups()
+        end = index
+        while group[end].strip() != "}":
+            end += 1
+        edge = "rise" if kind in ("cell_rise", "rise_transition") else "fall"
+        key = (port, related, edge)
+        if key not in arrivals:
+            sys.exit(f"no arrivals for {port} from {related} ({edge})")
+        measured = arrivals[key]["table"]
+        if abs(arrivals[key]["limit"] - limit) > 1e-3:
+            sys.exit(f"arrivals for {port} from {related} ({edge}) taken at {arrivals[key]['limit']} fF, "
+                     f"not at its limit of {limit} fF")
+        loads = sorted(load for load in measured if load <= limit + 1e-4)
+        axis = [load + capacitance for load in loads]
+        column = 0 if kind.startswith("cell") else 2
+        for name, offset in (("late", 0), ("early", 1)):
+            values = [measured[load][column + offset] for load in loads]
+            copies[name].extend(table(indent, kind, "template_1", axis, values))
+        kinds += 1
+        index = end + 1
+    if kinds != 4:
+        sys.exit(f"clock-to-output arc of {port} from {related} has {kinds} tables, not 4")
+
+    # A timer merges arcs that differ only in their tables, so the early
+    # arc carries an SDF condition of its own.
+    early = copies["early"]
+    early.insert(1, early[1].replace(early[1].strip(), 'sdf_cond : "early";'))
+    return copies["late"] + early, len(axis)
+
+
+def model_tables(source, arrivals_path, inputs_path, limits_path, target):
+    arrivals = read_arrivals(arrivals_path)
+    inputs = read_inputs(inputs_path)
+    limits = read_limits(limits_path)
 
     lines = open(source).read().splitlines()
     output = []
-    pin = None
-    capacitance = None
-    index = 0
-    shifts = []
+    pin = capacitance = None
     used = set()
+    counts = {"constraint": 0, "clocked": 0, "limited": 0}
+    sizes = set()
+    index = 0
     while index < len(lines):
         line = lines[index]
-        found = re.match(r'\s*pin\("?([^")]+)"?\)\s*\{', line)
+        found = re.match(r'\s*(pin|bus)\("?([^")]+)"?\)\s*\{', line)
         if found:
-            pin, capacitance = found.group(1), None
-        found = re.match(r"\s*capacitance : ([-0-9.eE+]+);", line)
+            pin = found.group(2) if found.group(1) == "pin" else None
+            capacitance = None
+        found = re.match(r"(\s*)capacitance : ([-0-9.eE+]+);", line)
+        if found and pin is not None:
+            capacitance = float(found.group(2))
+            output.append(line)
+            index += 1
+            if pin in limits:
+                slew_limit, load_limit = limits[pin]
+                output.append(f"{found.group(1)}max_transition : {slew_limit:.4f};")
+                if load_limit is not None:
+                    output.append(f"{found.group(1)}max_capacitance : {load_limit + capacitance:.4f};")
+                counts["limited"] += 1
+            continue
+        found = re.match(r"\s*lu_table_template\(template_1\)", line)
         if found:
-            capacitance = float(found.group(1))
+            output.extend(["  lu_table_template(constraint_slew) {",
+                           "    variable_1 : constrained_pin_transition;",
+                           '    index_1("5, 10, 20, 40, 80, 160, 320");',
+                           "  }"])
         if not re.match(r"\s*timing\(\)\s*\{", line):
             output.append(line)
             index += 1
@@ -148,69 +361,45 @@ def clocked_arcs(source, arrivals_path, target):
             if depth == 0:
                 break
         body = "\n".join(group)
-        if "timing_type : rising_edge;" not in body:
+        timing_type = re.search(r"timing_type : (\w+);", body).group(1)
+        if timing_type in ("setup_rising", "hold_rising"):
+            if pin not in limits:
+                sys.exit(f"{source}: no slew limit for {pin}")
+            tables, count = constraint_tables(group, pin, "max" if timing_type == "setup_rising" else "min",
+                                              inputs, used)
+            if count != 2:
+                sys.exit(f"{source}: {timing_type} arc of {pin} has {count} scalar constraints, not 2")
+            output.extend(tables)
+            counts["constraint"] += 1
+        elif timing_type == "rising_edge":
+            if capacitance is None or pin not in limits:
+                sys.exit(f"{source}: no capacitance or load limit ahead of the arcs of {pin}")
+            related = re.search(r'related_pin : "([^"]+)";', body).group(1)
+            tables, size = clocked_tables(group, pin, related, capacitance, limits[pin][1], arrivals)
+            output.extend(tables)
+            used.update({(pin, related, "rise"), (pin, related, "fall")})
+            counts["clocked"] += 1
+            sizes.add(size)
+        else:
             output.extend(group)
-            continue
-        if capacitance is None:
-            sys.exit(f"{source}: no capacitance ahead of the arcs of {pin}")
-        related = re.search(r'related_pin : "([^"]+)";', body).group(1)
-
-        # Late and early copies, each shifted onto its arrival at the load
-        copies = {"late": [], "early": []}
-        table = None
-        axis = None
-        for text in group:
-            kind = re.match(r"\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(", text)
-            if kind:
-                table = kind.group(1)
-            found = re.match(r'\s*index_1\("([^"]+)"\);', text)
-            if found:
-                axis = [float(value) for value in found.group(1).split(",")]
-            values = re.match(r'(\s*values\(")([^"]+)("\);.*)', text)
-            if not values or table not in ("cell_rise", "cell_fall"):
-                for copy in copies.values():
-                    copy.append(text)
-                continue
-            key = (pin, related, "rise" if table == "cell_rise" else "fall")
-            if key not in arrivals:
-                sys.exit(f"{arrivals_path}: no arrivals for {pin} from {related} ({key[2]})")
-            if axis is None:
-                sys.exit(f"{source}: table of {pin} without a load axis")
-            used.add(key)
-            load, late, early = arrivals[key]
-            numbers = [float(value) for value in values.group(2).split(",")]
-            modelled = interpolate(axis, numbers, load + capacitance)
-            for name, arrival in (("late", late), ("early", early)):
-                shifted = [value + arrival - modelled for value in numbers]
-                copies[name].append(values.group(1) + ",".join(f"{value:.5f}" for value in shifted) + values.group(3))
-            shifts.append(late - modelled)
-            axis = None
-
-        # A timer merges arcs that differ only in their tables, so the early
-        # arc carries an SDF condition of its own.
-        early = copies["early"]
-        early.insert(1, early[1].replace(early[1].strip(), 'sdf_cond : "early";'))
-        output.extend(copies["late"])
-        output.extend(early)
-    missing = set(arrivals) - used
+    missing = (set(arrivals) | set(inputs)) - used
     if missing:
-        sys.exit(f"{source}: no clock-to-output arc for {sorted(missing)[:5]}")
-    if not shifts:
-        sys.exit(f"{source}: no clock-to-output arc")
+        sys.exit(f"{source}: no arc for the checks of {sorted(missing)[:5]}")
+    if not counts["clocked"] or not counts["constraint"]:
+        sys.exit(f"{source}: no clock-to-output or no setup and hold arc")
     with open(target, "w") as handle:
         handle.write("\n".join(output) + "\n")
-    print(f"lib       {len(shifts)} clock-to-output tables set to the arrivals at their loads "
-          f"(late shift {min(shifts):+.2f} to {max(shifts):+.2f} ps), each with an early twin, {target}")
+    print(f"lib       {counts['constraint']} setup and hold arcs over the input slew, "
+          f"{counts['clocked']} clock-to-output arcs over {min(sizes)} to {max(sizes)} loads, "
+          f"each with an early twin, limits on {counts['limited']} pins, {target}")
 
 
 def main(argv):
-    if len(argv) != 4 or argv[0] not in ("sdf", "lib"):
+    commands = {"sdf": (4, scale_sdf), "spef": (3, output_spef), "lib": (6, model_tables)}
+    if not argv or argv[0] not in commands or len(argv) != commands[argv[0]][0]:
         print(__doc__)
         return 2
-    if argv[0] == "sdf":
-        scale_sdf(*argv[1:])
-    else:
-        clocked_arcs(*argv[1:])
+    commands[argv[0]][1](*argv[1:])
     return 0
 
 
