@@ -10,10 +10,12 @@ is one flat block on ASAP7 with a 1.0 GHz core clock and ten SRAM macros,
 and the chip carries 64 instances of it. The outline is an L whose northeast
 quarter is left to the chip (section 7).
 
-The block is signed off (SIGNOFF PASS, run signoff-m, section 9). The
-views of section 8 come from the final database of run signoff-m, a clean
-checkout of the release 1.2 commit. Its layout and figures are those of
-release 1.1 (run signoff-j) and release 1.0 (run route-m in signoff-h).
+Release 1.2 is signed off (SIGNOFF PASS, run signoff-m, section 9), and
+its views come from the final database of that run, a clean checkout of
+the release 1.2 commit. Release 1.3, which gates the SRAM clocks and
+widens the timing models' range, is not signed off yet (section 9), and
+the figures of this chapter are release 1.2's unless a paragraph names
+release 1.3.
 
 The table below gives the outline as the chip sees it. Coordinates in this
 chapter are in um from the block's southwest corner.
@@ -255,8 +257,13 @@ static IR drop, ``VSS``  0.78% (5.4 mV)          3%          signoff-m
 All of them are estimates. Sign-off adds the SRAMs' stated power of 4.0 mW
 for each 256x128 macro and 1.5 mW for the 256x32 table to the power that
 their Liberty views give on the workload, nearly all of it clock-pin energy
-on every edge, although each SRAM is enabled in only 0.8 to 6.1% of the
-workload's cycles. The switching activity of the ``workload`` test comes
+on every edge in release 1.2, although each SRAM is enabled in only 0.8 to
+6.1% of the workload's cycles. Release 1.3 gates each SRAM's clock on its
+chip enable, and its tree-stage estimate on the same workload is 48.4 mW
+(SRAM Liberty power 2.32 mW, standard cells 8.53 mW, probe cand-e); for a
+channel in operation the gates save about 25 mW an instance
+(``runs/power_recovery.rst``, section 6). The IR figures above use the
+stated SRAM power, which the gates do not change. The switching activity of the ``workload`` test comes
 from a simulation without cell delays, so glitch power is left out.
 
 7. Notch
@@ -403,24 +410,25 @@ Note the following points before using the views.
 9. Status and open items
 ========================
 
-The block is signed off. Release 1.2 is commit 4ece770. ``make signoff``
-from a clean checkout of that commit (run signoff-m) ended SIGNOFF PASS
-with 29 checks passed and the record compared 15 of 15, and the ten own
-checks passed; ``signoff run --release`` on that build is run
-release-1.2. Figures: setup +7.2 ps at SS, hold +6.9 ps at FF, clock slew
-50.3 ps at TT, port skew 45.5 ps at SS, IR drop 0.81%, power 74.6 mW, DRC
-and LVS clean, and the register-file slack check read +7.2 ps on its read
-group and +11.1 ps on its write group.
+The signed-off release is 1.2, commit 4ece770. ``make signoff`` from a
+clean checkout of that commit (run signoff-m) ended SIGNOFF PASS with 29
+checks passed and the record compared 15 of 15, and the ten own checks
+passed; ``signoff run --release`` on that build is run release-1.2.
+Figures: setup +7.2 ps at SS, hold +6.9 ps at FF, clock slew 50.3 ps at
+TT, port skew 45.5 ps at SS, IR drop 0.81%, power 74.6 mW, DRC and LVS
+clean, and the register-file slack check read +7.2 ps on its read group
+and +11.1 ps on its write group.
 
-Release 1.2 was to take 15% off the standard cells' power on the workload
-(8.873 mW in release 1.1, target 7.54 mW). The target is missed and open
-in ``signoff/pending`` as ``power_recovery``: no change that was judged
-saved power without losing routed timing (``runs/power_recovery.rst``,
-section 3). Its layout, figures and views are therefore release 1.1's
-(commit b2b77be, run signoff-j), which changed only the views of release
-1.0 (commit 588a154, run signoff-h). Release 1.2 adds the power split of
-section 6, a power estimate for any stage, and the read-back of the views
-at the edge of their range (section 8).
+Release 1.3 gates each SRAM's clock on its chip enable, which takes the
+block's workload power to an estimated 48.4 mW at the tree stage (SRAM
+Liberty power 2.32 mW, standard cells 8.53 mW), and gives the timing
+models tables over input slew and output load (section 8). Its first
+clean build (run signoff-n, ``runs/release_1_3.rst``) ended SIGNOFF FAIL:
+one endpoint misses setup at SS by 7.7 ps, and the port registers' clocks
+spread 82 ps at SS against the 50 ps that the port budgets allow, so chip
+work should use release 1.2's views. Its sign-off power is 48.5 mW, with
+2.35 mW of SRAM Liberty power and 8.70 mW of standard cells. The standard
+cells' target of 7.54 mW stays missed and open as ``power_recovery``.
 
 Points for the chip team that stay:
 
@@ -429,5 +437,7 @@ Points for the chip team that stay:
 - the Liberty models must not be derated again at the chip (section 8).
 
 The views in ``build/flow/views/`` of run signoff-m were built from its
-final database, and ``make signoff`` at the release commit rebuilds them
-from committed files.
+final database, and ``make signoff`` at commit 4ece770 rebuilds them from
+committed files. The range of section 8 is that of the table models of
+release 1.3; release 1.2's own models hold the bar up to 1.1 times the
+SDC driver's input slews and 1.75 times the SDC loads.

@@ -725,13 +725,21 @@ the generator's default arrays break the deck's cut spacing. M8 and M9 take
 8.4 and 8.9 mohm a square from the extraction rules, since the platform
 gives them no resistance.
 
-On the sign-off workload at TT the block draws 74.6 mW (run signoff-m).
-65.8 mW of it is the SRAMs': their stated power (4.0 mW for each 256x128
-macro, 1.5 mW for the table) plus the power of their Liberty views, nearly
-all clock-pin energy on every edge, although each SRAM is enabled in 0.8
-to 6.1% of the workload's cycles. The standard cells draw 8.87 mW: the
-clock tree 2.78 mW, the lanes 2.20 and 2.28 mW, the rest 1.6 mW. 6,008 of the
-6,507 flip-flops sit behind 78 clock gates; the lanes' gates are open in
-38 to 54% of the workload's cycles and every other gate in at most 5.1%,
-while the tree above the gates toggles every cycle (1.46 mW). The split is
-made by ``make power-split`` from the sign-off run's power report.
+Without SRAM clock gates (release 1.2, run signoff-m) the block drew
+74.6 mW on the sign-off workload at TT. 65.8 mW of it was the SRAMs': their
+stated power (4.0 mW for each 256x128 macro, 1.5 mW for the table) plus
+the power of their Liberty views, nearly all clock-pin energy on every
+edge, although each SRAM is enabled in 0.8 to 6.1% of the workload's
+cycles. The standard cells drew 8.87 mW: the clock tree 2.78 mW, the lanes
+2.20 and 2.28 mW, the rest 1.6 mW. With each SRAM's clock gated on its chip
+enable (section 7), the workload estimate at the tree stage is 48.4 mW,
+with 2.32 mW of SRAM Liberty power and 8.53 mW of standard cells (probe
+cand-e). A channel in operation keeps the grids enabled in at least 9.2%
+of its cycles and the layer sum in 7.9%, so the gates there save about
+25 mW of the 26.9 mW clock-pin power, at least 23 mW. These SRAM figures
+rest on the macros' abstract Liberty views and are estimates. 6,018 of the
+6,517 registers (the SRAMs counted) sit behind 88 clock gates; the lanes'
+gates are open in 38 to 54% of the workload's cycles and every other
+register gate in at most 5.1%, while the tree above the gates toggles
+every cycle (1.46 mW in release 1.2). The split is made by ``make
+power-split`` from the sign-off run's power report.

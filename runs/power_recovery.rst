@@ -524,3 +524,40 @@ clock driver other than the SDC's, and any timer other than OpenSTA.
 Between load points a model reads up to about 0.5 ps further from the
 netlist than at the points, and at 320 ps the first cells behind the ports
 see up to 0.22 ps over their 320 ps limit after the port's wire.
+
+6. SRAM clock gates
+===================
+
+The cause of cand-a's setup miss and its fixes are recorded in
+``runs/sram_clock_gates.rst``. With those fixes the gates enter the flow
+of release 1.3, and they were judged at the tree stage and at global
+routing against release 1.2, on the workload estimate with the gated
+netlist's own activity (the power check's simulation on cand-d's tree
+database):
+
+======================  ===========  ===========  ==========================
+figure                  release 1.2  cand-e       change
+======================  ===========  ===========  ==========================
+standard cells          8.738 mW     8.533 mW     -0.205 mW
+SRAM Liberty power      28.3 mW      2.32 mW      -26.0 mW
+block, stated SRAMs in  74.5 mW      48.4 mW      -26.1 mW (target 50.0)
+global route, setup     +1.91 ps     -0.35 ps     one lane endpoint
+global route, hold      +5.89 ps     +10.05 ps
+======================  ===========  ===========  ==========================
+
+Release 1.2's row is its tree-stage estimate (section 2.1) and sign-off's
+SRAM figure. The standard cells lose 0.2 mW because the SRAMs' read data
+now holds between accesses, less the ten ICGx4 gates. On the workload the
+gates save 26 mW of the block's 74.6 mW, 1.7 W on the chip's 64
+instances. A channel in operation keeps the grids enabled in at least 9.2%
+of its cycles, the layer sum in 7.9% and the other macros in about 1.3 to
+2.6%, so with 2.69 mW of clock-pin power a macro at every edge the gates
+save about 25 mW an instance there, at least 23 mW (design review G3).
+Both figures rest on the fakeram Liberty views and are estimates.
+
+Sign-off of release 1.3's candidate build (run signoff-n, not signed off
+for setup and port skew, ``runs/release_1_3.rst``) read 48.548 mW for the
+block, 2.348 mW for the SRAMs' Liberty power and 8.700 mW for the standard
+cells, 0.173 mW under release 1.2's. The block target of 50.0 mW is met on
+that figure. The standard-cell target of 7.54 mW is still missed, with
+8.700 mW as the best signed figure; ``power_recovery`` stays open with it.

@@ -114,3 +114,4 @@ gate-proofs-a,bff840e,make gate-proofs,2,,,,,,,,,axis_in and axis_out equal to r
 model-b,191a755 (database of signoff-m),views stage and read-back with table models,2,,,,,,,,,every data input timed at its SDC driver's slew and at 5 to 320 ps and every output from 1 fF to its limit (SS 50.7-51.5 fF; TT 77.3-79.2; FF 92.0-92.1): 444 checks within +1.5 / -0.7 ps at ten points of the range at SS TT FF; release 1.2's models 368 outside at 320 ps and 50 fF; planted short hold tables caught; views stage 818 s at 4 threads
 mutant-proofs-b,bff840e,make mutant-proofs (JOBS 4),2,,,,,,,,,16 of 16 runs give their expected verdict (proofs of survivors 0 1 8 92 103 pass; every self-test fails with a counterexample); sequencer proof 491 s
 ci-n,bff840e,.ci/run on a clean clone with an empty HOME and THREADS 4,2,,,,,,,,,6 passed 0 failed in 906 s
+signoff-n,bff840e,full make signoff from a clean checkout (release 1.3 candidate),2,,12606,-7.7,0.008,+4.3,0,drc passes,,SIGNOFF FAIL: 26 passed; failed slack (setup -7.686 ps at SS on u_sequencer.iss_dst_b[5] to g_lane[1].u_lane.g_mult[1].x_im[12]; 1 of 14386 endpoints) and clocks (port skew 82.0 ps at SS; 12 of 139 clk port registers over; lane 0's reset copy latest) and record (power_mw 48.548 against 74.637); databases to 9_global_route.odb byte for byte those of cand-e; detailed route 0 violations after 13 passes; ECO rounds -65.62 to -7.73 to -11.90 to -7.69 ps (estimates +10.0 to +10.2 each); power 48.548 mW with SRAM Liberty 2.348 and standard cells 8.700; IR 0.40 / 0.47%; clock slew 54.7 ps at TT; gate-level simulation 24 of 24; routing stage 167 min peak 45.4 GB

@@ -147,3 +147,9 @@ Each SRAM clock now rises in as many workload cycles as its enable is high
 (``u_grid0`` 6.10%, ``u_image`` 0.79%, ``u_table`` 1.18%). Probe cand-d,
 the same build with taps chosen against the mean of all scan flops, ended
 global routing at -9.44 / +9.01 ps and estimated 8.491 mW.
+
+The clean build of this flow (run signoff-n, ``runs/release_1_3.rst``)
+routed it, and its sign-off read 48.548 mW for the block with 2.348 mW of
+SRAM Liberty power, but one register-file read path missed setup by 7.7
+ps and the port registers' clocks spread 82 ps against the 50 ps allowed,
+so the gates are not yet in a signed-off release.
