@@ -16,7 +16,7 @@ proc driver_of {net} {
 
 # Walk from the CLK pin back through clock gates and buffers to a port.
 proc clock_port {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -156,4 +156,47 @@ proc split_far_leaves {limit_um} {
     }
   }
   puts "clock leaves split: $split, far-sink buffers added: $added"
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Registers that a data port reaches through logic alone, or that reach an
+# output so: those whose clock arrivals sign-off holds within 50 ps of the
+# port reference at every corner. The clock ports, the scan ports and the
+# two test enables, which sign-off holds constant, are left out.
+proc port_registers {} {
+  set found   {}
+  set visited {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk s_axil_aclk scan_en test_mode} || [string match scan_* $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list $net]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      set key "$forward [$net getName]"
+      if {[dict exists $visited $key]} continue
+      dict set visited $key 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {![string match ICG* [[$inst getMaster] getName]]} {
+            dict set found [$inst getName] $inst
+          }
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+            lappend pending [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
 }

@@ -14,11 +14,24 @@
 # routing (EST-0027), so one round's estimate reads high: in run signoff-f
 # the round estimated +10.4 ps of setup, and the next extraction of its
 # result (probe measure-a) read -12.7 ps, as sign-off did. The next round
-# sees those nets extracted. ECO_ROUNDS caps the repairs (3).
-set eco_rounds 3
+# sees those nets extracted. ECO_ROUNDS caps the repairs (4).
+set eco_rounds 4
 if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
   set eco_rounds $::env(ECO_ROUNDS)
 }
+
+# Goal of the rounds: setup at SS and hold at FF each at least 5 ps on the
+# extraction, the margin that the release asks of sign-off.
+set eco_goal 5.0
+
+# Setup margin of the repair. In run signoff-n every round estimated +10.0
+# to +10.2 ps after its repair at a margin of 10 ps, and the extraction of
+# its result read 18 to 22 ps worse, on one register-file read path into a
+# lane that each reroute lengthened again; three rounds left -7.7 ps. The
+# first round therefore repairs at 30 ps, and each later one at 10 ps above
+# the loss that the last round measured, within 20 to 50 ps.
+set eco_setup_margin 30.0
+set eco_estimate ""
 
 # The routed block is extracted from a database written just before, in a
 # session of its own (spef.tcl), since extraction here would rewrite the
@@ -53,7 +66,7 @@ proc eco_met {} {
   set cap   [sta::max_capacitance_violation_count]
   puts [format "ECO state: setup %.2f, hold %.2f, slew violators %d, capacitance violators %d" \
     $setup $hold $slew $cap]
-  return [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0}]
+  return [expr {$setup >= $::eco_goal && $hold >= $::eco_goal && $slew == 0 && $cap == 0}]
 }
 
 # ----------------------------------------------------------------------------
@@ -135,14 +148,15 @@ proc eco_repair {round} {
   # Rebuffering builds each net's tree from its global route and stops the
   # session where a route reaches fewer pins than the net has (RSZ-0074,
   # round 2 of run signoff-k). The round is then repaired without it.
-  if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal} message]} {
+  puts [format "ECO round %d: setup margin %.1f ps" $round $::eco_setup_margin]
+  if {[catch {repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffer_removal} message]} {
     if {![string match *RSZ-0074* $message]} {
       error $message
     }
     puts "ECO round $round: setup repair stopped on RSZ-0074, repeated without buffering"
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_buffering
+    repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
   }
-  repair_timing -hold -hold_margin 8 -skip_buffer_removal
+  repair_timing -hold -hold_margin 10 -skip_buffer_removal
 
   # Unchanged movable cells are locked for the legalisation and set PLACED
   # again after it. Only the cells locked here are released: the taps are
@@ -169,6 +183,7 @@ proc eco_repair {round} {
     $inst setPlacementStatus PLACED
   }
   eco_report "round $round, estimate after repair"
+  set ::eco_estimate [sta::worst_slack -max]
 
   # Incremental routing. The router keeps the wires of every net that still has them and routes
   # only the rest in its first passes. Every net on a new, resized or moved
@@ -211,6 +226,11 @@ set odb [file rootname $::env(STAGE_OUT)]_first.odb
 while 1 {
   eco_parasitics $odb
   eco_report "round $round, before repair"
+  if {$eco_estimate ne ""} {
+    set loss [expr {$eco_estimate - [sta::worst_slack -max]}]
+    set eco_setup_margin [expr {min(50.0, max(20.0, $loss + 10.0))}]
+    puts [format "ECO round %d: the last repair's estimate read %.2f ps worse on the extraction" $round $loss]
+  }
   if {[eco_met]} {
     puts "ECO: met before round $round's repair"
     break
