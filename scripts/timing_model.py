@@ -4,7 +4,7 @@
 # ============================================================================
 """Usage: timing_model.py sdf SDC RAW.sdf OUT.sdf
        timing_model.py spef FULL.spef OUT.spef
-       timing_model.py lib LATE.lib ARRIVALS.tsv INPUTS.tsv LIMITS.tsv OUT.lib
+       timing_model.py lib LATE.lib ARRIVALS.tsv INPUTS.tsv LIMITS.tsv DRIVERS.tsv SDC OUT.lib
 
 sdf   scales the delays of an SDF written without derates by the SDC's
       set_timing_derate factors: the first value of each triple (min) by the
@@ -15,8 +15,12 @@ lib   turns each setup and hold arc of a model written on those delays into
       slack from the slew at which the model was written, and each
       clock-to-output arc into a table over the load of the latest arrivals
       measured there, with an early twin of the earliest arrivals. Each pin
-      is given the limits of the tables' range."""
+      is given the limits of the tables' range. The arcs of a clock are
+      timed from its port's driving cell, whose delay into the pin's
+      capacitance, which the top's timer adds, is taken out of them."""
 
+import bisect
+import gzip
 import re
 import sys
 
@@ -220,6 +224,109 @@ def read_limits(path):
 
 
 # ----------------------------------------------------------------------------
+# Drivers of the clock ports
+# ----------------------------------------------------------------------------
+def liberty_tables(path, cell, pin):
+    """Delay tables of a cell's output pin, by output edge, with the arc's timing sense."""
+    text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
+    if not re.search(r'time_unit : "1ps";', text) or not re.search(r"capacitive_load_unit \(1, ?ff\);", text):
+        sys.exit(f"{path}: units other than ps and fF")
+    found = re.search(rf'\n\s*cell \(\s*"?{re.escape(cell)}"?\s*\)\s*\{{', text)
+    if not found:
+        sys.exit(f"{path}: no cell {cell}")
+    end = re.compile(r"\n\s*cell \(").search(text, found.end())
+    body = text[found.end():end.start() if end else len(text)]
+    found = re.search(rf'\n\s*pin \(\s*"?{re.escape(pin)}"?\s*\)\s*\{{', body)
+    if not found:
+        sys.exit(f"{path}: no pin {pin} on {cell}")
+    body = body[found.end():]
+    arcs = body.count("timing ()")
+    if arcs != 1:
+        sys.exit(f"{path}: {cell}/{pin} has {arcs} timing groups, not 1")
+    sense = re.search(r"timing_sense : (\w+);", body).group(1)
+    if sense not in ("positive_unate", "negative_unate"):
+        sys.exit(f"{path}: {cell}/{pin} is {sense}")
+    tables = {}
+    for edge in ("rise", "fall"):
+        table = re.search(rf'cell_{edge} \((\w+)\) \{{\s*index_1 \("([^"]+)"\);\s*index_2 \("([^"]+)"\);'
+                          r"\s*values \(([^;]+)\);", body)
+        if not table:
+            sys.exit(f"{path}: no cell_{edge} table of two indices on {cell}/{pin}")
+        template = re.search(rf"lu_table_template \({table.group(1)}\) \{{\s*variable_1 : (\w+);\s*variable_2 : (\w+);",
+                             text)
+        if not template or template.groups() != ("input_net_transition", "total_output_net_capacitance"):
+            sys.exit(f"{path}: cell_{edge} of {cell}/{pin} not indexed by slew and load")
+        rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]+)"', table.group(4))]
+        tables[edge] = ([float(value) for value in table.group(2).split(",")],
+                        [float(value) for value in table.group(3).split(",")], rows)
+    return tables, sense
+
+
+def lookup(table, slew, load):
+    """Bilinear in slew and load, extrapolated beyond the indices as the timer does."""
+    slews, loads, rows = table
+
+    def place(index, value):
+        at = min(max(bisect.bisect_right(index, value) - 1, 0), len(index) - 2)
+        return at, (value - index[at]) / (index[at + 1] - index[at])
+    row, across = place(slews, slew)
+    column, down = place(loads, load)
+    return ((1 - across) * (1 - down) * rows[row][column] + across * (1 - down) * rows[row + 1][column]
+            + (1 - across) * down * rows[row][column + 1] + across * down * rows[row + 1][column + 1])
+
+
+def driver_delays(drivers_path, sdc, capacitances):
+    """Early and late delay of each clock port's driving cell into the model pin, by the pin's edge.
+
+    The timer takes a driving cell's delay as its table at the load less its
+    table at no load, derated as a cell."""
+    factors = derates(sdc)
+    delays = {}
+    for number, words in read_rows(drivers_path, 6):
+        port, cell, pin, rise_slew, fall_slew, library = words
+        if port not in capacitances:
+            sys.exit(f"{drivers_path}:{number}: no model pin {port}")
+        tables, sense = liberty_tables(library, cell, pin)
+        pair = factors.get(cell, factors[""])
+        for edge in ("rise", "fall"):
+            input_edge = edge if sense == "positive_unate" else ("fall" if edge == "rise" else "rise")
+            slew = float(rise_slew if input_edge == "rise" else fall_slew)
+            delay = lookup(tables[edge], slew, capacitances[port]) - lookup(tables[edge], slew, 0.0)
+            for side in ("early", "late"):
+                delays[(port, edge, side)] = delay * pair[side]
+    return delays
+
+
+def model_capacitances(lines):
+    capacitances = {}
+    pin = None
+    for line in lines:
+        found = re.match(r'\s*(pin|bus)\("?([^")]+)"?\)\s*\{', line)
+        if found:
+            pin = found.group(2) if found.group(1) == "pin" else None
+        found = re.match(r"\s*capacitance : ([-0-9.eE+]+);", line)
+        if found and pin is not None and pin not in capacitances:
+            capacitances[pin] = float(found.group(1))
+    return capacitances
+
+
+def clock_tree_tables(group, related, delays):
+    """Clock tree delays of the model, from the pin rather than from the port's driving cell."""
+    side = "early" if re.search(r"timing_type : min_clock_tree_path;", "\n".join(group)) else "late"
+    output = []
+    for text in group:
+        found = re.match(r"(\s*)cell_(rise|fall)\(scalar\)", text)
+        if found:
+            edge = found.group(2)
+        value = re.match(r'(\s*)values\("([-0-9.eE+]+)"\);', text)
+        if value and output and re.match(r"\s*cell_(rise|fall)\(scalar\)", output[-1]):
+            shift = delays.get((related, edge, side), 0.0)
+            text = f'{value.group(1)}values("{float(value.group(2)) - shift:.5f}");'
+        output.append(text)
+    return output
+
+
+# ----------------------------------------------------------------------------
 # Arcs over slew and load
 # ----------------------------------------------------------------------------
 def numbers(values):
@@ -233,7 +340,7 @@ def table(indent, kind, template, index, values):
             f"{indent}}}"]
 
 
-def constraint_tables(group, port, delay, inputs, used):
+def constraint_tables(group, port, delay, inputs, used, shift):
     """Scalar setup or hold constraints turned into tables over the data pin's slew."""
     output = []
     tables = 0
@@ -259,7 +366,7 @@ def constraint_tables(group, port, delay, inputs, used):
             if abs(slew - sdc_slew) > 0.01:
                 points[round(slew, 4)] = slack
         slews = sorted(points)
-        constraint = float(value.group(1))
+        constraint = float(value.group(1)) + shift
         values = [constraint - (points[slew] - sdc_slack) for slew in slews]
         output.extend(table(indent, f"{edge}_constraint", "constraint_slew", slews, values))
         tables += 1
@@ -267,7 +374,7 @@ def constraint_tables(group, port, delay, inputs, used):
     return output, tables
 
 
-def clocked_tables(group, port, related, capacitance, limit, arrivals):
+def clocked_tables(group, port, related, capacitance, limit, arrivals, delays):
     """Late and early copies of a clock-to-output arc, over the load up to the output's limit."""
     copies = {"late": [], "early": []}
     kinds = 0
@@ -296,7 +403,8 @@ def clocked_tables(group, port, related, capacitance, limit, arrivals):
         axis = [load + capacitance for load in loads]
         column = 0 if kind.startswith("cell") else 2
         for name, offset in (("late", 0), ("early", 1)):
-            values = [measured[load][column + offset] for load in loads]
+            shift = delays.get((related, "rise", name), 0.0) if kind.startswith("cell") else 0.0
+            values = [measured[load][column + offset] - shift for load in loads]
             copies[name].extend(table(indent, kind, "template_1", axis, values))
         kinds += 1
         index = end + 1
@@ -310,16 +418,17 @@ def clocked_tables(group, port, related, capacitance, limit, arrivals):
     return copies["late"] + early, len(axis)
 
 
-def model_tables(source, arrivals_path, inputs_path, limits_path, target):
+def model_tables(source, arrivals_path, inputs_path, limits_path, drivers_path, sdc, target):
     arrivals = read_arrivals(arrivals_path)
     inputs = read_inputs(inputs_path)
     limits = read_limits(limits_path)
 
     lines = open(source).read().splitlines()
+    delays = driver_delays(drivers_path, sdc, model_capacitances(lines))
     output = []
     pin = capacitance = None
     used = set()
-    counts = {"constraint": 0, "clocked": 0, "limited": 0}
+    counts = {"constraint": 0, "clocked": 0, "limited": 0, "tree": 0}
     sizes = set()
     index = 0
     while index < len(lines):
@@ -362,11 +471,14 @@ def model_tables(source, arrivals_path, inputs_path, limits_path, target):
                 break
         body = "\n".join(group)
         timing_type = re.search(r"timing_type : (\w+);", body).group(1)
+        related = re.search(r'related_pin : "([^"]+)";', body)
         if timing_type in ("setup_rising", "hold_rising"):
             if pin not in limits:
                 sys.exit(f"{source}: no slew limit for {pin}")
-            tables, count = constraint_tables(group, pin, "max" if timing_type == "setup_rising" else "min",
-                                              inputs, used)
+            setup = timing_type == "setup_rising"
+            shift = delays.get((related.group(1), "rise", "early" if setup else "late"), 0.0)
+            tables, count = constraint_tables(group, pin, "max" if setup else "min",
+                                              inputs, used, shift if setup else -shift)
             if count != 2:
                 sys.exit(f"{source}: {timing_type} arc of {pin} has {count} scalar constraints, not 2")
             output.extend(tables)
@@ -374,12 +486,15 @@ def model_tables(source, arrivals_path, inputs_path, limits_path, target):
         elif timing_type == "rising_edge":
             if capacitance is None or pin not in limits:
                 sys.exit(f"{source}: no capacitance or load limit ahead of the arcs of {pin}")
-            related = re.search(r'related_pin : "([^"]+)";', body).group(1)
-            tables, size = clocked_tables(group, pin, related, capacitance, limits[pin][1], arrivals)
+            related = related.group(1)
+            tables, size = clocked_tables(group, pin, related, capacitance, limits[pin][1], arrivals, delays)
             output.extend(tables)
             used.update({(pin, related, "rise"), (pin, related, "fall")})
             counts["clocked"] += 1
             sizes.add(size)
+        elif timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
+            output.extend(clock_tree_tables(group, pin, delays))
+            counts["tree"] += 1
         else:
             output.extend(group)
     missing = (set(arrivals) | set(inputs)) - used
@@ -389,13 +504,16 @@ def model_tables(source, arrivals_path, inputs_path, limits_path, target):
         sys.exit(f"{source}: no clock-to-output or no setup and hold arc")
     with open(target, "w") as handle:
         handle.write("\n".join(output) + "\n")
+    drivers = ", ".join(f"{port} {delays[(port, 'rise', 'early')]:.3f}/{delays[(port, 'rise', 'late')]:.3f}"
+                        for port in sorted({key[0] for key in delays}))
     print(f"lib       {counts['constraint']} setup and hold arcs over the input slew, "
           f"{counts['clocked']} clock-to-output arcs over {min(sizes)} to {max(sizes)} loads, "
-          f"each with an early twin, limits on {counts['limited']} pins, {target}")
+          f"each with an early twin, limits on {counts['limited']} pins, clock drivers' rise "
+          f"{drivers or 'none'} ps taken out of the clock arcs and {counts['tree']} tree delays, {target}")
 
 
 def main(argv):
-    commands = {"sdf": (4, scale_sdf), "spef": (3, output_spef), "lib": (6, model_tables)}
+    commands = {"sdf": (4, scale_sdf), "spef": (3, output_spef), "lib": (8, model_tables)}
     if not argv or argv[0] not in commands or len(argv) != commands[argv[0]][0]:
         print(__doc__)
         return 2

@@ -32,17 +32,25 @@ proc net_limits {net} {
 # Input ports
 # ----------------------------------------------------------------------------
 # The top brings its own drivers. The driving cell is cleared through the
-# timer's own command, since set_drive leaves it in force, and every input
-# keeps the slew that the driving cell gave it.
+# timer's own command, since set_drive leaves it in force, and every data
+# input keeps the slew that the driving cell gave it.
+#
+# The clock ports keep the SDC's driving cell, so that the tree is timed as
+# the netlist times it, with the port's net inside the driver's delay. From a
+# bare slew the timer adds the net's wire delay and slows the edge into the
+# tree, which put the arcs of clk late by the delay of its long port net.
+# The driver's delay then sits in every clock arc, and it is taken out when
+# the arcs are written, since the top's timer adds it again at the pin.
+set data_inputs [all_inputs -no_clocks]
 set port_slews {}
-foreach port [all_inputs] {
+foreach port $data_inputs {
   foreach delay {min max} {
     foreach edge {rise fall} {
       lappend port_slews [list $port $delay $edge [get_property $port slew_${delay}_$edge]]
     }
   }
 }
-foreach port [all_inputs] {
+foreach port $data_inputs {
   sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
 }
 foreach entry $port_slews {
@@ -58,7 +66,6 @@ foreach entry $port_slews {
 # drives. The worst setup and hold slack from each port and edge is noted at
 # every slew, and the model's setup and hold arcs are later moved by the
 # change in slack from the driving cell's slew.
-set data_inputs [all_inputs -no_clocks]
 set limit_channel [open $model_dir/limits_$corner.tsv w]
 set slew_limit ""
 foreach port $data_inputs {
@@ -347,7 +354,37 @@ if {![regexp -line {^\s+(\d+)\s+(\d+)\s+0\s*$} [lindex [split [string trim $anno
 write_timing_model -library_name caliper_img_$corner $model_dir/caliper_img_${corner}_late.lib
 
 # ----------------------------------------------------------------------------
+# Drivers of the clock ports
+# ----------------------------------------------------------------------------
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+set driver_channel [open $model_dir/drivers_$corner.tsv w]
+set sdc_channel [open $views/caliper_img_func.sdc]
+foreach line [split [read $sdc_channel] \n] {
+  if {![string match set_driving_cell* $line]} {
+    continue
+  }
+  if {![regexp {^set_driving_cell -lib_cell (\S+) -pin \{(\S+)\} -input_transition_rise ([0-9.]+) -input_transition_fall ([0-9.]+) \[get_ports \{([^\}]+)\}\]$} \
+          $line -> cell pin rise fall names]} {
+    error "driving cell not understood: $line"
+  }
+  foreach name $names {
+    if {$name ni $clock_ports} {
+      continue
+    }
+    set lib_cells [get_lib_cells */$cell]
+    if {[llength $lib_cells] != 1} {
+      error "driving cell $cell of $name found [llength $lib_cells] times"
+    }
+    set library [get_property [get_property [lindex $lib_cells 0] library] filename]
+    puts $driver_channel "$name $cell $pin $rise $fall $library"
+  }
+}
+close $sdc_channel
+close $driver_channel
+
+# ----------------------------------------------------------------------------
 # Arcs over slew and load
 # ----------------------------------------------------------------------------
 exec python3 $model_script lib $model_dir/caliper_img_${corner}_late.lib $model_dir/arrivals_$corner.tsv \
-  $model_dir/inputs_$corner.tsv $model_dir/limits_$corner.tsv $views/caliper_img_$corner.lib >@ stdout
+  $model_dir/inputs_$corner.tsv $model_dir/limits_$corner.tsv $model_dir/drivers_$corner.tsv \
+  $views/caliper_img_func.sdc $views/caliper_img_$corner.lib >@ stdout
