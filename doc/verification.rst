@@ -128,7 +128,18 @@ keeps its last word while its clock is stopped. Every output of the two
 rebuilt units equals the original one wherever it is read. The proof
 assumes that ``cfg_target`` holds from the read of a configuration access
 to its merge, which ``cfg_port`` asserts in simulation (``request_held``)
-and no proof shows, and it fails without that assumption. It is two-valued,
+and no proof shows, and it fails without that assumption. A bounded check
+of ``axil_regs`` alone, with every input free, showed that it does not hold
+the request by itself: a ``cfg_done`` that arrives while ``cfg_req`` is low
+finishes the pending read (or write) at once, the next access is then
+requested, and its index can change before its own ``cfg_done`` (a
+counterexample at step 7). With ``cfg_done`` assumed low while ``cfg_req``
+is low, the hold is proved (abc pdr), and a copy with the two targets
+swapped fails. ``cfg_port`` raises ``cfg_done`` only from ``ack_q``, which
+falls at the ``clk`` edge after ``cfg_req`` falls and so before the next
+``lite_clk`` edge at the clock ratio of 2; this has been reasoned, not
+proved. These checks ran outside the project's proof scripts. The proof of
+mutant 1 is two-valued,
 so the kit's SRAM model, which clears its contents when clocked with an
 unknown address, is not covered before both resets.
 

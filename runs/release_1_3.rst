@@ -172,16 +172,97 @@ this session. It is the same on every such port, which points at the
 clock side of the model's input arcs rather than at the data side. The
 table models of commit 16a568e were not yet run on this database.
 
-3. Next steps
-=============
+3. Causes of the two misses
+===========================
 
-The two timing misses are the work of the next run. The read path is the
-one that the ECO rounds close on their own estimate and lose again by 18 to
-22 ps in each incremental route, so it needs a scripted ECO stage on the
-routed database that repairs with a margin above that loss and reroutes
-only the repaired nets. The port-register spread comes from the tree of
-this placement and needs the port registers' clock arrivals balanced
-before routing, and the model offset of section 2.1 needs its cause
-found. The views of this build were made by commit bff840e's
-views stage; the table models of commit 16a568e were read back on release
-1.2's database only (probe model-b).
+Both misses of signoff-n come from the clock tree, not from the RTL. The
+stage databases of signoff-n were read again at SS, at FF, and on the
+extraction of its first detailed route.
+
+3.1 Port registers
+------------------
+
+At signoff-n's tree stage the port registers already stood up to 125 ps
+after the registers' mean at SS (``g_lane[0].core_rst_lane``) and 110 ps
+(the ``axis_out`` control registers), so routing did not cause the spread.
+Three things put them there:
+
+- the SRAM gates' taps, which hung five gates directly on branch nets of
+  the ungated tree with the wire to each macro, chosen on arrivals without
+  those wires (``runs/sram_clock_gates.rst``, section 5);
+- the builder's delay chain in front of the ungated tree (10 BUFx12f),
+  which left the 490 ungated registers 28 ps after the 5,892 behind clock
+  gates once the taps were on;
+- the port registers' place along the die's edges, far from their leaves,
+  so that the far-leaf split gives many of them a buffer of their own.
+
+The tree stage now estimates each net that a trial connection changes,
+hangs each SRAM gate on its net through a BUFx8 tap buffer, splits the far
+leaves before the taps are chosen, removes delay buffers from the end of
+the ungated chain while that tree's mean stands more than 4 ps after the
+mean of all registers, and moves any port register more than 25 ps off
+the mean at SS or FF, with the others of its leaf, to the leaf or the
+buffered tap that brings it closest. On the same placement (probe p2, the
+flow of commit 7fd4f09 on signoff-n's ``7_stitched.odb``):
+
+==================================  ===============  ===============
+tree stage, SS                      signoff-n        p2
+==================================  ===============  ===============
+ungated registers' mean             467.4 ps         434.2 ps
+gated registers' mean               439.5 ps         439.2 ps
+port registers, span                up to +125 ps    422.9 to 460.1
+port registers over 25 ps           23               0
+delay buffers removed               0                2 of 10
+setup / hold after repair           +0.85 / -36.08   +0.90 / +11.31
+global route, after repair          -0.35 / +10.05   -4.17 / +10.13
+global-route overflow               0                0
+==================================  ===============  ===============
+
+The SRAM clocks now come from tap buffers 43 to 174 um from their gates,
+and stand within 30 ps of their input registers' mean at SS, except the
+table's (``u_table``, 63 ps after its 67 registers), whose gate is still
+37.4 um from its pin.
+
+3.2 Register-file read paths
+----------------------------
+
+At signoff-n's global route the worst read path launched from
+``u_sequencer.iss_dst_b[1]`` at 485.2 ps and was captured by
+``g_lane[0].u_lane.g_mult[1].x_re[15]`` at 396.4 ps, 89 ps earlier, with
++10.6 ps of slack on the router's estimate. The first detailed route read
+-65.6 ps on the same path. The clock skew stayed (445.1 against 355.6 ps)
+and the data path grew by 71 ps, mostly on the read multiplexer's long
+nets::
+
+    net            global route     first route
+    _071398_       10.9 fF 68.8 ps  15.6 fF 86.9 ps
+    rd_b[15]        6.8 fF 65.9 ps   8.8 fF 78.6 ps
+    net6616 wire   23.1 ps          33.0 ps
+
+In p2 the sequencer's read addresses launch with the lanes' operand
+registers (423.1 against 427.0 ps at SS on the placement estimate, against
+470.3 and 427.0 ps in signoff-n), but timing repair then sized those paths
+less, and the worst read path kept about the same slack (+9.1 against
++12.2 ps on the placement estimate). The loss of the detailed route on
+these nets is therefore left to the ECO rounds, which now repair at a
+setup margin of 30 ps, then at 10 ps above the loss that each round
+measured (18 to 22 ps in signoff-n), until setup and hold reach +5 ps or
+four rounds have run.
+
+3.3 Model offset
+----------------
+
+The views-readback miss of section 2.1 came from the clock port. The views
+session cleared the driving cell of every input, ``clk`` included, and
+drove it with its slew alone. ``clk`` reaches its first buffer over a long
+net (823 ohm, 4.0 fF), and from a bare slew the timer adds that net's wire
+delay (2.2 ps) and a slower edge into the tree (0.6 ps), which the netlist
+and a chip top fold into the driver's delay. Every ``clk`` arc of the model
+was 2.8 ps late, so 43 input setup and 67 output hold checks read up to
+3.1 ps optimistic at SS (68 at TT). The clock ports now keep their driving
+cell while the model is written, and each driver's delay into the model
+pin (21.0 / 23.3 ps at SS) is taken out of the clock arcs, since the top's
+timer adds it again. On signoff-n's database (probe model-c) all 444 checks
+then lie within -0.2 / +0.9 ps at SS, TT and FF, and at the far corner of
+the range, and the planted short hold arcs are still caught.
+

@@ -115,3 +115,6 @@ model-b,191a755 (database of signoff-m),views stage and read-back with table mod
 mutant-proofs-b,bff840e,make mutant-proofs (JOBS 4),2,,,,,,,,,16 of 16 runs give their expected verdict (proofs of survivors 0 1 8 92 103 pass; every self-test fails with a counterexample); sequencer proof 491 s
 ci-n,bff840e,.ci/run on a clean clone with an empty HOME and THREADS 4,2,,,,,,,,,6 passed 0 failed in 906 s
 signoff-n,bff840e,full make signoff from a clean checkout (release 1.3 candidate),2,,12606,-7.7,0.008,+4.3,0,drc passes,,SIGNOFF FAIL: 26 passed; failed slack (setup -7.686 ps at SS on u_sequencer.iss_dst_b[5] to g_lane[1].u_lane.g_mult[1].x_im[12]; 1 of 14386 endpoints) and clocks (port skew 82.0 ps at SS; 12 of 139 clk port registers over; lane 0's reset copy latest) and record (power_mw 48.548 against 74.637); databases to 9_global_route.odb byte for byte those of cand-e; detailed route 0 violations after 13 passes; ECO rounds -65.62 to -7.73 to -11.90 to -7.69 ps (estimates +10.0 to +10.2 each); power 48.548 mW with SRAM Liberty 2.348 and standard cells 8.700; IR 0.40 / 0.47%; clock slew 54.7 ps at TT; gate-level simulation 24 of 24; routing stage 167 min peak 45.4 GB
+loss-a,bff840e (databases of signoff-n),extraction of the first detailed route and its paths against global route,2,,,-65.6,,,,,,77 endpoints below 0 at SS on the first route: 55 lane operand registers (x_re x_im) from u_sequencer.iss_dst_a/b and 17 register-file entries from the lanes' wr_en_b; worst path launched 89 ps after its capture at global route (485.2 against 396.4 ps) and 89 ps after at first route (445.1 against 355.6); data path +71 ps on the read multiplexer's long nets (_071398_ 10.9 to 15.6 fF); signoff-n's tree stage put port registers up to 125 ps after the registers' mean at SS
+p2,7fd4f09 (on signoff-n's 7_stitched.odb; scripts copied before the run),tree stage and global route,2,,,-4.17,0.007,+10.13,0,,,SRAM gates through BUFx8 tap buffers with each trial net estimated again; 2 of 10 delay buffers of the ungated tree removed (ungated mean 467.4 to 434.2 ps against 439.2 gated at SS); port registers 422.9 to 460.1 ps at SS and 0 over 25 ps (signoff-n: 23 and up to +125); one leaf moved; tree stage +0.90 / +11.31 ps; global route before repair -59.34 / +1.83 and after -4.17 / +10.13 on a lane multiplier path with no overflow; read addresses launch at 423.1 against 427.0 ps (signoff-n 470.3); earlier attempts of this probe overlapped in one folder and one read a script edited during the run and are not counted
+model-c,eafcf9b scripts on signoff-n's final.odb,views stage and read-back,2,,,,,,,,,clock ports keep their driving cell while the model is written and the driver's delay into the model pin is taken out of the clock arcs (clk 21.0 / 23.3 ps at SS): 444 checks within -0.2 / +0.9 ps at SS TT FF and 0 outside at s320_lmax; before the change the same database gave 110 outside at SS (43 clk input setup and 67 output hold checks up to +3.1 ps) and 68 at TT; planted short hold arcs caught

@@ -153,3 +153,23 @@ routed it, and its sign-off read 48.548 mW for the block with 2.348 mW of
 SRAM Liberty power, but one register-file read path missed setup by 7.7
 ps and the port registers' clocks spread 82 ps against the 50 ps allowed,
 so the gates are not yet in a signed-off release.
+
+5. Correction to the tap rule
+=============================
+
+The arrivals by which each tap was chosen in cand-e and signoff-n left out
+the wire from the tap to the gate. The timer drops the estimated
+parasitics of every net that a connection changes and times it as pins
+alone until the net is estimated again (on signoff-n's tree database,
+``u_axis_out.m_axis_tvalid`` moved to a leaf 100 um away read 294 ps
+without a new estimate and 406 ps with one). The choice therefore
+favoured far, high-level nets: three gates hung directly on
+``clknet_1_1_0_clk_regs``, and one each on ``clknet_2_1_0_clk_regs`` and
+``clknet_0_clk_regs``, each with the wire to its macro. Those branches then
+came late, with the registers below them, which is how the stream units'
+control registers ended 82 ps after the port reference at sign-off.
+
+The tree stage now estimates every net that a trial connection changes,
+hangs each gate on its net through a BUFx8 tap buffer placed at the net's
+pin nearest the gate, and trims the ungated tree's delay chain to the
+registers' mean. The figures are in ``runs/release_1_3.rst``, section 3.
