@@ -8,7 +8,9 @@
 
 sdf   scales the delays of an SDF written without derates by the SDC's
       set_timing_derate factors: the first value of each triple (min) by the
-      early factor, the last (max) by the late factor.
+      early factor, the last (max) by the late factor. The plain delay of a
+      pin pair with state-dependent (COND) delays is first widened to the
+      fastest and slowest of them.
 spef  keeps the nets of the output ports alone.
 lib   turns each setup and hold arc of a model written on those delays into
       a table over the data pin's slew, moved by the change in the block's
@@ -59,9 +61,85 @@ def derates(path):
     return factors
 
 
+IOPATH = re.compile(r"\(IOPATH (\S+) (\S+) (.*)$")
+
+
+def path_edges(source, number, text):
+    """Pins and (min, typical, max) of each output edge of an IOPATH line."""
+    found = IOPATH.match(text)
+    if not found:
+        sys.exit(f"{source}:{number}: delay path not understood: {text}")
+    slots = []
+    for slot in re.findall(r"\(([^()]*)\)", found.group(3)):
+        if not slot:
+            slots.append(None)
+            continue
+        values = slot.split(":")
+        if len(values) != 3:
+            sys.exit(f"{source}:{number}: delay triple not understood: {text}")
+        slots.append(values)
+    if len(slots) == 1:
+        slots = slots * 2
+    if len(slots) != 2:
+        sys.exit(f"{source}:{number}: {len(slots)} delay triples, not one or two: {text}")
+    return found.group(1), found.group(2), slots
+
+
+def state_envelopes(source):
+    """Fastest and slowest delay of each output edge of the pin pairs with plain and COND delays."""
+    envelopes = {}
+    conditional = set()
+    plain = set()
+    instance = None
+    depth = 0
+    condition = False
+    with open(source) as raw:
+        for number, line in enumerate(raw, 1):
+            text = line.strip()
+            if depth or text.startswith("(TIMINGCHECK"):
+                depth += text.count("(") - text.count(")")
+                continue
+            if text.startswith("(INSTANCE"):
+                instance = text[len("(INSTANCE"):].rstrip(")").strip()
+            if text.startswith("(COND"):
+                condition = True
+                continue
+            if not text.startswith("(IOPATH"):
+                continue
+            start, end, slots = path_edges(source, number, text)
+            key = (instance, start, end)
+            if condition:
+                conditional.add(key)
+                condition = False
+            else:
+                plain.add(key)
+            envelope = envelopes.setdefault(key, [None, None])
+            for edge, slot in enumerate(slots):
+                if slot is None or not slot[0] or not slot[2]:
+                    continue
+                low, high = float(slot[0]), float(slot[2])
+                if envelope[edge] is None:
+                    envelope[edge] = (low, high)
+                else:
+                    envelope[edge] = (min(envelope[edge][0], low), max(envelope[edge][1], high))
+    return {key: envelopes[key] for key in conditional & plain}
+
+
 def scale_sdf(sdc, source, target):
     factors = derates(sdc)
     design = factors[""]
+
+    # The timer's SDF reader leaves the COND delays of a compound condition
+    # unmatched and puts the plain delay of the pins on every state's arc,
+    # where the netlist takes the fastest state early and the slowest late.
+    # The plain delay is widened to them, or a model hold arc through a
+    # complex gate reads optimistic.
+    envelopes = state_envelopes(source)
+    widened = 0
+    widest = 0.0
+    instance = None
+    condition = False
+
     cell_type = None
     counts = {"net": 0, "cell": 0}
     checks = 0
@@ -78,6 +156,24 @@ def scale_sdf(sdc, source, target):
                 continue
             if text.startswith("(CELLTYPE"):
                 cell_type = text.split('"')[1]
+            if text.startswith("(INSTANCE"):
+                instance = text[len("(INSTANCE"):].rstrip(")").strip()
+            if text.startswith("(IOPATH") and not condition:
+                start, end, slots = path_edges(source, number, text)
+                envelope = envelopes.get((instance, start, end))
+                if envelope is not None:
+                    triples = []
+                    for slot, bounds in zip(slots, envelope):
+                        if bounds is None:
+                            triples.append("()")
+                            continue
+                        typical = slot[1] if slot else ""
+                        triples.append(f"({bounds[0]:.4f}:{typical}:{bounds[1]:.4f})")
+                        if slot and slot[0] and slot[2]:
+                            widest = max(widest, float(slot[0]) - bounds[0], bounds[1] - float(slot[2]))
+                    line = line[:len(line) - len(line.lstrip())] + f"(IOPATH {start} {end} {' '.join(triples)})\n"
+                    widened += 1
+            condition = text.startswith("(COND")
             if text.startswith("(INTERCONNECT"):
                 pair, kind = design, "net"
             elif text.startswith("(IOPATH"):
@@ -96,8 +192,11 @@ def scale_sdf(sdc, source, target):
             out.write(TRIPLE.sub(scaled, line))
             counts[kind] += 1
     cells = ", ".join(f"{name} {pair['early']}/{pair['late']}" for name, pair in factors.items() if name)
+    if widened != len(envelopes):
+        sys.exit(f"{source}: {widened} plain delays widened for {len(envelopes)} pin pairs")
     print(f"sdf       {counts['cell']} cell and {counts['net']} net delays scaled by "
-          f"{design['early']}/{design['late']}, cells {cells or 'none'}; {checks} timing-check blocks left out")
+          f"{design['early']}/{design['late']}, cells {cells or 'none'}; {widened} plain delays widened to "
+          f"their COND delays (by up to {widest:.2f} ps before derating); {checks} timing-check blocks left out")
 
 
 # ----------------------------------------------------------------------------

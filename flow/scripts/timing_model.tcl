@@ -338,9 +338,10 @@ write_sdf -digits 4 -no_timestamp $model_dir/caliper_img_$corner.sdf
 exec python3 $model_script sdf $views/caliper_img_func.sdc $model_dir/caliper_img_$corner.sdf \
   $model_dir/caliper_img_${corner}_derated.sdf >@ stdout
 
-# The timer's SDF writer gives conditions that its reader does not match
-# (warning 191, some 85,000 of them). The plain delay of the same pins is
-# annotated instead, and every arc must come out annotated.
+# The timer's SDF writer gives compound conditions that its reader does not
+# match (warning 191, some 85,000 of them). The plain delay of the same pins,
+# widened above to their fastest and slowest condition, is annotated instead,
+# and every arc must come out annotated.
 suppress_msg 191
 read_sdf $model_dir/caliper_img_${corner}_derated.sdf
 unsuppress_msg 191
