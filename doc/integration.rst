@@ -127,20 +127,22 @@ datasheet, section 7, Clocks, resets and modes). The chip must therefore
 balance the two pins against each other and must not offset one pin by the
 difference of the insertion delays. The table below gives the insertion
 delays from each pin to the clock pins of its registers and SRAMs as the
-models of run signoff-j state them (rising edge; min with the early derate,
-max with the late one).
+models of release 1.3 (run signoff-o) state them, from the pin, without
+the driver of the SDC (rising edge; min with the early derate, max with
+the late one).
 
 ======  ===============  ===============  =====================  =====================
 corner  ``clk`` min      ``clk`` max      ``s_axil_aclk`` min    ``s_axil_aclk`` max
 ======  ===============  ===============  =====================  =====================
-SS      275 ps           513 ps           375 ps                 445 ps
-TT      207 ps           396 ps           276 ps                 325 ps
-FF      171 ps           330 ps           217 ps                 256 ps
+SS      305 ps           557 ps           393 ps                 466 ps
+TT      231 ps           418 ps           289 ps                 341 ps
+FF      191 ps           341 ps           228 ps                 269 ps
 ======  ===============  ===============  =====================  =====================
 
 In run signoff-c the worst hold path ran from ``clk`` to ``lite_clk``, with
-the 25 ps already included; in run signoff-j hold is met at every corner
-(+6.9 ps at FF, inside the block, from a register to an SRAM data pin).
+the 25 ps already included; in run signoff-o hold is met at every corner
+(+9.7 ps at FF) and the port registers' clocks lie within 29.9 ps of the
+port reference at SS.
 Flat timing at the chip's top, with the block's SPEF, can read hold inside
 a block a few ps worse than the block alone, so the chip should time the
 block flat rather than only against its models.
@@ -239,31 +241,28 @@ die edges. They belong to the block's grid and are not feed points.
 
 The static IR-drop figures assume that the chip feeds every M9 strap of
 ``VDD`` and ``VSS``. The drop of the chip's grid up to the straps comes
-on top of them. The table below gives the figures of the last full
-sign-off run, which equal release 1.1's.
+on top of them. The table below gives the figures of release 1.3's
+sign-off run.
 
 =======================  ======================  ==========  ==========
 figure                   value                   limit       run
 =======================  ======================  ==========  ==========
-power, workload          74.6 mW                 none        signoff-m
-SRAMs, stated            37.5 mW                 none        signoff-m
-SRAMs, Liberty           28.3 mW                 none        signoff-m
-standard cells           8.87 mW                 none        signoff-m
-static IR drop, worst    0.81% (5.7 mV)          3%          signoff-m
-static IR drop, ``VDD``  0.81% (5.7 mV)          3%          signoff-m
-static IR drop, ``VSS``  0.78% (5.4 mV)          3%          signoff-m
+power, workload          48.6 mW                 50.0 mW     signoff-o
+SRAMs, stated            37.5 mW                 none        signoff-o
+SRAMs, Liberty           2.35 mW                 none        signoff-o
+standard cells           8.79 mW                 7.54 mW     signoff-o
+static IR drop, worst    0.47% (3.3 mV)          3%          signoff-o
 =======================  ======================  ==========  ==========
 
 All of them are estimates. Sign-off adds the SRAMs' stated power of 4.0 mW
 for each 256x128 macro and 1.5 mW for the 256x32 table to the power that
-their Liberty views give on the workload, nearly all of it clock-pin energy
-on every edge in release 1.2, although each SRAM is enabled in only 0.8 to
-6.1% of the workload's cycles. Release 1.3 gates each SRAM's clock on its
-chip enable, and its tree-stage estimate on the same workload is 48.4 mW
-(SRAM Liberty power 2.32 mW, standard cells 8.53 mW, probe cand-e); for a
-channel in operation the gates save about 25 mW an instance
-(``runs/power_recovery.rst``, section 6). The IR figures above use the
-stated SRAM power, which the gates do not change. The switching activity of the ``workload`` test comes
+their Liberty views give on the workload. Each SRAM's clock is gated on its
+chip enable, and each SRAM is enabled in only 0.8 to 6.1% of the workload's
+cycles; release 1.2, without the gates, drew 74.6 mW (28.3 mW of SRAM
+Liberty power, nearly all clock-pin energy on every edge). For a channel in
+operation the gates save about 25 mW an instance (``runs/power_recovery.rst``,
+section 6). The IR figures use the stated SRAM power, which the gates do not
+change. The switching activity of the ``workload`` test comes
 from a simulation without cell delays, so glitch power is left out.
 
 7. Notch
@@ -394,9 +393,14 @@ Note the following points before using the views.
   ``make signoff``. At SS the block does not meet its own input budgets
   over the whole range: with 320 ps on every input, ``s_axis_tlast``
   misses setup by 25.6 ps and ``rst_n`` by 10.4 ps on that database, and
-  the models give the same misses within 1.0 ps. The clock pins' slew is
-  not an axis of the tables, so a chip clock driver other than the SDC's
-  is not covered.
+  the models give the same misses within 1.0 ps. On release 1.3's own
+  views (run signoff-o) 443 of the 444 checks lie within the bar at the
+  SDC's point and all 444 at the far corner; the hold check of
+  ``m_axis_tready`` reads 4.6 ps better than the netlist at SS. The clock
+  arcs are timed from the pin: the delay of the SDC's clock driver into
+  the pin is taken out of them, since the chip's timer adds its own
+  driver. The clock pins' slew is not an axis of the tables, so a chip
+  clock driver other than the SDC's is not covered.
 - The kit has one extraction rule set, and the three SPEF files hold the
   same parasitics.
 - The SDC files refer to register clock pins of the netlist by name
@@ -410,34 +414,36 @@ Note the following points before using the views.
 9. Status and open items
 ========================
 
-The signed-off release is 1.2, commit 4ece770. ``make signoff`` from a
-clean checkout of that commit (run signoff-m) ended SIGNOFF PASS with 29
-checks passed and the record compared 15 of 15, and the ten own checks
-passed; ``signoff run --release`` on that build is run release-1.2.
-Figures: setup +7.2 ps at SS, hold +6.9 ps at FF, clock slew 50.3 ps at
-TT, port skew 45.5 ps at SS, IR drop 0.81%, power 74.6 mW, DRC and LVS
-clean, and the register-file slack check read +7.2 ps on its read group
-and +11.1 ps on its write group.
+The signed-off release is 1.3, commit eafcf9b. ``make signoff`` from a
+clean checkout of that commit (run signoff-o, ``runs/release_1_3.rst``)
+passed every sign-off check but the record, whose power figure moved as
+the release intends. ``runs/signoff.csv`` was recorded again from that
+build (run record-1.3), and ``signoff run --release`` on it is run
+release-1.3. Figures: setup +21.7 ps at SS, hold +9.7 ps at FF, clock slew
+54.0 ps at TT, port skew 29.9 ps at SS, IR drop 0.47%, power 48.6 mW
+(SRAM Liberty power 2.35 mW, standard cells 8.79 mW), DRC and LVS clean,
+and the register-file slack check read +41.0 ps on its read group and
++57.7 ps on its write group. Nine of the ten own checks passed. The model
+reads the hold check of ``m_axis_tready`` 4.6 ps better than the netlist
+at SS (3.1 ps at TT, 2.4 ps at FF) against the bar of 2 ps, so the chip
+must keep 5 ps of hold margin at that pin (``views_hold_tready``). The
+cause, conditional SDF delays that the model writer dropped, is mended in
+commit 5e05739, whose views of the same database meet the bar, but no
+release carries it yet. The
+standard cells' target of 7.54 mW stays missed and open as
+``power_recovery``.
 
-Release 1.3 gates each SRAM's clock on its chip enable, which takes the
-block's workload power to an estimated 48.4 mW at the tree stage (SRAM
-Liberty power 2.32 mW, standard cells 8.53 mW), and gives the timing
-models tables over input slew and output load (section 8). Its first
-clean build (run signoff-n, ``runs/release_1_3.rst``) ended SIGNOFF FAIL:
-one endpoint misses setup at SS by 7.7 ps, and the port registers' clocks
-spread 82 ps at SS against the 50 ps that the port budgets allow, so chip
-work should use release 1.2's views. Its sign-off power is 48.5 mW, with
-2.35 mW of SRAM Liberty power and 8.70 mW of standard cells. The standard
-cells' target of 7.54 mW stays missed and open as ``power_recovery``.
+Release 1.2 (commit 4ece770, run signoff-m) stays buildable; its views
+have ungated SRAM clocks and 74.6 mW on the workload.
 
 Points for the chip team that stay:
 
-- the margins are small (setup +7.2 ps, hold +6.9 ps);
+- the hold margin is small (+9.7 ps at FF, and the model of
+  ``m_axis_tready`` above);
 - the SRAM views are typical only and their layout is empty (section 8);
 - the Liberty models must not be derated again at the chip (section 8).
 
-The views in ``build/flow/views/`` of run signoff-m were built from its
-final database, and ``make signoff`` at commit 4ece770 rebuilds them from
-committed files. The range of section 8 is that of the table models of
-release 1.3; release 1.2's own models hold the bar up to 1.1 times the
+The views in ``build/flow/views/`` of run signoff-o were built from its
+final database, and ``make signoff`` at commit eafcf9b rebuilds them from
+committed files. Release 1.2's own models hold the bar up to 1.1 times the
 SDC driver's input slews and 1.75 times the SDC loads.

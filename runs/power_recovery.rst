@@ -561,3 +561,10 @@ block, 2.348 mW for the SRAMs' Liberty power and 8.700 mW for the standard
 cells, 0.173 mW under release 1.2's. The block target of 50.0 mW is met on
 that figure. The standard-cell target of 7.54 mW is still missed, with
 8.700 mW as the best signed figure; ``power_recovery`` stays open with it.
+
+Release 1.3 itself (run signoff-o, commit eafcf9b) read 48.633 mW for the
+block, 2.348 mW for the SRAMs' Liberty power and 8.785 mW for the standard
+cells, of which the clock tree draws 2.680 mW and the two lanes 4.517 mW.
+Its layout differs from signoff-n's from the tree stage on, and its two
+ECO rounds changed 482 and 2,154 cells to close setup. The block target of 50.0 mW
+is met; the standard-cell target of 7.54 mW is missed by 1.25 mW.

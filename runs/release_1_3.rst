@@ -14,15 +14,26 @@ it changes:
   1.2's);
 - clock tree: the SRAM gates stay off the tree while it is built, and each
   is then sized to ICGx4, placed beside its macro's clock pin and tapped at
-  its input registers' arrival at SS and FF; the far-leaf split passes
-  over them;
+  its input registers' arrival at SS and FF, through a tap buffer, on
+  arrivals with every changed net estimated again; the builder's delay
+  chain in front of the ungated registers is trimmed to the registers'
+  mean, and port registers far from the mean move to a better leaf; the
+  far-leaf split passes over the gates;
+- ECO rounds: up to four, aiming at +5 ps of setup and hold, at a setup
+  margin of 30 ps and then 10 ps above the last round's measured loss;
 - detailed placement searches up to 60 um for a site;
 - views: setup and hold arcs over 5 to 320 ps of input slew, and
-  clock-to-output arcs over 1 fF to each output's limit (commit 16a568e);
+  clock-to-output arcs over 1 fF to each output's limit (commit 16a568e),
+  with the clock ports' drivers kept while the model is written and their
+  delay taken out of the clock arcs;
 - checks: the power split stops on an SRAM clock that rises more often
   than its enable is high; the floorplan check finds macros by their
   master; the mutant proofs follow the new draw (survivors 0, 1, 8, 92 and
   103).
+
+The first candidate, commit bff840e (run signoff-n, sections 1 and 2),
+failed on setup and port skew; section 3 gives the causes, and the release
+build is commit eafcf9b (run signoff-o, section 4).
 
 1. Build
 ========
@@ -141,8 +152,8 @@ cell area                       12,604 um2      12,606 um2
 The block-power target of 50.0 mW is met on the sign-off figure, which
 rests on the SRAMs' abstract Liberty views and is an estimate. The
 standard cells' target of 7.54 mW is missed at 8.700 mW, which is the best
-signed figure so far and stays as ``power_recovery``. The routed layout is
-``doc/routed_1_3.png``.
+signed figure so far and stays as ``power_recovery``. Its routed picture
+is no longer kept; ``doc/routed.png`` is that of signoff-o.
 
 The own checks of ``make checks`` ran after the sign-off; their results are
 listed in section 2.1.
@@ -266,3 +277,148 @@ timer adds it again. On signoff-n's database (probe model-c) all 444 checks
 then lie within -0.2 / +0.9 ps at SS, TT and FF, and at the far corner of
 the range, and the planted short hold arcs are still caught.
 
+4. Second candidate (run signoff-o)
+===================================
+
+``make signoff`` ran with its defaults (``THREADS`` 8, ``ROUTE_THREADS``
+14) on a clean clone of eafcf9b, with ``build/`` linked to an empty folder
+under /var/cache (run signoff-o), from 02:47 UTC. Its databases through
+``7_stitched.odb`` equal signoff-n's byte for byte, and ``8_cts.odb`` and
+``9_global_route.odb`` equal probe p2's, so section 3.1's tree and
+global-route figures are its own. The stages took:
+
+=====================  ===========  =====================================
+stage                  runtime      result
+=====================  ===========  =====================================
+synthesis              72 s
+global placement       421 s
+detailed placement     114 s
+clock tree and repair  737 s        setup +0.90 ps, hold +11.31 ps
+global route           313 s        -4.17 / +10.13 ps, no overflow
+detailed route         13 passes    0 violations after the 13th
+=====================  ===========  =====================================
+
+The ECO rounds read, on the flow's own extraction (setup at SS, hold at
+FF):
+
+===================================  ===============  ===========  =========
+step                                 setup / hold     cells        nets
+===================================  ===============  ===========  =========
+first route                          -85.00 / -4.59
+round 1, margin 30 ps, estimate      +30.03 / +10.09  482          1,188
+round 1, extraction                  -31.21 / +10.03
+round 2, margin 50 ps, estimate      +49.75 / +10.03  2,154        5,195
+round 2, extraction                  +21.74 / +9.66
+===================================  ===============  ===========  =========
+
+The first route read 19 ps worse than signoff-n's, and the first round's
+extraction 61 ps worse than its estimate, three times signoff-n's loss at a
+margin of 10 ps. The loss grows with the amount of repair, which suggests
+that it sits in the nets that each round touches: they are timed on the
+placement estimate until they are extracted again, and their wires are
+rerouted. The second round repaired at the cap of 50 ps, lost 28 ps, and
+met the goal, so the stage stopped after two rounds. It took 154 min,
+with a peak of 44.5 GB.
+
+The sign-off of the build ended::
+
+    PASS  slack        36 of 36 items passed, 406 s
+    PASS  clocks       16 of 16 items passed, 655 s
+    PASS  power        4 of 4 items passed, 466 s
+    PASS  gatesim      24 of 24 items passed, 650 s
+    PASS  ir           2 of 2 items passed, 678 s
+    PASS  drc          3 of 3 items passed, 1090 s
+    FAIL  record       14 of 15 items passed, 0 s
+            fail power_mw: 48.633, recorded as 74.637 (within 1.49)
+    figures: bench_cycles_per_sample=18604 synth_cells=97118 die_area_um2=65785 core_area_um2=65610 cell_area_um2=12501 wire_length_um=8.4554e+05 power_mw=48.633 period_ns=1 setup_slack_ns=0.021737 hold_slack_ns=0.009656 timed_endpoints=28996 exceptions=4 excepted_endpoints=0
+    SIGNOFF FAIL caliper_img (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check but the record passed, and the record failed only on the
+power figure, which the release is meant to move. The whole ``make
+signoff`` took 3 h 45 min. The figures against release 1.2 and the first
+candidate:
+
+==============================  ==============  ==============  ==============
+figure                          signoff-m       signoff-n       signoff-o
+==============================  ==============  ==============  ==============
+power, workload at TT           74.637 mW       48.548 mW       48.633 mW
+SRAM Liberty power              28.264 mW       2.348 mW        2.348 mW
+standard cells                  8.873 mW        8.700 mW        8.785 mW
+setup at SS                     +7.2 ps         -7.7 ps         +21.7 ps
+hold at FF                      +6.9 ps         +4.3 ps         +9.7 ps
+port skew, ``clk`` at SS        45.5 ps         82.0 ps         29.9 ps
+clock slew at TT                50.3 ps         54.7 ps         54.0 ps
+IR drop                         0.81%           0.47%           0.47%
+cell area                       12,604 um2      12,606 um2      12,501 um2
+==============================  ==============  ==============  ==============
+
+The standard cells draw 85 uW more than in signoff-n, whose layout differs
+from the tree stage on; the split between the tree and the ECO rounds'
+changes was not measured. The clock tree draws 2.68 mW of the 8.785 mW
+(``make power-split``). Every database from ``8_cts.odb`` on differs from
+release 1.2's, because the SRAM gates, their taps, the trimmed delay chain
+and the moved leaf change the tree, and everything after it follows.
+
+4.1 Own checks
+--------------
+
+``make checks`` gave 9 passed, 1 failed. The register-file slack check
+read +41.0 ps on its read group, +57.7 ps on its write group and +78.4 ps
+on the gate enables. ``views-range`` passed at the far corner with all 444
+checks within the bar at SS, TT and FF. ``views-readback`` failed on one
+check, the hold of ``m_axis_tready``::
+
+    model bar  m_axis_tready min: model 77.8 ps against netlist 73.3 ps (+4.6)
+    MODEL BAR FAIL (SS)
+    model bar  m_axis_tready min: model 39.1 ps against netlist 36.0 ps (+3.1)
+    MODEL BAR FAIL (TT)
+    model bar  m_axis_tready min: model 18.2 ps against netlist 15.8 ps (+2.4)
+    MODEL BAR FAIL (FF)
+
+The other 443 checks lie within the bar, and the planted short hold arcs
+were caught. The cause is in the derated SDF from which the model is
+written. On the worst hold path from ``m_axis_tready`` the OA211x2
+``_166628_`` has a plain C-to-Y delay of 41.98 ps beside conditional ones,
+the fastest 37.44 ps (``A1 & A2 & B``). OpenSTA's SDF reader matches no
+condition of more than one term (its warning 191, 85,744 times at SS), so
+every state took the plain delay, and the model's data path came 4.4 ps
+slow against the netlist's, which takes the fastest state. Commit 5e05739
+widens each plain delay that has conditional ones beside it to their
+fastest and slowest. Its views of signoff-o's database read all 444 checks
+within the bar at SS, TT and FF, with ``m_axis_tready`` at +0.2 ps, and the
+planted short hold arcs are caught (probe model-d; the far corner was not
+read in that probe). Release 1.3's own views keep the miss, which stays as
+``views_hold_tready`` in ``signoff/pending``; a chip top using them should
+keep 5 ps of hold margin at that pin.
+
+5. Record and release runs
+==========================
+
+``signoff run signoff/caliper_img.toml --record --out build/signoff/record
+-j 8`` on the build of signoff-o ended SIGNOFF PASS with 28 checks passed
+and wrote its 13 figures to ``runs/signoff.csv`` (run record-1.3), which is
+committed. ``signoff run signoff/caliper_img.toml --release --out
+build/signoff/release -j 8`` then ran on the same build with that record
+(run release-1.3)::
+
+    PASS  slack        36 of 36 items passed, 452 s
+    PASS  clocks       16 of 16 items passed, 727 s
+    PASS  drc          3 of 3 items passed, 1157 s
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_cycles_per_sample=18604 synth_cells=97118 die_area_um2=65785 core_area_um2=65610 cell_area_um2=12501 wire_length_um=8.4554e+05 power_mw=48.633 period_ns=1 setup_slack_ns=0.021737 hold_slack_ns=0.009656 timed_endpoints=28996 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS caliper_img: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as in signoff-o. The release run took 19 minutes.
+
+6. Rebuilding
+=============
+
+To rebuild release 1.3 from committed files::
+
+    git checkout eafcf9b
+    make signoff                  # about 3 h 45 min, 45 GB; fails only on the record
+    git checkout main -- runs/signoff.csv
+    signoff run signoff/caliper_img.toml --release --out build/signoff/release -j 8
+
+The commits after eafcf9b change records, documents and the model-writing
+scripts only; the last change the views, not the layout.

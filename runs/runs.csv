@@ -118,3 +118,8 @@ signoff-n,bff840e,full make signoff from a clean checkout (release 1.3 candidate
 loss-a,bff840e (databases of signoff-n),extraction of the first detailed route and its paths against global route,2,,,-65.6,,,,,,77 endpoints below 0 at SS on the first route: 55 lane operand registers (x_re x_im) from u_sequencer.iss_dst_a/b and 17 register-file entries from the lanes' wr_en_b; worst path launched 89 ps after its capture at global route (485.2 against 396.4 ps) and 89 ps after at first route (445.1 against 355.6); data path +71 ps on the read multiplexer's long nets (_071398_ 10.9 to 15.6 fF); signoff-n's tree stage put port registers up to 125 ps after the registers' mean at SS
 p2,7fd4f09 (on signoff-n's 7_stitched.odb; scripts copied before the run),tree stage and global route,2,,,-4.17,0.007,+10.13,0,,,SRAM gates through BUFx8 tap buffers with each trial net estimated again; 2 of 10 delay buffers of the ungated tree removed (ungated mean 467.4 to 434.2 ps against 439.2 gated at SS); port registers 422.9 to 460.1 ps at SS and 0 over 25 ps (signoff-n: 23 and up to +125); one leaf moved; tree stage +0.90 / +11.31 ps; global route before repair -59.34 / +1.83 and after -4.17 / +10.13 on a lane multiplier path with no overflow; read addresses launch at 423.1 against 427.0 ps (signoff-n 470.3); earlier attempts of this probe overlapped in one folder and one read a script edited during the run and are not counted
 model-c,eafcf9b scripts on signoff-n's final.odb,views stage and read-back,2,,,,,,,,,clock ports keep their driving cell while the model is written and the driver's delay into the model pin is taken out of the clock arcs (clk 21.0 / 23.3 ps at SS): 444 checks within -0.2 / +0.9 ps at SS TT FF and 0 outside at s320_lmax; before the change the same database gave 110 outside at SS (43 clk input setup and 67 output hold checks up to +3.1 ps) and 68 at TT; planted short hold arcs caught
+ci-o,eafcf9b,.ci/run on a clean clone with an empty HOME and THREADS 4,2,,,,,,,,,6 passed 0 failed in 911 s
+signoff-o,eafcf9b,full make signoff from a clean checkout (release 1.3),2,,12501,+21.7,0,+9.7,0,drc passes,,SIGNOFF FAIL only on record (power_mw 48.633 against the recorded 74.637 as the release intends): 28 passed; databases to 7_stitched.odb byte for byte those of signoff-n and 8_cts.odb and 9_global_route.odb those of p2; detailed route 0 violations after 13 passes; first route -85.00 / -4.59 ps; ECO round 1 at a margin of 30 ps (482 cells 1188 nets) estimated +30.03 and read -31.21; round 2 at 50 ps (2154 cells 5195 nets) estimated +49.75 and read +21.74 / +9.66; routing stage 154 min peak 44.5 GB; port skew 29.9 ps at SS; clock slew 54.0 ps at TT; IR 0.47%; power 48.633 mW with SRAM Liberty 2.348 and standard cells 8.785; own checks 9 passed 1 failed (views-readback: m_axis_tready hold +4.6 ps at SS); make signoff 3 h 45 min
+record-1.3,eafcf9b (build of signoff-o),signoff run --record on the build of signoff-o,2,,12501,+21.7,0,+9.7,0,drc passes,,SIGNOFF PASS: 28 passed; 13 figures written to runs/signoff.csv (power_mw 48.633; setup 0.021737 ns; hold 0.009656 ns)
+release-1.3,eafcf9b (build of signoff-o; runs/signoff.csv of record-1.3),signoff run --release on the build of signoff-o,2,,12501,+21.7,0,+9.7,0,drc passes,,SIGNOFF PASS: 29 passed; record 15 of 15 compared with runs/signoff.csv; not applicable frozen antenna rebuilt levels faults; 1157 s
+model-d,5e05739 on signoff-o's final.odb,views stage and read-back,2,,,,,,,,,59230 plain delays widened (up to 31.94 ps before derating); 444 checks within the bar at SS TT FF with m_axis_tready hold +0.2 ps (release 1.3's views +4.6 at SS +3.1 at TT +2.4 at FF; cause one OA211x2 whose fastest state the SDF reader could not match); planted short hold arcs caught; views-range not run in this probe
