@@ -72,7 +72,7 @@ $(BUILD)/stamps/$(1).hash: $(2) FORCE
 endef
 
 $(eval $(call stamp,synth,$(RTL) $(SDC) flow/config.mk,$(LANES) $(DONT_USE)))
-$(eval $(call stamp,floorplan,$(BUILD)/1_synth.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/floorplan.tcl $(SDC)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/floorplan.tcl flow/outline.tcl $(SDC)))
 $(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/pdn.tcl))
 $(eval $(call stamp,scan,$(BUILD)/3_pdn.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/scan_swap.tcl))
 $(eval $(call stamp,global_place,$(BUILD)/4_scan.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/place.tcl $(SDC)))

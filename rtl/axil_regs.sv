@@ -6,6 +6,7 @@ module axil_regs #(
 ) (
   input  logic        lite_clk,
   input  logic        lite_rst,
+  input  logic        s_axil_aresetn,
   input  logic        test_mode,
 
   input  logic [15:0] s_axil_awaddr,
@@ -106,13 +107,16 @@ module axil_regs #(
   assign write_take   = write_ready_q && s_axil_awvalid && s_axil_wvalid;
   assign write_finish = write_pending_q && (!write_access_q.config_space || (cfg_done && config_write_q));
 
+  // The readies also see the reset pin, because lite_rst comes one edge later
+  // and the channels would otherwise be open at the second edge of a reset.
   always_ff @(posedge lite_clk) begin
     if (lite_rst) begin
       write_ready_q   <= 1'b0;
       write_pending_q <= 1'b0;
       bvalid_q        <= 1'b0;
     end else begin
-      write_ready_q   <= s_axil_awvalid && s_axil_wvalid && !write_ready_q && !write_pending_q && !bvalid_q;
+      write_ready_q   <= s_axil_aresetn && s_axil_awvalid && s_axil_wvalid && !write_ready_q && !write_pending_q
+                      && !bvalid_q;
       write_pending_q <= write_take || (write_pending_q && !write_finish);
       bvalid_q        <= write_finish || (bvalid_q && !s_axil_bready);
     end
@@ -223,7 +227,7 @@ module axil_regs #(
       read_pending_q <= 1'b0;
       rvalid_q       <= 1'b0;
     end else begin
-      read_ready_q   <= s_axil_arvalid && !read_ready_q && !read_pending_q && !rvalid_q;
+      read_ready_q   <= s_axil_aresetn && s_axil_arvalid && !read_ready_q && !read_pending_q && !rvalid_q;
       read_pending_q <= read_take || (read_pending_q && !read_finish);
       rvalid_q       <= read_finish || (rvalid_q && !s_axil_rready);
     end

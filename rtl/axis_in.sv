@@ -4,6 +4,7 @@
 module axis_in (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_n,
   input  logic        test_mode,
 
   input  logic [31:0] s_axis_tdata,
@@ -54,6 +55,8 @@ module axis_in (
   // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
+  // The ready also sees the reset pin, because rst comes one edge later and
+  // the port would otherwise be open at the second edge of a reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q   <= 1'b0;
@@ -63,7 +66,7 @@ module axis_in (
       part_q    <= '0;
       count_q   <= '0;
     end else begin
-      ready_q   <= discard_d | (accept_en & !full_d);
+      ready_q   <= rst_n & (discard_d | (accept_en & !full_d));
       full_q    <= full_d;
       discard_q <= discard_d;
       drop_q    <= malformed;

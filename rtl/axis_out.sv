@@ -10,6 +10,7 @@ module axis_out (
   input  logic [63:0] acc_data,
   input  logic        acc_last,
   output logic        out_empty,
+  output logic        image_sent,
 
   output logic [63:0] m_axis_tdata,
   output logic        m_axis_tvalid,
@@ -130,10 +131,22 @@ module axis_out (
     end
   end
 
+  // An image counts when its last beat is taken
+  logic sent_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_q <= 1'b0;
+    end else begin
+      sent_q <= m_axis_tready & valid_q & head_q[64];
+    end
+  end
+
   assign m_axis_tdata  = head_q[63:0];
   assign m_axis_tlast  = head_q[64];
   assign m_axis_tvalid = valid_q;
   assign out_empty     = empty_q;
+  assign image_sent    = sent_q;
 
   // --------------------------------------------------------------------------
   // Checks

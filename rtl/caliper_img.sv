@@ -100,6 +100,7 @@ module caliper_img #(
   logic [15:0]             drop_count;
   logic [15:0]             image_count;
   logic                    out_empty;
+  logic                    image_sent;
 
   logic [3:0]              gdr_grid_ce;
   logic [3:0]              gdr_grid_we;
@@ -185,6 +186,7 @@ module caliper_img #(
   axis_in u_axis_in (
     .clk           (clk),
     .rst           (core_rst_axis_in),
+    .rst_n         (rst_n),
     .test_mode     (test_mode),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -242,6 +244,7 @@ module caliper_img #(
     .drop_count     (drop_count),
     .image_count    (image_count),
     .out_empty      (out_empty),
+    .image_sent     (image_sent),
     .seq_grid_own   (seq_grid_own),
     .seq_grid_ce    (seq_grid_ce),
     .seq_grid_we    (seq_grid_we),
@@ -351,6 +354,7 @@ module caliper_img #(
     .acc_data      (acc_data),
     .acc_last      (acc_last),
     .out_empty     (out_empty),
+    .image_sent    (image_sent),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
@@ -365,6 +369,7 @@ module caliper_img #(
   ) u_axil_regs (
     .lite_clk       (s_axil_aclk),
     .lite_rst       (lite_rst),
+    .s_axil_aresetn (s_axil_aresetn),
     .test_mode      (test_mode),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),

@@ -23,6 +23,7 @@ module sequencer
   output logic [15:0]                  drop_count,
   output logic [15:0]                  image_count,
   input  logic                         out_empty,
+  input  logic                         image_sent,
 
   output logic                         seq_grid_own,
   output logic [3:0]                   seq_grid_ce,
@@ -257,7 +258,7 @@ module sequencer
     done_seen_d    = done_seen_q;
     drop_pending_d = drop_pending_q || drop;
     sample_count_d = sample_count_q;
-    image_count_d  = image_count_q;
+    image_count_d  = image_count_q + {15'd0, image_sent};
 
     case (phase_q)
       CLEAR: begin
@@ -326,7 +327,6 @@ module sequencer
             end
             if (last_sample) begin
               sample_count_d = '0;
-              image_count_d  = image_count_q + 16'd1;
             end else begin
               sample_count_d = sample_count_q + 16'd1;
             end

@@ -8,14 +8,17 @@ hand-off abstract and GDS.
 Usage: check_floorplan.py [--global] [--selftest] DATABASE.odb
        check_floorplan.py [--selftest] [--lef ABSTRACT.lef] [--gds LAYOUT.gds]
 
-Exits 1 when a rule fails. With --global, standard cells are taken as not
+Exits 1 when a rule fails. The die and core must be the L of the frozen
+outline in flow/outline.tcl, and the utilisation must stay in its range.
+With --global, standard cells are taken as not
 yet legalised, so their positions against the notch and the fence are not
 judged. Scan chains are judged once SI is no longer tied. With --selftest,
 faults are planted in the loaded database (a macro turned R90, a cell moved
 into the notch, a pin on the east edge, every RVT cell swapped to SLVT, a
 cell that is not a fence member moved into the fence, and on a stitched
-database a chain cut and a chain joined across the clocks), and the run passes only if every
-one of them is caught. For the abstract, the faults are planted one at a
+database a chain cut and a chain joined across the clocks), then the die
+and core are made 4.32 um narrower and then scaled to 0.9 each way, and the
+run passes only if every one of them is caught. For the abstract, the faults are planted one at a
 time and each must be caught by its own rule: an obstruction and a pin shape
 in the notch, a missing outline, an implant obstruction, a pin shape below
 the die, a gap in the M3 cover, an obstruction over a pin, M9 cut into too
@@ -45,6 +48,12 @@ def load_odb():
 # Rules
 # ----------------------------------------------------------------------------
 FENCE_LIMIT = 0.12
+OUTLINE_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "outline.tcl")
+OUTLINE_TOLERANCE_UM = 0.01
+# The outline was sized for 0.50 on the synthesized cells. Taps, timing
+# repair, the clock tree and ECO cells raise it by a few hundredths.
+UTILISATION_MIN = 0.48
+UTILISATION_MAX = 0.56
 ROW_MIN_UM = 14.0
 ROW_HEIGHT = 0.27
 SOUTH_ARM_MIN_UM = 88.0
@@ -55,6 +64,25 @@ SIGNAL_LAYERS = ("M1", "M7")
 SLVT_LIMIT = 0.35
 CHAINS = 8
 CHAIN_CLOCKS = {"clk": "clk", "s_axil_aclk": "lite_clk"}
+
+
+def frozen_outline(path=OUTLINE_FILE):
+    """Width and height of the frozen outline, in um."""
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(outline_width|outline_height)\s+([0-9.]+)\s*$", line)
+            if match:
+                values[match.group(1)] = float(match.group(2))
+    if set(values) != {"outline_width", "outline_height"}:
+        raise ValueError(f"{path} does not set outline_width and outline_height")
+    return values["outline_width"], values["outline_height"]
+
+
+def l_shape(width, height, inset=0.0):
+    """Corners of the L, or of the core inset along the south, north and notch edges."""
+    return [(0.0, inset), (width, inset), (width, height / 2 - inset), (width / 2, height / 2 - inset),
+            (width / 2, height - inset), (0.0, height - inset)]
 
 
 class Outline:
@@ -155,7 +183,22 @@ class Checker:
         self.notes.append(f"core area        {core_area:.1f} um2")
         self.notes.append(f"cell area        {cell_area:.1f} um2 (taps included)")
         self.notes.append(f"macro area       {macro_area:.1f} um2")
-        self.notes.append(f"utilisation      {(cell_area + macro_area) / core_area:.3f}")
+        utilisation = (cell_area + macro_area) / core_area
+        self.notes.append(f"utilisation      {utilisation:.3f}")
+        if not UTILISATION_MIN <= utilisation <= UTILISATION_MAX:
+            self.fail("util", f"utilisation {utilisation:.3f} is outside {UTILISATION_MIN:.2f} to {UTILISATION_MAX:.2f}")
+
+        # Die and core against the frozen outline
+        frozen_width, frozen_height = frozen_outline()
+        self.notes.append(f"frozen outline   W {frozen_width:.2f} um, H {frozen_height:.2f} um")
+        for name, points, inset in (("die", die_points, 0.0), ("core", core_points, ROW_HEIGHT)):
+            found = sorted((self.um(x), self.um(y)) for x, y in points)
+            expected = sorted(l_shape(frozen_width, frozen_height, inset))
+            if len(found) != len(expected) or any(
+                    abs(fx - ex) > OUTLINE_TOLERANCE_UM or abs(fy - ey) > OUTLINE_TOLERANCE_UM
+                    for (fx, fy), (ex, ey) in zip(found, expected)):
+                self.fail("size", f"{name} is not the frozen {frozen_width:.2f} x {frozen_height:.2f} um L"
+                                  f" (box {width:.2f} x {height:.2f} um)")
 
     # ------------------------------------------------------------------------
     # Notch
@@ -453,7 +496,7 @@ def report(checker):
     by_rule = {}
     for rule, text in checker.failures:
         by_rule.setdefault(rule, []).append(text)
-    for rule in ("outline", "notch", "rows", "pins", "macros", "layers", "fence", "vt", "scan"):
+    for rule in ("outline", "size", "util", "notch", "rows", "pins", "macros", "layers", "fence", "vt", "scan"):
         texts = by_rule.get(rule, [])
         print(f"{rule:8s} {'FAIL' if texts else 'pass'}" + (f" ({len(texts)})" if texts else ""))
         for text in texts[:10]:
@@ -519,10 +562,31 @@ def selftest(block):
         planted["scan"] = "chains cut and joined across the two clocks"
     failures = Checker(block).run()
     caught = {rule for rule, _ in failures}
+
+    # Outline faults, each on the die and core alone after the others
+    width, height = frozen_outline()
+    for rule, text, scale_x, scale_y in (
+            ("size", "die and core 4.32 um narrower", (width - 4.32) / width, 1.0),
+            ("util", "die and core scaled to 0.9 each way", 0.9, 0.9)):
+        set_outline(block, width * scale_x, height * scale_y)
+        if rule in {found for found, _ in Checker(block).run()}:
+            caught.add(rule)
+        planted[rule] = text
+
     missed = [f"{rule}: {text}" for rule, text in planted.items() if rule not in caught]
     for rule, text in planted.items():
         print(f"planted  {rule:8s} {text:45s} {'caught' if rule in caught else 'MISSED'}")
     return not missed
+
+
+def set_outline(block, width, height):
+    """Gives the loaded block an L die and its inset core of another size."""
+    dbu = block.getDbUnitsPerMicron()
+    for setter, inset in ((block.setDieArea, 0.0), (block.setCoreArea, ROW_HEIGHT)):
+        points = odb.Points()
+        for x, y in l_shape(width, height, inset):
+            points.append(odb.Point(int(round(x * dbu)), int(round(y * dbu))))
+        setter(odb.Polygon(points))
 
 
 # ----------------------------------------------------------------------------

@@ -93,4 +93,15 @@ max    = 19500
 # from 50% starting utilisation over the L core
 [[goal]]
 figure = "die_area_um2"
+min    = 65784
 max    = 65785
+
+[[goal]]
+figure = "die_width_um"
+min    = 323.99
+max    = 324.01
+
+[[goal]]
+figure = "die_height_um"
+min    = 203.03
+max    = 203.05

@@ -41,28 +41,28 @@ puts [format "macro area     %10.1f um2" $macro_area]
 # Outline
 # ----------------------------------------------------------------------------
 # The bounding box is 1.6 W by 1 H and the northeast quarter is cut away, so
-# the core is 0.75 W H. Half sizes snap to 2.16 um (8 rows, 60 M2 tracks).
-set utilisation 0.50
-set grid        2.16
+# the core is 0.75 W H. The outline was sized for 50% utilisation at RTL
+# freeze and is read from its frozen file. A design that has moved far from
+# that utilisation stops here rather than being placed in a stale outline.
+set utilisation_min 0.48
+set utilisation_max 0.52
 set outline_file [file join [file dirname [info script]] .. outline.tcl]
-if {[file exists $outline_file]} {
-  source $outline_file
-  puts "outline        frozen in [file normalize $outline_file]"
-} else {
-  set core_target   [expr {($cell_area + $macro_area) / $utilisation}]
-  set outline_height [expr {sqrt($core_target / 0.75 / 1.6)}]
-  set outline_width  [expr {1.6 * $outline_height}]
-  set outline_width  [expr {2 * $grid * round($outline_width / 2 / $grid)}]
-  set outline_height [expr {2 * $grid * round($outline_height / 2 / $grid)}]
+if {![file exists $outline_file]} {
+  error "no frozen outline at [file normalize $outline_file]"
 }
+source $outline_file
+puts "outline        frozen in [file normalize $outline_file]"
 set width  $outline_width
 set height $outline_height
 set half_x [expr {$width / 2}]
 set half_y [expr {$height / 2}]
 set core_area [expr {0.75 * $width * $height}]
 puts [format "outline        W %.2f um, H %.2f um, south arm %.2f um" $width $height $half_y]
-puts [format "core area      %10.1f um2, utilisation %.3f" $core_area \
-  [expr {($cell_area + $macro_area) / $core_area}]]
+set utilisation [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "core area      %10.1f um2, utilisation %.3f" $core_area $utilisation]
+if {$utilisation < $utilisation_min || $utilisation > $utilisation_max} {
+  error [format "starting utilisation %.3f is outside %.2f to %.2f" $utilisation $utilisation_min $utilisation_max]
+}
 
 # Core inside the outline
 # A rail on the outline has no via to the straps, or no rail at all. Run
@@ -111,6 +111,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ----------------------------------------------------------------------------
 # Every macro lies on the row grid and the M4 track grid (2.16 um in y) and
 # on the site grid in x. Pins face east in MY and west in R0.
+set grid        2.16
 set site_width  0.054
 set ram_width   16.72
 set ram_height  84.0

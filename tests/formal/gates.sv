@@ -35,6 +35,7 @@ module axis_out_equal (
     .acc_data      (acc_data),
     .acc_last      (acc_last),
     .out_empty     (empty_current),
+    .image_sent    (),
     .m_axis_tdata  (data_current),
     .m_axis_tvalid (valid_current),
     .m_axis_tready (m_axis_tready),
@@ -116,9 +117,12 @@ module axis_in_equal (
   logic       drop_current;
   logic       drop_previous;
 
+  // The reset pin is held high, so that the ready follows release 1.2, which
+  // did not read the pin. The bench covers the ready at a reset's first edge.
   axis_in current (
     .clk           (clk),
     .rst           (rst),
+    .rst_n         (1'b1),
     .test_mode     (1'b0),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
