@@ -61,9 +61,9 @@
       "+test=core_reset",
       "+test=lite_reset",
       "+test=both_reset +seed=1",
-      "+test=both_reset +seed=2",
       "+test=reset_sweep",
-      "+test=integration"
+      "+test=integration",
+      "+test=port_edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -28,8 +28,10 @@ Run names are those of the testbench (``+test=NAME``) and of the flow.
      - The southeast row stays upright only when the arm is at least 88 um
        high; otherwise the macros are placed upright in the full-height west
        half (see R3).
-     - floorplan stage at the measured outline; floorplan check in CI
-       (macros inside the L, orientation, halos)
+     - floorplan stage at the frozen outline, whose south arm of 101.52 um
+       takes the southeast row, so the west-half fallback is not exercised;
+       floorplan check in CI and on the final database (each macro in its
+       planned quarter against its edge, R0 or MY, on the placement grid)
    * - B2
      - One lane needs about 29,200 cycles a sample, over the 19,500 limit;
        the three-lane figure was also low.
@@ -44,7 +46,9 @@ Run names are those of the testbench (``+test=NAME``) and of the flow.
      - moderate
      - An antenna is accepted when the gridder takes it from the beat
        register; the grid write is issued 5 cycles later.
-     - gridder pipeline assertion on every antenna; run ``grid_collide``
+     - gridder assertion that a grid read and a grid write never meet in
+       one cycle; run ``collisions``; every output beat compared with the
+       model in every run. Nothing checks the 5-cycle bound itself.
    * - B4
      - With the screen on port A only, two lanes store two pixels a cycle and
        cannot fill a ``u_sum`` word.
@@ -58,8 +62,12 @@ Run names are those of the testbench (``+test=NAME``) and of the flow.
      - TLAST must come with beat 63, else the sample is dropped, beats up to
        the next TLAST are discarded, the grids are cleared and
        ``DROP_COUNT`` counts it.
-     - run ``malformed`` (TLAST early, late, core reset in mid-sample, each
-       followed by a checked sample)
+     - run ``malformed`` (TLAST early on beats 20 and 0, late by 1 and 5
+       beats, core reset after 30 beats, each followed by a checked
+       sample); run ``port_edges`` (core resets at five edges around the
+       one where the beat register empties, with the source not reset: a
+       beat 0 held through the reset is imaged, and the rest of a sample
+       whose beat 0 was lost is dropped)
    * - E2
      - A screen write waiting on the engine when ``rst_n`` falls never gets
        its response; an AXI4-Lite reset during the wait gives a response for
@@ -69,14 +77,21 @@ Run names are those of the testbench (``+test=NAME``) and of the flow.
        reset or its clear; either reset clears the core side of
        ``cfg_port``; a completion is taken only while an access is
        outstanding; ``rst_n`` lasts at least 4 cycles.
-     - runs ``reset_cdc``, ``core_reset``, ``lite_reset``
+     - run ``reset_sweep`` (core and AXI4-Lite resets at 18 offsets around
+       a table write and a screen read, with the engine idle); run
+       ``core_reset`` (table write and read during ``rst_n`` end with
+       SLVERR); run ``lite_reset`` (table write in flight at the reset).
+       No run makes the failing case, a screen write waiting on the engine
+       when ``rst_n`` falls.
    * - E3
      - An AXI4-Lite reset at sample 60 of 100 returns the length to its
        reset value, so the image never ends or ends early.
      - moderate
      - The core copies ``INT_LEN`` at the first sample of each integration;
        0 is taken as 1.
-     - runs ``int_len``, ``lite_reset``
+     - run ``integration`` (lengths 0, 1, 2 and 5, a write in
+       mid-integration); run ``lite_reset`` (reset in sample 2 of 2 and
+       after sample 2 of 3)
    * - E4
      - A valid flip-flop behind a clock gate that is closed in reset keeps a
        random 1, so ``m_axis_tvalid`` rises after reset.
@@ -89,7 +104,10 @@ Run names are those of the testbench (``+test=NAME``) and of the flow.
        second reads the old word and its write erases the first.
      - moderate
      - Forwarding compares the word address and forwards the whole word.
-     - run ``grid_collide`` (same cell, same word, two apart)
+     - run ``collisions`` (same cell, neighbouring cells of one word, one
+       word two apart, alternating layers, disabled entries between, one
+       word address on every layer); the workload table puts the four
+       antennas of each beat in one word
    * - O1
      - An outer-layer column store at four pixels a cycle needs a read and
        a write of ``u_sum`` in one cycle, and 16 output beats in 8 cycles.
@@ -97,7 +115,10 @@ Run names are those of the testbench (``+test=NAME``) and of the flow.
      - A column store runs at one word every two cycles, under the 32-cycle
        load of the next column; the output buffer holds a column's 16
        beats.
-     - workload run over a whole integration; ``cycles_per_sample``
+     - workload run over whole integrations (``cycles_per_sample``); run
+       ``backpressure`` (beats held in the output register across a column
+       store); the bench's check that ``m_axis_tvalid`` falls within every
+       16 beats taken
    * - O2
      - The overlapped row store loses results because the next load writes
        entry 16 before the store reads it.
@@ -118,7 +139,8 @@ Run names are those of the testbench (``+test=NAME``) and of the flow.
      - moderate
      - The voltage is shifted left by 8 before the grid add; a cell
        saturates beyond 18 coherent full-scale antennas.
-     - model self-test; runs ``workload`` and ``saturate``
+     - model self-test (a single full-scale antenna, cell saturation); runs
+       ``workload`` and ``saturation``
    * - R1
      - ``clk`` and ``s_axil_aclk`` enter on separate pins. A ``lite_clk`` to
        ``clk`` path that signs off with 0 ps of hold slack misses by 32 ps if
@@ -137,7 +159,8 @@ Run names are those of the testbench (``+test=NAME``) and of the flow.
      - moderate
      - SLVERR applies only to ``rst_n`` and the clear after it; in the clear
        after a dropped sample, accesses are served normally.
-     - run ``malformed`` with table and screen accesses during the clear
+     - run ``malformed``, with a table write and read in the clear after
+       each early TLAST. No run makes a screen access in that clear.
    * - R3
      - The fallback floorplan turned five macros by 90 degrees against the
        R0/MY rule, and one stack leaves 3 um for all pin channels.
@@ -321,6 +344,38 @@ showed each and the run or check that covers the fix.
      - views-notch; on release 1.0's flow GDS the rule fails on the
        notch's blockage marker (layer 31/0), which the hand-off GDS leaves
        out
+   * - I16
+     - A source not reset with ``rst_n`` keeps beat 0 of the next sample
+       offered, and ``rst_n`` is first seen low at the edge where the beat
+       register empties. ``s_axis_tready`` is high at the second edge, the
+       beat is taken while ``axis_in`` is in reset and lost, and the sample
+       is dropped. The AXI4-Lite readies had the same structure.
+     - serious
+     - The ready registers of ``axis_in`` and ``axil_regs`` also see the
+       reset input, so each port is closed from the second edge of its
+       reset.
+     - run ``port_edges`` (fails on the RTL before the change)
+   * - I17
+     - With the sink stalled in the last column of an image,
+       ``IMAGE_COUNT`` already counted the image, for as long as the stall
+       lasted.
+     - moderate
+     - ``axis_out`` registers the handshake of the beat with TLAST, and the
+       sequencer counts it one cycle later.
+     - run ``port_edges`` (fails on the RTL before the change)
+   * - I18
+     - The floorplan stage sized the outline from the cell area unless a
+       frozen outline file existed, and none was kept. By the sizing rule a
+       design with 207 um2 less cell area (1.8% of the standard cells)
+       rounds to 319.68 um wide, and the checks held only the die's upper
+       bound and its L shape.
+     - moderate
+     - The frozen outline is kept in ``flow/outline.tcl``. The floorplan
+       stage reads it and stops outside 0.48 to 0.52 starting utilisation,
+       and the floorplan check compares the die and core with it and holds
+       the utilisation.
+     - floorplan check and its self-test (a die 4.32 um narrower, a die
+       scaled to 0.9); the sign-off limits on die width and height
 
 4. SRAM clock gates
 ===================

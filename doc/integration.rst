@@ -414,27 +414,31 @@ Note the following points before using the views.
 9. Status and open items
 ========================
 
-The signed-off release is 1.3, commit eafcf9b. ``make signoff`` from a
-clean checkout of that commit (run signoff-o, ``runs/release_1_3.rst``)
-passed every sign-off check but the record, whose power figure moved as
-the release intends. ``runs/signoff.csv`` was recorded again from that
-build (run record-1.3), and ``signoff run --release`` on it is run
-release-1.3. Figures: setup +21.7 ps at SS, hold +9.7 ps at FF, clock slew
-54.0 ps at TT, port skew 29.9 ps at SS, IR drop 0.47%, power 48.6 mW
-(SRAM Liberty power 2.35 mW, standard cells 8.79 mW), DRC and LVS clean,
-and the register-file slack check read +41.0 ps on its read group and
-+57.7 ps on its write group. Nine of the ten own checks passed. The model
-reads the hold check of ``m_axis_tready`` 4.6 ps better than the netlist
-at SS (3.1 ps at TT, 2.4 ps at FF) against the bar of 2 ps, so the chip
-must keep 5 ps of hold margin at that pin (``views_hold_tready``). The
-cause, conditional SDF delays that the model writer dropped, is mended in
-commit 5e05739, whose views of the same database meet the bar, but no
-release carries it yet. The
-standard cells' target of 7.54 mW stays missed and open as
-``power_recovery``.
+Release 1.3 (commit eafcf9b) is not signed off. A release is signed off
+only when one ``make signoff`` run ends SIGNOFF PASS and the own checks
+pass. ``make signoff`` from a clean checkout of that commit (run signoff-o,
+run record "Release 1.3", section 4) ended SIGNOFF FAIL on the record
+alone, whose power figure moved from the recorded 74.637 to 48.633 mW as
+the release intends, and one of the ten own checks failed.
+``runs/signoff.csv`` was recorded again from that build (run record-1.3),
+and ``signoff run --release`` on it ended SIGNOFF PASS (run release-1.3),
+but that run does not stand in for ``make signoff``. Figures of signoff-o:
+setup +21.7 ps at SS, hold +9.7 ps at FF, clock slew 54.0 ps at TT, port
+skew 29.9 ps at SS, IR drop 0.47%, power 48.6 mW (SRAM Liberty power
+2.35 mW, standard cells 8.79 mW), DRC and LVS clean, and the register-file
+slack check read +41.0 ps on its read group and +57.7 ps on its write
+group. The failing own check is ``views-readback``: the model reads the
+hold check of ``m_axis_tready`` 4.6 ps better than the netlist at SS
+(3.1 ps at TT, 2.4 ps at FF) against the bar of 2 ps, so a chip using
+release 1.3's views must keep 5 ps of hold margin at that pin
+(``views_hold_tready``). The cause, conditional SDF delays that the model
+writer dropped, is mended in commit 5e05739, whose views of the same
+database meet the bar, but no release carries it. The standard cells'
+target of 7.54 mW stays missed and open as ``power_recovery``.
 
-Release 1.2 (commit 4ece770, run signoff-m) stays buildable; its views
-have ungated SRAM clocks and 74.6 mW on the workload.
+Release 1.2 (commit 4ece770, run signoff-m) is the signed-off release and
+stays buildable. Its views have ungated SRAM clocks and 74.6 mW on the
+workload.
 
 Points for the chip team that stay:
 

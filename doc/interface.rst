@@ -61,9 +61,11 @@ taken in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both
 high. The register may take the first beat of the next sample while the
 engine still transforms the previous one.
 
-The gridder takes the four antennas of a beat one at a time, one every two
-cycles, while the sequencer is in its grid phase. An antenna is accepted in
-the cycle the gridder takes it. The register empties after the fourth, and
+The gridder takes the four antennas of a beat in byte order, antenna ``4b``
+first, while the sequencer is in its grid phase. It takes an antenna only on
+every second cycle of a fixed cadence, so a beat that comes after a gap can
+wait one cycle for its first antenna. An antenna is accepted in the cycle the
+gridder takes it. The register empties after the fourth, and
 ``s_axis_tready`` rises in the next cycle. With ``s_axis_tvalid`` always
 high a sample is taken in 512 cycles.
 
@@ -80,9 +82,13 @@ beat 63 without TLAST              beat 63 and every later beat up to and includ
 
 A dropped sample does not count in the integration, increments
 ``DROP_COUNT``, and is followed by a clear of the four grids (256 cycles),
-after which the engine takes the next sample. Discarded beats are taken with
-``s_axis_tready`` high and have no other effect. Antennas of a dropped sample
-that were already gridded are removed by the clear.
+after which the engine takes the next sample. When the beats of a sample come
+without gaps and the drop is found on a beat after beat 0, beat 1 of the next
+sample, offered at once, is taken 272 cycles after the beat that shows the
+drop. A drop found during a clear adds one more clear after it. Discarded
+beats are taken with ``s_axis_tready`` high and have no other effect.
+Antennas of a dropped sample that were already gridded are removed by the
+clear.
 
 3. Output stream
 ================
@@ -108,7 +114,6 @@ The integration length ``INT_LEN`` is copied into the core when the row pass
 of the first good sample of an integration begins. A length of 0 is taken as
 1. An image leaves after that many good samples. A write of ``INT_LEN`` or an
 AXI4-Lite reset during an integration takes effect at the next integration.
-A read of ``INT_LEN`` returns the value last written, or the reset value.
 
 5. AXI4-Lite
 ============
@@ -116,17 +121,19 @@ A read of ``INT_LEN`` returns the value last written, or the reset value.
 5.1 Transfers
 -------------
 
-The slave takes one write and one read at a time. A write is taken in the
-cycle in which ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no
-write is in progress: ``s_axil_awready`` and ``s_axil_wready`` rise together
-for that one cycle. ``s_axil_bvalid`` rises one or more cycles later and
-holds until ``s_axil_bready``. A read is taken when ``s_axil_arvalid`` is high
-and no read is in progress, with ``s_axil_arready`` high for one cycle;
-``s_axil_rvalid`` rises one or more cycles later and holds until
+The slave takes one write and one read at a time. A write is in progress
+from the cycle in which it is taken until its B handshake, and a read until
+its R handshake. ``s_axil_awready`` and ``s_axil_wready`` rise together for
+one cycle, the cycle after ``s_axil_awvalid`` and ``s_axil_wvalid`` are seen
+high with no write in progress, and the write is taken in that cycle.
+``s_axil_arready`` rises in the same way for a read, the cycle after
+``s_axil_arvalid`` is seen high with no read in progress. ``s_axil_bvalid``
+holds until ``s_axil_bready``, and ``s_axil_rvalid`` until
 ``s_axil_rready``. Bits [1:0] of an address are ignored. Byte strobes apply
 to every writable location.
 
-A read or write of a register completes two cycles after it is taken. A
+The response of a register access, or of an access to an unmapped address,
+is first valid at the second ``lite_clk`` edge after the one that takes it. A
 table or screen access goes through ``cfg_port`` to the core. It waits for a
 cycle in which the engine does not use that macro. The engine uses the table
 and each screen at most every second cycle, so the access always completes,
@@ -159,9 +166,18 @@ address      name              access  reset       contents
 0x3000-3FFC  ``SCREEN3``       RW      none        layer 3, as ``SCREEN1``
 ===========  ================  ======  ==========  =============================================================
 
+Bits outside the listed fields read 0 and writes to them are ignored, so a
+read of ``INT_LEN`` returns bits [15:0] of the value last written, or the
+reset value.
+
 ``STATUS``, ``SAMPLE_COUNT``, ``DROP_COUNT`` and ``IMAGE_COUNT`` are core
 registers, read directly by the AXI4-Lite side. They read 0 while the core is
-in reset.
+in reset. A good sample counts in ``SAMPLE_COUNT`` at the end of its column
+pass, and the last sample of an integration returns the count to 0, so it
+reads from 0 to one less than the length of the integration in progress. An
+image counts in ``IMAGE_COUNT`` when its beat with TLAST is taken on
+``m_axis``, and the register holds the new count from the ``clk`` edge after
+that handshake.
 
 6. Shared resources
 ===================
@@ -169,29 +185,31 @@ in reset.
 The cases below are those in which two requests meet on one address or
 resource. Each gives its outcome, or states that the order is free.
 
-=============================================  ===================================================================
-case                                           outcome
-=============================================  ===================================================================
-table or screen access while the engine        the access waits for a free cycle of that macro (at most one
-uses that macro                                cycle in two is taken by the engine) and then completes normally
-screen write during a column pass              pixels stored after the write use the new value, pixels stored
-                                               before it the old one; which sample sees it first is free
-table write during gridding                    antennas looked up after the write use the new entry
-table or screen access while ``rst_n`` is      completes at once with SLVERR; a write is dropped and a read
-asserted, or in the clear after it             returns 0
-access outstanding when ``rst_n`` asserts      completes with SLVERR; the write may or may not have been made
-table or screen access in the clear after a    served normally; the table and screens are idle
-dropped sample
-``s_axil_aresetn`` with an access in the core  the access is made completely or not at all, and no response
-                                               is given for it after the reset
-two antennas in the same cell, or in cells     both voltages are added, in acceptance order (forwarding of
-of one grid word, one after the other          the whole word)
-read and write to the core at the same time    the write first
-``INT_LEN`` written during an integration      used from the next integration
-``s_axil_aresetn`` during an integration       ``INT_LEN`` returns to 1 for the next integration; the one in
-                                               progress keeps its length
-``m_axis_tready`` low                          the engine waits at the next column store, nothing is lost
-=============================================  ===================================================================
+==========================================================  ================================================================
+case                                                        outcome
+==========================================================  ================================================================
+table or screen access while the engine uses that macro     the access waits for a free cycle of that macro (at most one
+                                                            cycle in two is taken by the engine) and then completes normally
+screen write during a column pass                           pixels stored after the write use the new value, pixels stored
+                                                            before it the old one; which sample sees it first is free
+table write during gridding                                 an antenna is looked up when the gridder accepts it; antennas
+                                                            accepted after the write's response use the new entry, and
+                                                            antennas accepted before the write is taken the old one
+table or screen access in ``rst_n`` or the clear after it   completes with SLVERR without waiting for the macro, within 5
+                                                            ``lite_clk`` cycles of being taken; a write is dropped and a
+                                                            read returns 0
+access outstanding when ``rst_n`` asserts                   completes with SLVERR; the write may or may not have been made
+table or screen access in the clear after a dropped sample  served normally; the table and screens are idle
+``s_axil_aresetn`` with an access in the core               the access is made completely or not at all, and no response is
+                                                            given for it after the reset
+two antennas in one grid word, one after the other          both voltages are added, in acceptance order (forwarding of the
+                                                            whole word)
+read and write to the core at the same time                 the write first
+``INT_LEN`` written during an integration                   used from the next integration
+``s_axil_aresetn`` during an integration                    ``INT_LEN`` returns to 1 for the next integration; the one in
+                                                            progress keeps its length
+``m_axis_tready`` low                                       the engine waits at the next column store, nothing is lost
+==========================================================  ================================================================
 
 7. Resets
 =========
@@ -201,16 +219,41 @@ read and write to the core at the same time    the write first
 rising edge of their own clock. The first cycle after a reset ends is the
 first rising edge at which the reset input is seen high.
 
-After ``rst_n`` the core clears the grids for 256 cycles and then raises
-``STATUS[0]`` and ``s_axis_tready``. No beat is taken and no table or screen
-access is made before then. The block registers each reset input once, so
-``m_axis_tvalid`` is low from the second rising edge at which ``rst_n`` is
-seen low until the first beat of the next image. A beat can still be taken
-at the first of those edges.
+The block registers each reset input once, and its ready registers also
+see the reset input itself. The table below gives the rising edges at which
+each handshake output is low during a reset, counted among the edges at
+which that reset input is seen low.
 
-After ``s_axil_aresetn`` the AXI4-Lite ready and valid outputs are low from
-the second rising edge at which the reset is seen low, and a transfer is
-taken from the first cycle after it ends.
+==========================================================  ======================  ================================
+output                                                      low at                  until
+==========================================================  ======================  ================================
+``s_axis_tready``                                           second and later        the end of the clear after
+                                                            edges of ``rst_n``      ``rst_n``
+``m_axis_tvalid``                                           third and later edges   the first beat of the next image
+                                                            of ``rst_n``
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``   second and later        a transfer offered after the
+                                                            edges of                reset
+                                                            ``s_axil_aresetn``
+``s_axil_bvalid``, ``s_axil_rvalid``                        third and later edges   the response to a transfer
+                                                            of ``s_axil_aresetn``   taken after the reset
+==========================================================  ======================  ================================
+
+An output beat, or a B or R response, can therefore still be taken at the
+first two edges of a reset, and an input beat or an AXI4-Lite transfer at
+the first.
+
+A beat taken on ``s_axis`` at the first edge of ``rst_n`` is lost. A source
+that is not reset with ``rst_n`` continues with the rest of its sample,
+which is dropped as malformed (section 2). An image cut by ``rst_n`` ends
+without TLAST, and the next image follows on the stream.
+
+After ``rst_n`` the core clears the grids for 256 cycles. ``STATUS[0]``
+rises 257 cycles after the first cycle after the reset ends, and
+``s_axis_tready`` is first high one cycle later, 258 cycles after it. No
+table or screen access is made before ``STATUS[0]`` rises.
+
+After ``s_axil_aresetn`` the AXI4-Lite readies can first be high at the third
+rising edge at which the reset input is seen high.
 
 Until the first reset of each domain has reached its registers, after two
 rising edges of its clock, the block's outputs are undefined and no

@@ -309,8 +309,7 @@ cycles and the 6-cycle depth. At two lanes a column store uses both lanes,
 so the 32 column loads go into the cycles between store results, and a
 column transform takes 85 cycles in place of 80.
 
-The budget below is for two lanes and is the one measured by the workload
-run of the testbench (``FIGURE cycles_per_sample``).
+The budget below is for two lanes.
 
 =====================  =====  ===========  =======
 phase                  count  cycles each  cycles
@@ -322,11 +321,26 @@ last store and phases                      42
 total                                      18,602
 =====================  =====  ===========  =======
 
-The limit is 19,500 cycles a sample. At three lanes, with 7-cycle stages and
-the column loads on lane 2, which stores never use, a sample takes 16,299
-cycles in the sequencer's own unit test. With the output stalled, the
-engine waits at each column store of layer 3 of the last sample, and the
-sample takes longer by the stall.
+The limit is 19,500 cycles a sample. At three lanes the stages take 7 cycles
+and the column loads go through lane 2, which stores never use. The table
+below gives the measured figures beside the budget. At the ports a sample is
+measured as the longest interval between the first beats of two samples
+taken on ``s_axis``.
+
+======  ==========  ==========  ===================================================
+lanes   budget      measured    measured by
+======  ==========  ==========  ===================================================
+2       18,602      18,604      workload run of the testbench at the ports
+                                (``FIGURE cycles_per_sample``), the sign-off figure
+                                ``bench_cycles_per_sample`` of run function-14
+3                   16,300      workload run of the testbench at the ports, built
+                                with ``LANES`` = 3 (run lanes3-bench)
+3                   16,299      a unit test of the sequencer alone, which the
+                                repository does not keep and which was not run again
+======  ==========  ==========  ===================================================
+
+With the output stalled, the engine waits at each column store of layer 3
+of the last sample, and the sample takes longer by the stall.
 
 7. Clocks, resets and modes
 ===========================
@@ -338,9 +352,13 @@ timed; the block has no synchronizer. The core side samples the AXI4-Lite
 side only from ``lite_clk`` flip-flops, and the reverse.
 
 Both resets are active low and synchronous to their own clock. Each is
-registered once at the port and then distributed. ``rst_n`` must be held for
-at least 4 ``clk`` cycles and ``s_axil_aresetn`` for at least 2 ``lite_clk``
-cycles, so that each domain sees the other's reset. No flip-flop has an
+registered once at the port and then distributed. The ready registers of
+``axis_in`` and ``axil_regs`` also see the reset input itself, since the
+registered reset reaches them one edge later and their ports would
+otherwise stay open at the second edge of a reset (interface description,
+section 7). ``rst_n`` must be held for at least 4 ``clk`` cycles and
+``s_axil_aresetn`` for at least 2 ``lite_clk`` cycles, so that each domain
+sees the other's reset. No flip-flop has an
 asynchronous reset. Every clock gate of a register is held open while its
 domain's reset is asserted, so that the synchronous reset reaches gated
 registers. The SRAM gates are the exception: the macros have no reset, and
@@ -452,7 +470,8 @@ chain to ``scan_chains.tsv`` in the flow's build folder.
 ===================
 
 All units use the registered resets of their own domain (``core_rst`` or
-``lite_rst``, active high) and ``test_mode`` for their clock gates. Signals
+``lite_rst``, active high) and ``test_mode`` for their clock gates, and the
+ready registers named in section 7 also see the reset input. Signals
 named ``*_q`` in the tables below are flip-flop outputs of the driving unit.
 Lane ports are given for lane ``n``; the register-file ports of lane ``n``
 are read ports and write ports ``2n`` (A) and ``2n + 1`` (B).
@@ -531,6 +550,7 @@ signal                     bits         meaning
 ``drop_count``             16           sequencer
 ``image_count``            16           sequencer
 ``out_empty``              1            axis_out to sequencer: the output buffer is empty
+``image_sent``             1            axis_out to sequencer, one cycle: the beat with TLAST was taken
 ``acc_push``               1            image_acc to axis_out, with ``acc_data`` (64) and ``acc_last``
 =========================  ===========  ==========================================================
 
@@ -576,14 +596,21 @@ The figures are those of the placement run place-d in the run records.
 With them, H = sqrt(24,483 / 0.60) = 202.0 um and W = 1.6 H = 323.2 um, and
 rounding the halves up to 2.16 um gives 101.52 and 162.00 um.
 
-The outline is frozen with the RTL at commit 4647137. The table gives the
-frozen figures.
+The outline was frozen at RTL freeze with the figures above. Its width and
+height are held in ``flow/outline.tcl``, which the floorplan stage reads,
+and the stage stops when the starting utilisation lies outside 0.48 to
+0.52. The floorplan check (``scripts/check_floorplan.py``), run in CI and on
+the final database, compares the die and the core with the frozen L within
+0.01 um and holds the utilisation between 0.48 and 0.56. The sign-off limits
+hold the die width (323.99 to 324.01 um), the die height (203.03 to
+203.05 um) and the die area of the bounding box (65,784 to 65,785 um2). The
+table gives the frozen figures.
 
 =======================  ======================
 item                     value
 =======================  ======================
 bounding box             324.00 x 203.04 um
-bounding box area        65,785 um2
+bounding box area        65,784.96 um2
 notch                    162.00 x 101.52 um
 die (the L)              49,339 um2
 =======================  ======================

@@ -27,17 +27,40 @@ run                         contents                                            
                             strobes, DECERR, register reads
 ``backpressure +seed=3``    random and held ``m_axis_tready``, beats held in the        1.0 s
                             output register across a column store
-``malformed``               TLAST early and late, core reset in mid-sample, accesses    0.7 s
-                            in the clear after a drop
+``malformed``               TLAST early and late, core reset in mid-sample, a table     0.7 s
+                            access in the clear after a drop
 ``saturation``              grid cells and butterflies, both signs                      0.5 s
 ``core_reset``              ``rst_n`` alone in mid-traffic at 4 cycles, access in the   0.5 s
                             first cycle after it
 ``lite_reset``              ``s_axil_aresetn`` alone at 2 cycles, ``INT_LEN`` back to   0.5 s
                             1
-``both_reset +seed=1, 2``   both resets at their minimum lengths from a random state    1.1 s
+``both_reset +seed=1``      both resets at their minimum lengths from a random state    1.1 s
 ``reset_sweep``             a reset in every cycle of a table and a screen transfer     0.4 s
 ``integration``             lengths 0, 1 and 2, ``INT_LEN`` written mid-integration     1.0 s
+``port_edges``              ``rst_n`` first seen low at the edge where the beat         2.0 s
+                            register empties, and at the four edges around it, with
+                            beat 0 of the next sample kept offered; ``IMAGE_COUNT``
+                            read while the sink holds 16, a random number and 1 beats
+                            of the last column
 ==========================  ==========================================================  ======
+
+The bench takes at most twelve runs, so ``both_reset +seed=2``, a second
+random start, runs as an extra bench of the sign-off configuration. It
+counts for coverage and mutants, but not for the bench, gate-level or
+release checks.
+
+``port_edges`` fails on the RTL before the two port mends, each on its own.
+With the ready of ``axis_in`` loaded regardless of ``rst_n``, beat 0 of the
+next sample is taken at the second edge of the reset and lost, and the
+sample is dropped (``DROP_COUNT`` reads 1 where 0 is expected, then the
+output stream stops). With ``IMAGE_COUNT`` counted at the end of the last
+column pass, each of the three reads with the sink held returns the new
+count. These runs used a Verilator build of the bench outside the sign-off
+(run port-edges in the run records). The bench cannot observe
+``s_axis_tready`` at the second edge of a reset, since its handshake checks
+start at the third, and no run holds an AXI4-Lite valid high through the
+first edges of ``s_axil_aresetn``, so the AXI4-Lite readies' reset term is
+not exercised by any run.
 
 The sequencer asserts the two schedule hazards on every register-file access:
 no butterfly reads an entry earlier than 6 cycles after the issue that writes
@@ -71,11 +94,11 @@ the datasheet requires every accumulator to saturate.
 3. Mutants
 ==========
 
-The sign-off mutant run on the RTL of release 1.3 (commit bff840e) catches
-27 of 30 mutants over all modules and 18 of 20 in control logic (bars 26
-and 14), with 99.3% of lines and 97.5% of branches covered. The RTL change
-of that release drew the mutants again, so mutants 93 and 104 of the
-earlier draw are now 92 and 103, and mutant 1 is new. The five survivors
+The sign-off mutant run on the RTL of release 1.4 (run function-14)
+catches 27 of 30 mutants over all modules and 18 of 20 in control logic
+(bars 26 and 14), with 99.3% of lines and 97.5% of branches covered. The
+survivors are those of release 1.3's draw, with the register file's reset
+copy numbered 104 in place of 103. The five survivors
 are proved equivalent to the original design with SymbiYosys and the ABC
 PDR engine (``make mutant-proofs``), one of them within the reachable range
 of section 2. The table below lists them.
@@ -93,7 +116,7 @@ number  mutant                                         result
         layer-3 sum, stuck at 0                        bit is 0 whenever the partial stage loads it
 92      the sequencer's ``step_q`` loses its reset     equivalent, since an unknown ``step_q`` after
                                                        reset reaches no value that a unit reads
-103     the register file's reset copy stuck at 0      equivalent, since an unknown reset reaches no
+104     the register file's reset copy stuck at 0      equivalent, since an unknown reset reaches no
                                                        value that a unit reads
 ======  =============================================  ===================================================
 
@@ -143,7 +166,7 @@ mutant 1 is two-valued,
 so the kit's SRAM model, which clears its contents when clocked with an
 unknown address, is not covered before both resets.
 
-Mutants 92 and 103 each remove a reset. Their proofs give the register an
+Mutants 92 and 104 each remove a reset. Their proofs give the register an
 unknown value wherever the original and the mutant differ and show, by
 x-propagation, that no unknown value reaches a value that a unit reads. A
 value that stays known is the same in both designs. The units are proved one
@@ -191,7 +214,7 @@ A run at 4 jobs took 12 min 44 s on the RTL of release 1.3, 763 s of it
 for the sequencer proof. A
 time-out, an undecided proof or a self-test that passes fails the run. Scan
 mode and the behaviour before the first reset were not compared, and the way
-the unit results combine for mutants 92 and 103 is argued above rather than
+the unit results combine for mutants 92 and 104 is argued above rather than
 checked by a tool.
 
 4. Own checks

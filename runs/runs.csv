@@ -123,3 +123,6 @@ signoff-o,eafcf9b,full make signoff from a clean checkout (release 1.3),2,,12501
 record-1.3,eafcf9b (build of signoff-o),signoff run --record on the build of signoff-o,2,,12501,+21.7,0,+9.7,0,drc passes,,SIGNOFF PASS: 28 passed; 13 figures written to runs/signoff.csv (power_mw 48.633; setup 0.021737 ns; hold 0.009656 ns)
 release-1.3,eafcf9b (build of signoff-o; runs/signoff.csv of record-1.3),signoff run --release on the build of signoff-o,2,,12501,+21.7,0,+9.7,0,drc passes,,SIGNOFF PASS: 29 passed; record 15 of 15 compared with runs/signoff.csv; not applicable frozen antenna rebuilt levels faults; 1157 s
 model-d,5e05739 on signoff-o's final.odb,views stage and read-back,2,,,,,,,,,59230 plain delays widened (up to 31.94 ps before derating); 444 checks within the bar at SS TT FF with m_axis_tready hold +0.2 ps (release 1.3's views +4.6 at SS +3.1 at TT +2.4 at FF; cause one OA211x2 whose fastest state the SDF reader could not match); planted short hold arcs caught; views-range not run in this probe
+function-14,93ebd7f with the port_edges case,signoff run --only lock design bench coverage mutants,2,,,,,,,,,SIGNOFF PARTIAL with 5 passed and none failed: bench 16 of 16 with 12 runs; 18604 cycles a sample; lines 99.3% and branches 97.5%; mutants 27 of 30 and 18 of 20 caught; survivors 0 1 8 92 104 (release 1.3's draw with the register file's reset copy renumbered from 103); 347 s at 6 jobs
+port-edges,93ebd7f and two older RTL copies,Verilator build of the bench outside the sign-off with run port_edges,2,,,,,,,,,BENCH PASS on 93ebd7f; RTL before the mends fails at the reset-edge trial (DROP_COUNT 1 where 0 expected and the output stream stops at beat 2048); 93ebd7f with IMAGE_COUNT counted at the end of the last column pass fails the three reads with the sink held (count 1 2 3 read as 2 3 4)
+lanes3-bench,93ebd7f with LANES 3 as the top's default,Verilator build of the bench outside the sign-off,3,,,,,,,,,FIGURE cycles_per_sample 16300 from the workload run; port_edges collisions backpressure malformed saturation lite_reset both_reset reset_sweep integration pass; axil and core_reset fail only where they read the lane count from PARAM (3 against the case's 2)

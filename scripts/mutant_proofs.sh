@@ -14,8 +14,8 @@ LIMIT=${LIMIT:-1800}
 # file, task and expected sby status, longest first
 RUNS="
 mutant_92   sequencer           PASS
-mutant_103  order               PASS
-mutant_103  order_selftest      FAIL
+mutant_104  order               PASS
+mutant_104  order_selftest      FAIL
 mutant_92   sequencer_selftest  FAIL
 mutant_1    proof               PASS
 mutant_1    selftest            FAIL
@@ -27,8 +27,8 @@ units       lane                PASS
 units       lane_selftest       FAIL
 units       image               PASS
 units       image_selftest      FAIL
-mutant_103  regfile             PASS
-mutant_103  regfile_selftest    FAIL
+mutant_104  regfile             PASS
+mutant_104  regfile_selftest    FAIL
 "
 
 for tool in yosys sby yosys-abc; do

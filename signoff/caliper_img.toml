@@ -36,6 +36,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are swapped in and stitched after placement; functional mode holds the scan enable and test mode low"
 
+# The bench takes twelve runs. The second random start of both_reset runs
+# here, where it counts for coverage and mutants but not for the bench or
+# gate-level checks.
+[[extra_bench]]
+top      = "caliper_img_tb"
+files    = ["tb/caliper_img_tb.sv"]
+plusargs = ["+test=both_reset +seed=2"]
+
 [power]
 mode     = "func"
 workload = "test=workload"

@@ -822,15 +822,88 @@ def integration():
 
 
 # -----------------------------------------------------------------------------
+# Port edges: a core reset at the edge that empties the beat register, and
+# IMAGE_COUNT with the last column held
+# -----------------------------------------------------------------------------
+def reset_at_empty(case):
+    # Sample N ends at edge T, and the gridder takes antenna 255 at T + 7,
+    # the edge that loads s_axis_tready for beat 0 of sample N + 1. Shift 0
+    # makes T + 7 the first edge at which rst_n is seen low, so beat 0 must
+    # stay offered until the clear has ended. With shift 1 beat 0 is taken
+    # at the first low edge and lost, and with shift 2 it is in the register
+    # when the reset acts. Both drop sample N + 1 for its early TLAST.
+    for number, shift in enumerate((-2, -1, 1, 2, 0)):
+        case.step(number)
+        case.wait_ready()
+        case.queue(sample_beats(case.voltages()), keep=False)
+        sample_end = len(case.inputs)
+        beats = sample_beats(case.voltages())
+        case.inputs += beats
+        case.op(OP_SEND, arg=len(case.inputs))
+
+        # The wait ends at T + 1, and rst_n is seen low one edge after the count
+        case.op(OP_WAIT_IN, arg=sample_end)
+        case.clk(5 + shift)
+        case.op(OP_RST_CORE, F_NOWAIT, arg=4)
+        case.model.core_reset()
+
+        for tdata, tlast in beats[1:] if shift > 0 else beats:
+            case.outputs += sum(case.model.beat(tdata, tlast), [])
+        case.op(OP_WAIT_IN, arg=len(case.inputs))
+        case.clk(40)
+        case.read(DROP_COUNT)
+        case.wait_out()
+        case.check_counters()
+
+        # Recovery after a drop
+        if case.model.drop_count:
+            case.sample()
+            case.wait_out()
+            case.check_counters()
+
+
+def count_with_sink_held(case):
+    # The model counts an image at its last input beat, so the reads taken
+    # while the sink holds the last column expect the count from before it.
+    for left in (16, case.rng.randrange(2, 16), 1):
+        count = case.model.image_count
+        held = len(case.outputs) + 512 - left
+        case.op(OP_OUT_HOLD, arg=held)
+        case.sample()
+        case.op(OP_WAIT_OUT, arg=held)
+
+        # Column pass ended, TLAST beat untaken
+        case.clk(3000)
+        case.read(STATUS, 0, mask=2)
+        case.read(IMAGE_COUNT, count)
+        case.op(OP_OUT_HOLD, arg=NO_LIMIT)
+        case.wait_out()
+        case.read(IMAGE_COUNT)
+    case.check_counters()
+
+
+def port_edges():
+    case = Case("port_edges")
+    case.preamble()
+    reset_at_empty(case)
+    count_with_sink_held(case)
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 CASES = [workload, collisions, axil, backpressure, malformed, saturation,
-         core_reset, lite_reset, both_reset, reset_sweep, integration]
+         core_reset, lite_reset, both_reset, reset_sweep, integration, port_edges]
 
 PLUSARGS = {
     "backpressure": ["+test=backpressure +seed=3"],
-    "both_reset":   ["+test=both_reset +seed=1", "+test=both_reset +seed=2"],
+    "both_reset":   ["+test=both_reset +seed=1"],
 }
+
+# The bench takes twelve runs, so the second random start of both_reset runs
+# as an extra bench, which counts for coverage and mutants only.
+EXTRA_PLUSARGS = ["+test=both_reset +seed=2"]
 
 
 def main():
@@ -845,6 +918,9 @@ def main():
         entries += PLUSARGS.get(case.name, ["+test=" + case.name])
     print("plusargs:")
     for entry in entries:
+        print("  " + entry)
+    print("extra bench plusargs:")
+    for entry in EXTRA_PLUSARGS:
         print("  " + entry)
 
 

@@ -16,15 +16,19 @@ picture`).
 
 ## Status
 
-**The signed-off release is 1.3, commit eafcf9b.** `make signoff` from a
-clean checkout (run signoff-o, `runs/release_1_3.rst`) passed every
-sign-off check except the record, whose power figure moved from 74.6 to
-48.6 mW as the release intends; `runs/signoff.csv` was then recorded again
-from that build (run record-1.3), and `signoff run --release` on the same
-build ended SIGNOFF PASS (run release-1.3). One of the ten own checks
+**Release 1.3, commit eafcf9b, is not signed off.** A release is signed
+off only when one `make signoff` run ends SIGNOFF PASS and the own checks
+pass. Release 1.3's `make signoff` from a clean checkout (run signoff-o,
+run record "Release 1.3", section 4) ended SIGNOFF FAIL on the record,
+whose power figure moved from 74.637 to 48.633 mW as the release intends,
+with the other 28 checks passed. `runs/signoff.csv` was then recorded
+again from that build (run record-1.3), and `signoff run --release` on the
+same build ended SIGNOFF PASS (run release-1.3), but that run does not
+stand in for `make signoff`. One of the ten own checks, `views-readback`,
 fails: the timing model reads the hold check of `m_axis_tready` 4.6 ps
 better than the netlist at SS against a bar of 2 ps (`views_hold_tready`
-in `signoff/pending`; mended after the release, see Open).
+in `signoff/pending`; mended in the model writer after the release, see
+Open). The signed-off release is 1.2 (commit 4ece770, run signoff-m).
 
 Release 1.3 gates each SRAM's clock on its chip enable, which takes the
 block's workload power from 74.6 to 48.6 mW, and its timing models follow
@@ -39,7 +43,7 @@ Run names refer to `runs/runs.csv`.
 
 | target | limit | release 1.2 (signoff-m) | release 1.3 (signoff-o) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS with the new record (release-1.3); 28 passed and the record's power moved in signoff-o |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL on the record (power 48.633 against 74.637 mW), 28 passed; not signed off |
 | setup at SS, core clock 1.0 GHz | slack >= 0 (+5 ps asked of 1.3) | +7.2 ps | +21.7 ps |
 | hold, every corner | slack >= 0 (+5 ps asked of 1.3) | +6.9 ps at FF | +9.7 ps at FF |
 | block power, workload at TT | 50.0 mW | 74.6 mW | 48.6 mW (SRAM Liberty 2.35 mW, standard cells 8.79 mW), an estimate on the SRAMs' abstract views |
