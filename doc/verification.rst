@@ -210,8 +210,8 @@ lane           read data unknown at an issue                    step 6
 block          writes on port 3 not counted                     step 912
 =============  ===============================================  ==============
 
-A run at 4 jobs took 12 min 44 s on the RTL of release 1.3, 763 s of it
-for the sequencer proof. A
+A run at 4 jobs took 24 min 42 s on the RTL of release 1.4, beside a
+layout run (run proofs-14), 1,481 s of it for the sequencer proof. A
 time-out, an undecided proof or a self-test that passes fails the run. Scan
 mode and the behaviour before the first reset were not compared, and the way
 the unit results combine for mutants 92 and 104 is argued above rather than
@@ -228,14 +228,16 @@ check                      what it holds                                       s
 =========================  ==================================================  ==========================================
 ``make fourstate``         no control output unknown after both resets at      ``+no_reset`` (resets never asserted):
                            their minimum lengths, Icarus, synthesized netlist  398 unknown cycles, FOURSTATE FAIL
-``check_floorplan.py``     L outline with the core one row inside it, notch    ``--selftest``: a macro turned R90, a cell
-                           empty, pins on the west and south edges, macro      in the notch, a pin on the east edge,
-                           rows and orientations, layers,
-                           fence against 12% of the core, every fence member   every RVT cell swapped to SLVT, a cell
-                           inside the fence and no other movable cell in it,   that is not a fence member moved into the
-                           SLVT share against 35% of cells, eight chains from  fence, and on a stitched database a chain
-                           ``scan_in`` to ``scan_out`` with one clock each     cut and a core flop fed from a lite_clk
-                           and every scan flip-flop in one chain               flop, each caught
+``check_floorplan.py``     L outline with the core one row inside it, die and  ``--selftest``: a macro turned R90, a cell
+                           core on the frozen outline within 0.01 um,          in the notch, a pin on the east edge,
+                           utilisation from 0.48 to 0.56, notch empty, pins    every RVT cell swapped to SLVT, a cell
+                           on the west and south edges, macro rows and         that is not a fence member moved into the
+                           orientations, layers, fence against 12% of the      fence, and on a stitched database a chain
+                           core, every fence member inside the fence and no    cut and a core flop fed from a lite_clk
+                           other movable cell in it, SLVT share against 35%    flop, then a die and core 4.32 um narrower
+                           of cells, eight chains from ``scan_in`` to          and a die and core scaled to 0.9 each way,
+                           ``scan_out`` with one clock each and every scan     each caught (run early-14)
+                           flip-flop in one chain
 ``scan_shift.py``          a pseudo-random pattern shifted through every       ``--selftest``: two neighbours of chain 1
                            chain in Icarus on the netlist, each flop's state   swapped in the chain list (2 flops wrong),
                            against its listed chain and position, and          and one SI tied low in a netlist copy

@@ -126,3 +126,5 @@ model-d,5e05739 on signoff-o's final.odb,views stage and read-back,2,,,,,,,,,592
 function-14,93ebd7f with the port_edges case,signoff run --only lock design bench coverage mutants,2,,,,,,,,,SIGNOFF PARTIAL with 5 passed and none failed: bench 16 of 16 with 12 runs; 18604 cycles a sample; lines 99.3% and branches 97.5%; mutants 27 of 30 and 18 of 20 caught; survivors 0 1 8 92 104 (release 1.3's draw with the register file's reset copy renumbered from 103); 347 s at 6 jobs
 port-edges,93ebd7f and two older RTL copies,Verilator build of the bench outside the sign-off with run port_edges,2,,,,,,,,,BENCH PASS on 93ebd7f; RTL before the mends fails at the reset-edge trial (DROP_COUNT 1 where 0 expected and the output stream stops at beat 2048); 93ebd7f with IMAGE_COUNT counted at the end of the last column pass fails the three reads with the sink held (count 1 2 3 read as 2 3 4)
 lanes3-bench,93ebd7f with LANES 3 as the top's default,Verilator build of the bench outside the sign-off,3,,,,,,,,,FIGURE cycles_per_sample 16300 from the workload run; port_edges collisions backpressure malformed saturation lite_reset both_reset reset_sweep integration pass; axil and core_reset fail only where they read the lane count from PARAM (3 against the case's 2)
+proofs-14,93ebd7f,make mutant-proofs and make gate-proofs,2,,,,,,,,,MUTANT PROOFS PASS: every proof passes and every self-test fails with a counterexample (sequencer 1481 s; 24 min 42 s at 4 jobs beside the flow); gate proofs passed with the reset pin of axis_in held high (axis_in and axis_out equal to release 1.2; both self-tests fail)
+early-14,93ebd7f (7_stitched.odb of signoff-p),signoff run --early and the floorplan check's self-test on the stitched database,2,97838,,,,,,,0.507,SIGNOFF PARTIAL with 5 passed and none failed (29000 timed endpoints; 4 exceptions); floorplan check passes with die and core on the frozen 324.00 x 203.04 um L; self-test catches every planted fault including a die and core 4.32 um narrower (size) and scaled to 0.9 (util); 0.6% SLVT; four-state check of the synthesized netlist passes
