@@ -15,7 +15,11 @@ its views come from the final database of that run, a clean checkout of
 the release 1.2 commit. Release 1.3, which gates the SRAM clocks and
 widens the timing models' range, is not signed off yet (section 9), and
 the figures of this chapter are release 1.2's unless a paragraph names
-release 1.3.
+release 1.3. Release 1.4 closes ``s_axis_tready`` and the AXI4-Lite
+readies from the second edge of their reset and counts ``IMAGE_COUNT``
+when the beat with TLAST is taken (interface description, sections 5.2
+and 7). It has no layout yet, so no view of this chapter has that
+behaviour.
 
 The table below gives the outline as the chip sees it. Coordinates in this
 chapter are in um from the block's southwest corner.
@@ -435,6 +439,12 @@ release 1.3's views must keep 5 ps of hold margin at that pin
 writer dropped, is mended in commit 5e05739, whose views of the same
 database meet the bar, but no release carries it. The standard cells'
 target of 7.54 mW stays missed and open as ``power_recovery``.
+
+Release 1.4 (commit ae32656) mends the two port faults of section 1 and
+holds the frozen outline in the flow. Its function checks pass (run
+function-14), but its ``make signoff`` (run signoff-p) was stopped in the
+first ECO round after detailed routing, so it has no routed database,
+views or sign-off figures (``layout_1_4``).
 
 Release 1.2 (commit 4ece770, run signoff-m) is the signed-off release and
 stays buildable. Its views have ungated SRAM clocks and 74.6 mW on the

@@ -16,30 +16,44 @@ picture`).
 
 ## Status
 
-**Release 1.3, commit eafcf9b, is not signed off.** A release is signed
-off only when one `make signoff` run ends SIGNOFF PASS and the own checks
-pass. Release 1.3's `make signoff` from a clean checkout (run signoff-o,
-run record "Release 1.3", section 4) ended SIGNOFF FAIL on the record,
-whose power figure moved from 74.637 to 48.633 mW as the release intends,
-with the other 28 checks passed. `runs/signoff.csv` was then recorded
-again from that build (run record-1.3), and `signoff run --release` on the
-same build ended SIGNOFF PASS (run release-1.3), but that run does not
-stand in for `make signoff`. One of the ten own checks, `views-readback`,
-fails: the timing model reads the hold check of `m_axis_tready` 4.6 ps
-better than the netlist at SS against a bar of 2 ps (`views_hold_tready`
-in `signoff/pending`; mended in the model writer after the release, see
-Open). The signed-off release is 1.2 (commit 4ece770, run signoff-m).
+**No release after 1.2 is signed off.** A release is signed off only when
+one `make signoff` run ends SIGNOFF PASS and the own checks pass.
 
-Release 1.3 gates each SRAM's clock on its chip enable, which takes the
-block's workload power from 74.6 to 48.6 mW, and its timing models follow
-input slew and output load over the range that their pins state. Release
-1.2 (commit 4ece770, run signoff-m) stays buildable from its commit. The
-records of the earlier releases are `runs/release_1_0.rst` to
-`runs/release_1_2.rst`.
+Release 1.4 (commit ae32656, RTL of 93ebd7f) closes `s_axis_tready` and
+the AXI4-Lite readies from the second edge of their reset, counts
+`IMAGE_COUNT` when the beat with TLAST is taken, and holds the outline at
+its frozen 324.00 x 203.04 um (`flow/outline.tcl`). Its function checks
+pass (run function-14, bench run `port_edges` for the two mends), but its
+`make signoff` (run signoff-p, `runs/release_1_4.rst`) was stopped in the
+first ECO round, after detailed routing had reached 0 violations, so no
+routed database, GDS, views or sign-off figures of release 1.4 exist
+(`layout_1_4` in `signoff/pending`). The layout and views in hand, those
+of releases 1.2 and 1.3, keep the two port faults that release 1.4 mends.
+
+Release 1.3 (commit eafcf9b) is not signed off. Its `make signoff` from a
+clean checkout (run signoff-o, run record "Release 1.3", section 4) ended
+SIGNOFF FAIL on the record, whose power figure moved from 74.637 to 48.633
+mW as the release intends, with the other 28 checks passed.
+`runs/signoff.csv` was then recorded again from that build (run
+record-1.3), and `signoff run --release` on the same build ended SIGNOFF
+PASS (run release-1.3), but that run does not stand in for `make
+signoff`. One of the ten own checks, `views-readback`, fails on it: the
+timing model reads the hold check of `m_axis_tready` 4.6 ps better than
+the netlist at SS against a bar of 2 ps (`views_hold_tready`; the model
+writer is mended in commit 5e05739, which release 1.4 carries). Release
+1.3 gates each SRAM's clock on its chip enable, which takes the block's
+workload power from 74.6 to 48.6 mW.
+
+The signed-off release is 1.2 (commit 4ece770, run signoff-m), which
+stays buildable from its commit. The records of the earlier releases are
+`runs/release_1_0.rst` to `runs/release_1_3.rst`.
 
 ## Targets and measured results
 
-Run names refer to `runs/runs.csv`.
+Run names refer to `runs/runs.csv`. Release 1.4 has no layout yet, so the
+table gives releases 1.2 and 1.3; its function figures (run function-14)
+equal release 1.3's: 18,604 cycles a sample, 99.3% of lines and 97.5% of
+branches, 27 of 30 and 18 of 20 mutants.
 
 | target | limit | release 1.2 (signoff-m) | release 1.3 (signoff-o) |
 |---|---|---|---|
@@ -53,18 +67,26 @@ Run names refer to `runs/runs.csv`.
 | clocks | port skew 50 ps, clock slew 60 ps | 45.5 ps, 50.3 ps at TT | 29.9 ps, 54.0 ps at TT |
 | SLVT share | at most 35% of cells | 1.4% | 0.6% at the stitched placement |
 | register-file region | at most 12% of the core | 4.6% | 4.6% (same fence) |
-| die area | at most 65,785 um2 | 65,785 um2 box | unchanged outline |
+| outline | 324.00 x 203.04 um box, 65,784 to 65,785 um2 | 324.00 x 203.04 um | 324.00 x 203.04 um (held by `flow/outline.tcl` from release 1.4 on) |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass | 99.3% and 97.5%; 27 of 30, 18 of 20, the five survivors proved equivalent (`make mutant-proofs`) |
 | timing models | within +2 / -25 ps of the netlist | +1.0 / -0.2 ps at the SDC's drivers and loads | 443 of 444 checks within the bar at SS, TT and FF, and all 444 at the range's far corner; `m_axis_tready` hold +4.6 ps at SS, not met |
 
 ## Open
 
+- Release 1.4 has no layout: its `make signoff` (run signoff-p) must run
+  to its end. On this machine detailed routing alone took 168 min, and the
+  run was stopped in its first ECO round (`runs/release_1_4.rst`).
+- The bench cannot observe `s_axis_tready` at the second edge of a reset,
+  since its handshake checks start at the third, and no run holds an
+  AXI4-Lite valid through the first edges of `s_axil_aresetn`, so the
+  readies' reset term in `axil_regs` is exercised by no run
+  (`doc/verification.rst`, section 1).
 - The timing model of release 1.3 reads the hold check of `m_axis_tready`
   up to 4.6 ps better than the netlist (`views_hold_tready`), because the
   SDF reader dropped an OA211x2's conditional delays. Commit 5e05739 mends
   the model writer, and its views of the same database meet the bar (probe
-  model-d), but no release carries it yet; a chip top using release 1.3's
-  views should keep 5 ps of hold margin at that pin.
+  model-d); release 1.4 carries it but has no views yet. A chip top using
+  release 1.3's views should keep 5 ps of hold margin at that pin.
 - The standard-cell power target (7.54 mW) is not met: release 1.3 draws
   8.785 mW, with the clock tree at 2.68 mW and the two lanes at 4.52 mW
   (`runs/power_recovery.rst`, `power_recovery` in `signoff/pending`).
@@ -110,9 +132,12 @@ rebuilds everything from a clean checkout to the GDS and the hand-off views
 in `build/flow/views/`, runs the full `signoff run` and then the own checks
 (`make checks`). A clean run of release 1.3 took 3 h 45 min at the default
 `THREADS` (8) and `ROUTE_THREADS` (14), with a peak of 44.5 GB in the
-routing stage, so nothing else large should run beside it. A stage is
-rerun only when the content of its inputs changes. `make mutant-proofs`
-(13 min at 4 jobs) and `make gate-proofs` (2 min) run the formal proofs.
+routing stage, so nothing else large should run beside it; on the machine
+of run signoff-p, detailed routing alone took 168 min. A stage is rerun
+only when the content of its inputs changes. `make mutant-proofs` (25 min
+at 4 jobs beside a layout run) and `make gate-proofs` (2 min) run the
+formal proofs. Release 1.4 is a new implementation from synthesis, so no
+ECO script or patch belongs to it.
 Other targets are the stage names (`synth` to `views`), `checks`, `bench`,
 `function`, `early`, `picture`, `power-split` and `views-range`.
 
