@@ -74,8 +74,10 @@ the cases expect to be 2.
 under /var/cache (run signoff-p), from 13:39 UTC. During detailed routing
 the clone was moved on to ae32656, which changes only test cases, the bench
 list and documents, so that the sign-off would run the final bench. The run
-was stopped in its first ECO round, when the session's time ran out, and
-no routed database, GDS or views of release 1.4 exist. The stages took:
+was stopped at 18:42 UTC, 5 h 3 min in, during its first ECO round,
+because that round, a probable second one and the sign-off could not end
+within the session. No routed database, GDS or views of release 1.4 exist.
+The stages took:
 
 =====================  ===========  ==========================================
 stage                  runtime      result
@@ -102,8 +104,8 @@ The flow's own extraction of the first route read setup -74.72 ps at SS and
 hold +2.15 ps at FF (signoff-o: -85.00 / -4.59). The first ECO round
 repaired at its margin of 30 ps to an estimate of +30.04 / +10.03 ps with
 521 new or changed cells and 1,299 nets to route again. The router's first
-iteration on those nets found 11,342 violations, and its second had not
-ended after 25 minutes when the run was stopped.
+iteration on those nets found 11,342 violations, and its second stood at
+70% with 5,877 violations after 25 minutes when the run was stopped.
 
 The tree stage left 14 of the 135 ``clk`` port registers more than 25 ps
 from the mean, the worst ``s_axis_tready`` at 33.8 ps, after the
