@@ -128,5 +128,5 @@ port-edges,93ebd7f and two older RTL copies,Verilator build of the bench outside
 lanes3-bench,93ebd7f with LANES 3 as the top's default,Verilator build of the bench outside the sign-off,3,,,,,,,,,FIGURE cycles_per_sample 16300 from the workload run; port_edges collisions backpressure malformed saturation lite_reset both_reset reset_sweep integration pass; axil and core_reset fail only where they read the lane count from PARAM (3 against the case's 2)
 proofs-14,93ebd7f,make mutant-proofs and make gate-proofs,2,,,,,,,,,MUTANT PROOFS PASS: every proof passes and every self-test fails with a counterexample (sequencer 1481 s; 24 min 42 s at 4 jobs beside the flow); gate proofs passed with the reset pin of axis_in held high (axis_in and axis_out equal to release 1.2; both self-tests fail)
 early-14,93ebd7f (7_stitched.odb of signoff-p),signoff run --early and the floorplan check's self-test on the stitched database,2,97838,,,,,,,0.507,SIGNOFF PARTIAL with 5 passed and none failed (29000 timed endpoints; 4 exceptions); floorplan check passes with die and core on the frozen 324.00 x 203.04 um L; self-test catches every planted fault including a die and core 4.32 um narrower (size) and scaled to 0.9 (util); 0.6% SLVT; four-state check of the synthesized netlist passes
-signoff-p,93ebd7f (moved to ae32656 during detailed routing),make signoff from a clean checkout (release 1.4); stopped at 18:42 UTC in the first ECO round,2,97838,,-74.72,,+2.15,0,0 router violations,0.507,not completed: tree stage -0.52 / +10.93 ps with 14 clk port registers over 25 ps from the mean (worst s_axis_tready 33.8 ps); global route +0.94 / +10.03 ps with no overflow; detailed route 168 min to 0 violations after 15 iterations (33306 after the first); first route -74.72 / +2.15 ps on the flow's extraction; ECO round 1 at a margin of 30 ps estimated +30.04 / +10.03 with 521 cells and 1299 nets and its reroute stopped at 70% of the second iteration with 5877 violations (11342 after the first), since the rounds and the sign-off could not end within the session; no routed database GDS views or sign-off figures
+signoff-p,93ebd7f (moved to ae32656 during detailed routing),make signoff from a clean checkout (release 1.4); stopped at 18:42 UTC in the first ECO round,2,97838,,-74.72,,+2.15,0,0 router violations,0.507,not completed: tree stage -0.52 / +10.93 ps with 14 clk port registers over 25 ps from the mean (worst s_axis_tready 33.8 ps); global route +0.94 / +10.03 ps with no overflow; detailed route 168 min to 0 violations after 15 iterations (33306 after the first); first route -74.72 / +2.15 ps on the flow's extraction; ECO round 1 at a margin of 30 ps estimated +30.04 / +10.03 with 521 cells and 1299 nets and its reroute stopped at 70% of the second iteration with 5877 violations (11342 after the first) since the rounds and the sign-off could not end within the session; no routed database GDS views or sign-off figures
 ci-p,ed7575d,.ci/run on a clean clone with an empty HOME and THREADS 4,2,,,,,,,,,6 passed 0 failed in 2058 s; its first 16 min shared the cores with run signoff-p's routing
