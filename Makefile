@@ -32,7 +32,7 @@ ORFS_ARGS    := -C $(FLOW_HOME) \
 STAGE_ENV = FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) SDC=$(SDC) THREADS=$(THREADS)
 OPENROAD  = /usr/bin/time -f "runtime %e s, peak %M kB" openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: synth floorplan pdn scan place stitch cts global-route route-first route final gds views flow-ci check-floorplan \
+.PHONY: synth floorplan pdn scan place stitch cts global-route route-first route clock-eco clock-rounds final gds views flow-ci check-floorplan \
         picture clean-flow FORCE \
         model bench function early floorplan-selftest fourstate ci count checks signoff \
         final-floorplan scan-shift scan-shift-selftest fourstate-final regfile-slack \
@@ -48,6 +48,8 @@ cts:        $(BUILD)/8_cts.odb
 global-route: $(BUILD)/9_global_route.odb
 route-first: $(BUILD)/10_routed_first.odb
 route:      $(BUILD)/10_routed.odb
+clock-eco:  $(BUILD)/10_routed_clock.odb
+clock-rounds: $(BUILD)/10_routed_clock_rounds.odb
 final:      $(BUILD)/final.odb
 gds:        $(BUILD)/final.gds
 views:      $(BUILD)/views/caliper_img_FF.lib
@@ -83,7 +85,9 @@ $(eval $(call stamp,cts,$(BUILD)/7_stitched.odb $(SCRIPTS)/common.tcl $(SCRIPTS)
 $(eval $(call stamp,global_route,$(BUILD)/8_cts.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/global_route.tcl $(SDC)))
 $(eval $(call stamp,route_first,$(BUILD)/9_global_route.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/detail_route.tcl $(SDC),$(ROUTE_THREADS)))
 $(eval $(call stamp,route,$(BUILD)/10_routed_first.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/spef.tcl $(SDC),$(ROUTE_THREADS)))
-$(eval $(call stamp,finish,$(BUILD)/10_routed.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/netlist_names.tcl))
+$(eval $(call stamp,clock_eco,$(BUILD)/10_routed.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/clock_eco.tcl $(SCRIPTS)/spef.tcl $(SCRIPTS)/routed_timing.tcl $(SDC),$(ROUTE_THREADS)))
+$(eval $(call stamp,clock_rounds,$(BUILD)/10_routed_clock.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/clocking.tcl $(SCRIPTS)/clock_eco_rounds.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/spef.tcl $(SCRIPTS)/clock_slews.tcl $(SDC),$(ROUTE_THREADS)))
+$(eval $(call stamp,finish,$(BUILD)/10_routed_clock_rounds.odb $(SCRIPTS)/common.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/netlist_names.tcl))
 $(eval $(call stamp,gds,$(BUILD)/final.odb))
 $(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds $(SCRIPTS)/common.tcl $(SCRIPTS)/views.tcl $(SCRIPTS)/timing_model.tcl scripts/timing_model.py scripts/handoff_views.py $(SDC)))
 
@@ -146,11 +150,30 @@ $(BUILD)/10_routed.odb: $(BUILD)/stamps/route.hash
 	$(ROUTE_ENV) CORNERS="SS FF" STAGE_IN=$(BUILD)/10_routed_first.odb STAGE_OUT=$@ \
 	  $(ROUTE_OR) $(SCRIPTS)/eco_route.tcl 2>&1 | tee $(BUILD)/logs/11_eco_route.log
 
-# The final database is the routed one after its ECO round, saved again
+# Clock slew ECO: register clock pins over 50 ps at TT on the extraction get
+# a leaf buffer of their own (clock_eco.tcl); the stage's timing at SS and
+# FF, on its last extraction, goes to a report of its own.
+$(BUILD)/10_routed_clock.odb: $(BUILD)/stamps/clock_eco.hash
+	$(ROUTE_ENV) CORNERS=TT STAGE_IN=$(BUILD)/10_routed.odb STAGE_OUT=$@ \
+	  $(ROUTE_OR) $(SCRIPTS)/clock_eco.tcl 2>&1 | tee $(BUILD)/logs/11_clock_eco.log
+	$(ROUTE_ENV) CORNERS="SS FF" STAGE_IN=$@ SPEF=$(BUILD)/10_routed_clock.spef \
+	  $(ROUTE_OR) $(SCRIPTS)/routed_timing.tcl 2>&1 | tee $(BUILD)/logs/11_clock_eco_timing.log
+
+# ECO rounds on the clock ECO's result (clock_eco_rounds.tcl, with eco.tcl),
+# then the register clock slews at TT on their last extraction
+# (clock_slews.tcl), which remove the database if a pin is over 60 ps.
+$(BUILD)/10_routed_clock_rounds.odb: $(BUILD)/stamps/clock_rounds.hash
+	$(ROUTE_ENV) CORNERS="SS FF" STAGE_IN=$(BUILD)/10_routed_clock.odb STAGE_OUT=$@ \
+	  $(ROUTE_OR) $(SCRIPTS)/clock_eco_rounds.tcl 2>&1 | tee $(BUILD)/logs/11_clock_rounds.log
+	$(ROUTE_ENV) CORNERS=TT STAGE_IN=$@ SPEF=$(BUILD)/clock_rounds/10_routed.spef \
+	  $(ROUTE_OR) $(SCRIPTS)/clock_slews.tcl 2>&1 | tee $(BUILD)/logs/11_clock_slews.log \
+	  || { rm -f $@; exit 1; }
+
+# The final database is the routed one after its ECO stages, saved again
 # with the DEF that the stream step reads and the netlist.
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.hash
 	@mkdir -p $(ORFS_RESULTS)
-	$(ROUTE_ENV) STAGE_IN=$(BUILD)/10_routed.odb STAGE_OUT=$@ \
+	$(ROUTE_ENV) STAGE_IN=$(BUILD)/10_routed_clock_rounds.odb STAGE_OUT=$@ \
 	  STAGE_DEF=$(abspath $(ORFS_RESULTS))/6_final.def \
 	  $(ROUTE_OR) $(SCRIPTS)/finish.tcl 2>&1 | tee $(BUILD)/logs/12_finish.log
 
