@@ -10,18 +10,17 @@ is one flat block on ASAP7 with a 1.0 GHz core clock and ten SRAM macros,
 and the chip carries 64 instances of it. The outline is an L whose northeast
 quarter is left to the chip (section 7).
 
-Release 1.2 is signed off (SIGNOFF PASS, run signoff-m, section 9), and
-its views come from the final database of that run, a clean checkout of
-the release 1.2 commit. Release 1.3, which gates the SRAM clocks and
-widens the timing models' range, is not signed off yet (section 9), and
-the figures of this chapter are release 1.2's unless a paragraph names
-release 1.3. Release 1.4 closes ``s_axis_tready`` and the AXI4-Lite
-readies from the second edge of their reset and counts ``IMAGE_COUNT``
-when the beat with TLAST is taken (interface description, sections 5.2
-and 7). Its layout (run signoff-q) is routed and meets setup and hold,
-but its sign-off fails on clock slew at two registers (section 9), so it
-is not signed off either, and the figures of this chapter are not yet
-brought to it.
+Release 1.4 is signed off (SIGNOFF PASS, run signoff-r, section 9). It
+closes ``s_axis_tready`` and the AXI4-Lite readies from the second edge
+of their reset and counts ``IMAGE_COUNT`` when the beat with TLAST is
+taken (interface description, sections 5.2 and 7), and it carries release
+1.3's SRAM clock gates and model range. Its views come from the final
+database of that run, a clone of commit ce485c4 whose stages up to the
+first ECO rounds were built at f5caafe with the same inputs. The
+insertion delays (section 3) and the power and IR-drop figures (section
+6) are release 1.4's. Other figures of this chapter are release 1.2's
+unless a paragraph names a later release. Release 1.2 (signoff-m) stays
+signed off and buildable, and release 1.3 was never signed off.
 
 The table below gives the outline as the chip sees it. Coordinates in this
 chapter are in um from the block's southwest corner.
@@ -133,22 +132,24 @@ datasheet, section 7, Clocks, resets and modes). The chip must therefore
 balance the two pins against each other and must not offset one pin by the
 difference of the insertion delays. The table below gives the insertion
 delays from each pin to the clock pins of its registers and SRAMs as the
-models of release 1.3 (run signoff-o) state them, from the pin, without
-the driver of the SDC (rising edge; min with the early derate, max with
-the late one).
+models of release 1.4 (run signoff-r) state them, from the pin, without
+the driver of the SDC (the rising edge's ``min_clock_tree_path`` and
+``max_clock_tree_path`` of each corner's Liberty view; min with the early
+derate, max with the late one).
 
 ======  ===============  ===============  =====================  =====================
 corner  ``clk`` min      ``clk`` max      ``s_axil_aclk`` min    ``s_axil_aclk`` max
 ======  ===============  ===============  =====================  =====================
-SS      305 ps           557 ps           393 ps                 466 ps
-TT      231 ps           418 ps           289 ps                 341 ps
-FF      191 ps           341 ps           228 ps                 269 ps
+SS      300 ps           535 ps           413 ps                 489 ps
+TT      230 ps           406 ps           304 ps                 358 ps
+FF      191 ps           335 ps           240 ps                 282 ps
 ======  ===============  ===============  =====================  =====================
 
 In run signoff-c the worst hold path ran from ``clk`` to ``lite_clk``, with
-the 25 ps already included; in run signoff-o hold is met at every corner
-(+9.7 ps at FF) and the port registers' clocks lie within 29.9 ps of the
-port reference at SS.
+the 25 ps already included; in run signoff-r hold is met at every corner
+(+10.07 ps at FF) and the port registers' clocks lie within 30.0 ps of the
+port reference at SS. Every register clock pin reads at most 51.9 ps of
+slew at TT.
 Flat timing at the chip's top, with the block's SPEF, can read hold inside
 a block a few ps worse than the block alone, so the chip should time the
 block flat rather than only against its models.
@@ -247,17 +248,17 @@ die edges. They belong to the block's grid and are not feed points.
 
 The static IR-drop figures assume that the chip feeds every M9 strap of
 ``VDD`` and ``VSS``. The drop of the chip's grid up to the straps comes
-on top of them. The table below gives the figures of release 1.3's
+on top of them. The table below gives the figures of release 1.4's
 sign-off run.
 
 =======================  ======================  ==========  ==========
 figure                   value                   limit       run
 =======================  ======================  ==========  ==========
-power, workload          48.6 mW                 50.0 mW     signoff-o
-SRAMs, stated            37.5 mW                 none        signoff-o
-SRAMs, Liberty           2.35 mW                 none        signoff-o
-standard cells           8.79 mW                 7.54 mW     signoff-o
-static IR drop, worst    0.47% (3.3 mV)          3%          signoff-o
+power, workload          48.8 mW                 50.0 mW     signoff-r
+SRAMs, stated            37.5 mW                 none        signoff-r
+SRAMs, Liberty           2.35 mW                 none        signoff-r
+standard cells           8.93 mW                 7.54 mW     signoff-r
+static IR drop, worst    0.49% (3.5 mV)          3%          signoff-r
 =======================  ======================  ==========  ==========
 
 All of them are estimates. Sign-off adds the SRAMs' stated power of 4.0 mW
@@ -402,7 +403,10 @@ Note the following points before using the views.
   the models give the same misses within 1.0 ps. On release 1.3's own
   views (run signoff-o) 443 of the 444 checks lie within the bar at the
   SDC's point and all 444 at the far corner; the hold check of
-  ``m_axis_tready`` reads 4.6 ps better than the netlist at SS. The clock
+  ``m_axis_tready`` reads 4.6 ps better than the netlist at SS. On release
+  1.4's views (run signoff-r) all 444 checks lie within the bar at the
+  SDC's point at SS, TT and FF, ``m_axis_tready`` within 0.3 ps, and
+  all 444 at the range's far corner. The clock
   arcs are timed from the pin: the delay of the SDC's clock driver into
   the pin is taken out of them, since the chip's timer adds its own
   driver. The clock pins' slew is not an axis of the tables, so a chip
@@ -420,6 +424,22 @@ Note the following points before using the views.
 9. Status and open items
 ========================
 
+Release 1.4 (RTL of 93ebd7f, flow of ce485c4) is signed off. Its ``make
+signoff`` (run signoff-r, run record "Release 1.4", section 2.4) ended
+SIGNOFF PASS with 29 checks passed, and the own checks ended 10 passed, 0 failed.
+It mends the two port faults of section 1 and holds the frozen outline in
+the flow. Its function checks pass (run function-14). Its first sign-off
+(run signoff-q) had failed on clock slew at TT on two register clock pins
+(66.4 and 60.5 ps against 60 ps). Two flow stages after the ECO rounds
+now give every register clock pin over 50 ps a leaf buffer, and then run
+the ECO rounds again on the result. Figures of signoff-r: setup +10.19
+ps at SS, hold +10.07 ps at FF, clock slew 51.9 ps at TT, port skew 30.0
+ps at SS, IR drop 0.49%, 48.8 mW on the workload (standard cells 8.93 mW
+against the target of 7.54 mW, open as ``power_recovery``), DRC and LVS
+clean. Its views are those of that run's build (section 8) and meet the
+read-back bar at SS, TT and FF (all 444 checks within +2 / -25 ps,
+``m_axis_tready`` within 0.3 ps).
+
 Release 1.3 (commit eafcf9b) is not signed off. A release is signed off
 only when one ``make signoff`` run ends SIGNOFF PASS and the own checks
 pass. ``make signoff`` from a clean checkout of that commit (run signoff-o,
@@ -436,34 +456,24 @@ slack check read +41.0 ps on its read group and +57.7 ps on its write
 group. The failing own check is ``views-readback``: the model reads the
 hold check of ``m_axis_tready`` 4.6 ps better than the netlist at SS
 (3.1 ps at TT, 2.4 ps at FF) against the bar of 2 ps, so a chip using
-release 1.3's views must keep 5 ps of hold margin at that pin
-(``views_hold_tready``). The cause, conditional SDF delays that the model
+release 1.3's views must keep 5 ps of hold margin at that pin (an open
+item until release 1.4 was signed off). The cause, conditional SDF delays that the model
 writer dropped, is mended in commit 5e05739, whose views of the same
-database meet the bar, but no release carries it. The standard cells'
+database meet the bar; release 1.4 carries it. The standard cells'
 target of 7.54 mW stays missed and open as ``power_recovery``.
 
-Release 1.4 (RTL of 93ebd7f, flow of f5caafe) mends the two port faults
-of section 1 and holds the frozen outline in the flow. Its function
-checks pass (run function-14). Its ``make signoff`` (run signoff-q) ended
-SIGNOFF FAIL on ``clocks`` alone: the clock pins of
-``u_image_acc.read_q[32]`` and ``read_q[20]`` read 66.4 ps of slew at TT
-against 60 ps (``layout_1_4``). It read setup +9.96 ps at SS, hold +9.41
-ps at FF, port skew 30.2 ps, IR drop 0.50% and 48.8 mW on the workload
-(standard cells 8.92 mW). Its views in that run's build are not handed
-off, since the release is not signed off.
-
-Release 1.2 (commit 4ece770, run signoff-m) is the signed-off release and
-stays buildable. Its views have ungated SRAM clocks and 74.6 mW on the
-workload.
+Release 1.2 (commit 4ece770, run signoff-m) was the signed-off release
+before 1.4 and stays buildable. Its views have ungated SRAM clocks and
+74.6 mW on the workload.
 
 Points for the chip team that stay:
 
-- the hold margin is small (+9.7 ps at FF, and the model of
-  ``m_axis_tready`` above);
+- the hold margin is small (+10.07 ps at FF in release 1.4; with release
+  1.3's views, the model of ``m_axis_tready`` above);
 - the SRAM views are typical only and their layout is empty (section 8);
 - the Liberty models must not be derated again at the chip (section 8).
 
-The views in ``build/flow/views/`` of run signoff-o were built from its
-final database, and ``make signoff`` at commit eafcf9b rebuilds them from
-committed files. Release 1.2's own models hold the bar up to 1.1 times the
+The views in ``build/flow/views/`` of run signoff-r were built from its
+final database, and ``make signoff`` at commit ce485c4, or at a later
+commit that changes only documents, rebuilds them from committed files. Release 1.2's own models hold the bar up to 1.1 times the
 SDC driver's input slews and 1.75 times the SDC loads.

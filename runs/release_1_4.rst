@@ -224,16 +224,15 @@ two figures), and failed on clock slew::
             fail slew/func/TT: 66.421 ps (at most 60), u_image_acc.read_q[32]$_SDFF_PP0_/CLK; 2 of 6508 pins over
             fail slew/shift/TT: 66.421 ps (at most 60), u_image_acc.read_q[32]$_SDFF_PP0_/CLK; 2 of 6508 pins over
 
-The two pins are the clock pins of ``u_image_acc.read_q[32]`` and
-``read_q[20]``. Probe cslew-a read the final database at TT: both hang on
+Probe cslew-a read the final database at TT and took the two pins for the
+clock pins of ``u_image_acc.read_q[32]`` and ``read_q[20]``, both on
 ``clknet_4_11_0_u_image_acc.read_gclk``, driven by a BUFx12f at (160, 50)
 um, which also drives the two buffers that the tree stage's far-leaf split
 put at (213, 91) and (121, 73) um, and an inverter load. The net carries
-30.0 fF of wire, so the two registers, at (162, 31) and (163, 75) um, sit
-on a trunk that runs to the far buffers. The split left registers on the
-net that feeds its far buffers; the mend is to give them a leaf buffer of
-their own, either in the tree stage or as an ECO step on the routed block.
-Neither was tried in this session.
+30.0 fF of wire. That reading of the second pin was wrong: probe cslew-b
+(section 2.4) read every pin's slew on sign-off's TT extraction, and
+``read_q[20]`` has 26.4 ps; the second pin over 60 ps is
+``g_lane[1].u_lane.g_mult[1].x_re[11]`` (60.5 ps), on a lane leaf net.
 
 The run ended::
 
@@ -242,8 +241,10 @@ The run ended::
 Every other check passed, the record too, so ``runs/signoff.csv`` stays as
 it is. Its figures: setup +9.96 ps at SS, hold +9.41 ps at FF, port skew
 30.2 ps, IR drop 0.50%, block power 48.76 mW on the workload at TT
-(target 50.0 mW; standard cells 8.92 mW against 8.79 in signoff-o, of it
-1.40 mW leakage; an estimate on the SRAMs' abstract views), 96,435
+(target 50.0 mW; standard cells 8.92 mW against 8.79 in signoff-o; 1.40
+mW of leakage over all instances, SRAMs included, which this record
+first gave as the standard cells' own; an estimate on the SRAMs' abstract
+views), 96,435
 synthesized cells, 12,531 um2 of cells, 0.839 m of wire, 18,604 cycles a
 sample.
 
@@ -257,13 +258,134 @@ self-test. The views therefore meet the bar that release 1.3's missed at
 ``m_axis_tready``, but they are not handed off, since the release is not
 signed off.
 
+2.4 Clock slew ECO and run signoff-r
+------------------------------------
+
+Probe cslew-b read signoff-q's final database on sign-off's TT extraction
+(the same SPEF serves every corner). The two register clock pins over
+60 ps are ``u_image_acc.read_q[32]`` (66.4 ps) and
+``g_lane[1].u_lane.g_mult[1].x_re[11]`` (60.5 ps, with ``x_re[6]`` at
+59.9 ps beside it). 22 register clock pins on 7 leaf nets read over
+50 ps. Each of those nets is driven by a BUFx12f or a BUFx8, and its slow
+sinks lie 20 to 30 um from the driver behind a resistive wire: the
+``u_image_acc.old_gclk`` leaf carries 3.4 kOhm over about 25 um, and its
+sinks read 49 to 59 ps against 15.5 ps at the driver. On the
+``read_gclk`` leaf, ``read_q[32]`` lies on the way to a far-sink buffer of
+the tree stage, whose own input reads 91 ps. The tree stage times its
+clock wires as M5, so it does not see this resistance. The inputs of the
+tree's upper buffers read up to 133 ps. No limit applies to them, and they
+were left as they are.
+
+The mend is two flow stages after ``10_routed.odb``, at commit ce485c4:
+
+- ``make clock-eco`` (``clock_eco.tcl``, one TT session) extracts the
+  routed block. It gives every register clock pin over 50 ps a leaf
+  buffer: a BUFx8 for each group of slow sinks within 20 um, at the
+  group's centre and driven by the old net. Only the new buffers are
+  legalised, and only the old and new nets are routed again. The stage
+  then extracts the block again and stops if a pin is still over 60 ps.
+- ``make clock-rounds`` (``clock_eco_rounds.tcl``) takes the fill out and
+  runs the ECO rounds of ``eco.tcl`` again on that result. It then puts
+  the fill back, and ``clock_slews.tcl`` lists the register clock slews
+  at TT on the rounds' last extraction. It removes the database if a pin
+  is over 60 ps.
+
+The limit of 50 ps lies 10 ps under sign-off's, so that a rerouted net
+does not bring a remaining sink over. ``clock_slews.tcl`` was run on
+signoff-q's ``10_routed.odb`` (probe cslew-fail) and stopped with an
+error on the two pins over 60 ps.
+
+Run signoff-r is ``make signoff`` in the same clone at ce485c4, with
+``THREADS`` 8 and ``ROUTE_THREADS`` 14. The stages up to ``10_routed.odb``
+were reused by their content stamps. The two clock stages ran first as
+``make clock-eco`` and ``make clock-rounds`` in that clone, from the same
+scripts, and ``make signoff`` reused them as well:
+
+=====================  ===========  ==========================================
+stage                  runtime      result
+=====================  ===========  ==========================================
+clock ECO              65 min       8 leaf buffers on 7 nets for 22 sinks;
+                                    15 nets rerouted (397, 239, 240, 0
+                                    violations); no antenna violation; peak
+                                    41.1 GB
+ECO rounds and fill    75 min       one round: 2 cells changed flavour, 30
+                                    hold buffers on 20 endpoints, 39 new or
+                                    changed cells and 78 nets rerouted (263,
+                                    164, 161, 2, 0 violations); peak 42.5 GB
+=====================  ===========  ==========================================
+
+On the clock stage's own extraction, every register clock pin was under
+60 ps at TT, and the worst read 51.9 ps (``u_image_acc.low_q[38]``, which
+was not moved). The new buffers, however, moved their registers' clocks
+about 23 to 25 ps later at SS and FF (by the change of the slack of the
+paths named below). Setup fell from +9.96 to +1.55 ps at SS
+(``u_image_acc.old_q[2]`` into ``total_q[24]``). Hold fell from +9.41 to
+-9.73 ps at FF, on ``u_image_acc.cross_q[39]``, ``low_q[46]`` and
+``low_q[47]``, whose own slews, 54.0 to 54.8 ps, had been under the
+sign-off limit (TNS -25.66 ps). The header of ``clock_eco.tcl`` expected
+a shift of a few ps, and that of ``clock_eco_rounds.tcl`` gives 20 to
+24 ps. The first was wrong and the second is loose. Both comments stay in
+the scripts until the scripts next change, since any change to a script
+reruns its stage. The rounds stage then read::
+
+    ECO round 1: setup 10.45 ps after the threshold step
+    [INFO RSZ-0046] Found 20 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 30 hold buffers.
+    ECO round 2, before repair
+    worst slack max 10.18
+    worst slack min 10.07
+    ECO round 2: the last repair's estimate read 0.27 ps worse on the extraction
+    ECO: met before round 2's repair
+    clock slews at TT: 6508 register clock pins, worst 51.9 ps (u_image_acc.low_q\[38\]$_SDFF_PP0_), 0 over 60 ps
+
+``make signoff`` started at 05:21 UTC. It reused every stage through
+``10_routed_clock_rounds.odb``, then ran the finish, the GDS, the views and
+the picture. The sign-off run took 43 min (its DRC check 2,534 s), and the
+own checks followed. The sign-off ended::
+
+    PASS  clocks       16 of 16 items passed, 1657 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS caliper_img: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The clock slew items read 51.901 ps at TT (at most 60) on
+``u_image_acc.low_q[38]``, with 0 of 6,508 pins over, in both modes. The
+figures of the run: setup +10.19 ps at SS
+(``u_sequencer.iss_dst_a[0]`` into ``g_lane[0].u_lane.g_mult[0].x_im[3]``),
+and hold +10.07 ps at FF (``u_image_acc.high_re_q[39]`` into
+``power_q[25]``/SI), the same as the rounds stage's own extraction. Port
+skew 30.0 ps at SS in ``func``, IR drop 0.49%, and 48.77 mW on the workload
+at TT (standard cells 8.93 mW, of it 0.11 mW leakage, by the own power
+split; all instances leak 1.40 mW; SRAMs 39.85 mW, stated and Liberty). 96,435 synthesized cells, 103,831 placed cells (3.3%
+SLVT), 12,535 um2 of cells, 0.839 m of wire, DRC and LVS clean, and
+18,604 cycles a sample. The record passed with the recorded figures, so
+``runs/signoff.csv`` stays as it is.
+
+The own checks that ``make signoff`` runs after the sign-off ended ``10
+passed, 0 failed``. They are the floorplan check on the final database,
+the scan shift and its self-test, the four-state check of the final
+netlist, and the register-file slack (read +10.2 ps, write +17.1 ps,
+enable +86.9 ps). Then come the notch cut of the views, the views'
+read-back (all 444 checks within +2 / -25 ps at SS, TT and FF,
+``m_axis_tready`` within 0.3 ps), their range check (all 444 within the
+bar at 320 ps on every data input and every output at its limit), and
+the power split (standard cells 8.927 mW) with its self-test. Release 1.4
+is therefore signed off, and the views in that run's
+``build/flow/views/`` are its hand-off views.
+
 3. What remains
 ===============
 
-- Clock slew at TT on the two registers of section 2.3 (``layout_1_4``).
-  A mend in the tree stage reruns every stage from the clock tree on
-  (about 6 h 30 min on this machine); an ECO stage that buffers the two
-  registers on the routed block, after ``10_routed.odb``, reruns only
-  itself, the finish, the views and the sign-off (about 1 h 30 min with
-  a short incremental route).
+- The clock slew of section 2.3 is mended by the two clock stages of
+  section 2.4, and ``layout_1_4`` is closed. The cause lies in the tree
+  stage, which times clock wires as M5 and leaves leaf sinks 20 to 30 um
+  behind a resistive wire. It stays unmended there, and the clock stages
+  cost about 2 h 20 min of routing. The tree's upper buffer inputs read up
+  to 133 ps at TT; no limit applies to them.
+- Setup in the ECO rounds is still won by threshold flavour: 111 cells
+  went to SLVT in the first rounds, and 2 more changed flavour in the
+  clock stage's round. Their leakage counts against the standard-cell
+  power target (``power_recovery``).
+- The comments in ``clock_eco.tcl`` and ``clock_eco_rounds.tcl`` on how far
+  a leaf buffer moves its registers' clock are wrong or loose (section
+  2.4), and the fill step appears in three stage scripts.
 - The rest of ``signoff/pending`` stays as it was.

@@ -134,4 +134,7 @@ vt-lef,b1e5e47,LEF comparison of the kit's LVT RVT and SLVT flavours of each sta
 vt-a,b1e5e47 (p_10_routed_first.odb and its extraction from signoff-p),repair_timing -setup -sequence vt_swap at a margin of 10 ps on the first route with its extraction at SS and FF,2,,,+10.51,0,+2.15,,,,from -74.72 ps and TNS -2.615 ns (158 endpoints) to an estimated +10.51 ps in 47 s with 111 cells changed to SLVT and one cell resized and one pin swap; no cell flop; the first try without global_route -start_incremental crashed in the global router's callback (signal 11)
 eco-v,b1e5e47 (p_10_routed_first.odb of signoff-p),the ECO round with its threshold step (eco.tcl of f5caafe) up to detailed routing on signoff-p's first route and extraction,2,,,+10.51,0,+10.03,,,,round 1: 111 cells changed flavour only and keep their wires; 18 slew buffers and 62 hold buffers (56 hold endpoints) and 1 resized cell; 81 new or changed cells and 165 nets to route again against 521 and 1299 in signoff-p's round 1; estimate +10.51 / +10.03 ps; detailed routing left out of the probe
 loss-a,b1e5e47 (9_global_route.odb and first route of signoff-p),global routing again with the stage's settings and the worst first-route path timed on its estimate; wire capacitance of a sample of signal nets on the estimate and on the extraction,2,,,-23.57,-0.230,,,,,worst path u_sequencer.iss_dst_b[6] to g_lane[1].u_lane.g_mult[1].x_im[8]: +8.7 ps on the estimate and -74.7 on the extraction; clock skew between its registers -53.5 and -52.9 ps; its data path 80 ps longer on the extraction (OAI21x1 load 12.2 to 17.2 fF and 92 to 125 ps); over 232 sampled nets the extracted wire capacitance is 0.93 of the estimate (1.00 over 39 nets above 5 fF) so the loss is no capacitance scale; wire resistance not compared
-signoff-q,f5caafe (RTL of 93ebd7f),make signoff in signoff-p's clone with stages 1 to 9 reused by their content stamps (release 1.4),2,103784,12531,+9.96,0,+9.41,0,0 router violations,,SIGNOFF FAIL with 28 passed and clocks failed: clock slew 66.421 ps at TT against 60 on u_image_acc.read_q[32] and read_q[20] (one 30 fF leaf net that also feeds two far buffers); detailed route 172 min to 0 violations after 15 iterations (same counts as signoff-p); ECO stage 91 min: one round with 111 cells to SLVT and 81 new or changed cells and 165 nets rerouted (3555 576 500 22 3 1 1 0 violations) then met at +9.96 / +9.41 ps with the estimate 0.55 ps off; port skew 30.2 ps; IR 0.50%; power 48.76 mW with standard cells 8.92 mW (leakage 1.40); record passed; 3.3% SLVT
+signoff-q,f5caafe (RTL of 93ebd7f),make signoff in signoff-p's clone with stages 1 to 9 reused by their content stamps (release 1.4),2,103784,12531,+9.96,0,+9.41,0,0 router violations,,SIGNOFF FAIL with 28 passed and clocks failed: clock slew 66.421 ps at TT against 60 on u_image_acc.read_q[32] and read_q[20] (one 30 fF leaf net that also feeds two far buffers); detailed route 172 min to 0 violations after 15 iterations (same counts as signoff-p); ECO stage 91 min: one round with 111 cells to SLVT and 81 new or changed cells and 165 nets rerouted (3555 576 500 22 3 1 1 0 violations) then met at +9.96 / +9.41 ps with the estimate 0.55 ps off; port skew 30.2 ps; IR 0.50%; power 48.76 mW with standard cells 8.92 mW (leakage of all instances 1.40); record passed; 3.3% SLVT
+cslew-b,f07ae3a (final.odb of signoff-q and sign-off's TT extraction),slew and arrival of every pin on the failing leaf nets at TT; register clock pins over 45 ps; setup and hold slack through the slow registers at SS and FF,2,,,,,,,,,the two pins over 60 ps are u_image_acc.read_q[32] (66.4 ps) and g_lane[1].u_lane.g_mult[1].x_re[11] (60.5 ps; read_q[20] reads 26.4 ps); 22 register clock pins over 50 ps on 7 leaf nets; the old_gclk leaf carries 3.4 kOhm over 25 um; the slow registers keep at least 26.6 ps of setup at SS and 13.5 ps of hold at FF; tree buffer inputs read up to 133 ps (no limit applies to them)
+cslew-fail,ce485c4 (10_routed.odb of signoff-q and the clock stage's first extraction),clock_slews.tcl at TT on the database before the clock ECO,2,,,,,,,,,stops with an error on 2 of 6508 register clock pins over 60 ps (66.4 and 60.5 ps): the check fails on a database that breaks the limit
+signoff-r,ce485c4 (RTL of 93ebd7f),make clock-eco and make clock-rounds then make signoff in signoff-q's clone with stages 1 to 10 reused by their content stamps (release 1.4),2,103831,12535,+10.19,0,+10.07,0,0 router violations,,SIGNOFF PASS with 29 passed; own checks 10 passed 0 failed; clock ECO 65 min: 8 leaf buffers on 7 nets for 22 register clock pins over 50 ps at TT and 15 nets rerouted (397 239 240 0 violations) after which setup read +1.55 and hold -9.73 ps; ECO rounds stage 75 min: 2 flavour changes and 30 hold buffers and 78 nets rerouted (263 164 161 2 0 violations) then met at +10.18 / +10.07 ps with the estimate 0.27 ps off; clock slew 51.9 ps at TT (0 of 6508 over 60); port skew 30.0 ps; IR 0.49%; power 48.77 mW with standard cells 8.93 mW (leakage 0.11; all instances 1.40); record passed; 3.3% SLVT

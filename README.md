@@ -11,24 +11,29 @@ outline.
 
 ![routed layout](doc/routed.png)
 
-The picture is the routed design of release 1.4 (run signoff-q, `make
+The picture is the routed design of release 1.4 (run signoff-r, `make
 picture`).
 
 ## Status
 
-**No release after 1.2 is signed off.** A release is signed off only when
-one `make signoff` run ends SIGNOFF PASS and the own checks pass.
+**Release 1.4 is signed off** (run signoff-r). A release is signed off
+only when one `make signoff` run ends SIGNOFF PASS and the own checks
+pass.
 
-Release 1.4 (RTL of 93ebd7f, flow of f5caafe) closes `s_axis_tready` and
+Release 1.4 (RTL of 93ebd7f, flow of ce485c4) closes `s_axis_tready` and
 the AXI4-Lite readies from the second edge of their reset, counts
 `IMAGE_COUNT` when the beat with TLAST is taken, and holds the outline at
 its frozen 324.00 x 203.04 um (`flow/outline.tcl`). Its function checks
 pass (run function-14, bench run `port_edges` for the two mends). Its
-`make signoff` (run signoff-q, `runs/release_1_4.rst`, section 2.3) routed
-the block, met setup (+9.96 ps at SS) and hold (+9.41 ps at FF) after one
-ECO round, and ended SIGNOFF FAIL on `clocks`: two registers'
-clock pins read a slew of 66.4 ps at TT against 60 ps (`layout_1_4` in
-`signoff/pending`). Release 1.4 is therefore not signed off.
+first `make signoff` (run signoff-q) ended SIGNOFF FAIL on clock slew at
+TT. Two register clock pins read 66.4 and 60.5 ps, against a limit of
+60 ps. Two clock stages now follow the ECO rounds. They give each
+register clock pin over 50 ps its own leaf buffer, and then repair the
+timing that those buffers move. `make signoff` at ce485c4 (run
+signoff-r, `runs/release_1_4.rst`, section 2.4) ended **SIGNOFF PASS,
+29 passed**: setup +10.19 ps at SS, hold +10.07 ps at FF, and the worst
+clock slew 51.9 ps at TT. The own checks that `make signoff` runs after
+the sign-off ended 10 passed, 0 failed.
 
 Release 1.3 (commit eafcf9b) is not signed off. Its `make signoff` from a
 clean checkout (run signoff-o, run record "Release 1.3", section 4) ended
@@ -39,68 +44,71 @@ record-1.3), and `signoff run --release` on the same build ended SIGNOFF
 PASS (run release-1.3), but that run does not stand in for `make
 signoff`. One of the ten own checks, `views-readback`, fails on it: the
 timing model reads the hold check of `m_axis_tready` 4.6 ps better than
-the netlist at SS against a bar of 2 ps (`views_hold_tready`; the model
-writer is mended in commit 5e05739, which release 1.4 carries). Release
+the netlist at SS against a bar of 2 ps (the model writer is mended in
+commit 5e05739, which release 1.4 carries). Release
 1.3 gates each SRAM's clock on its chip enable, which takes the block's
 workload power from 74.6 to 48.6 mW.
 
-The signed-off release is 1.2 (commit 4ece770, run signoff-m), which
-stays buildable from its commit. The records of the earlier releases are
-`runs/release_1_0.rst` to `runs/release_1_3.rst`.
+Release 1.2 (commit 4ece770, run signoff-m) was signed off before 1.4
+and stays buildable from its commit. The records of the releases are
+`runs/release_1_0.rst` to `runs/release_1_4.rst`.
 
 ## Targets and measured results
 
 Run names refer to `runs/runs.csv`. The release 1.4 column is run
-signoff-q, whose sign-off failed on clock slew only.
+signoff-r.
 
-| target | limit | release 1.2 (signoff-m) | release 1.3 (signoff-o) | release 1.4 (signoff-q) |
+| target | limit | release 1.2 (signoff-m) | release 1.3 (signoff-o) | release 1.4 (signoff-r) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL on the record (power 48.633 against 74.637 mW), 28 passed; not signed off | SIGNOFF FAIL on `clocks` (clock slew at TT), 28 passed; not signed off |
-| setup at SS, core clock 1.0 GHz | slack >= 0 (+5 ps asked of 1.3) | +7.2 ps | +21.7 ps | +9.96 ps |
-| hold, every corner | slack >= 0 (+5 ps asked of 1.3) | +6.9 ps at FF | +9.7 ps at FF | +9.41 ps at FF |
-| block power, workload at TT | 50.0 mW | 74.6 mW | 48.6 mW (SRAM Liberty 2.35 mW, standard cells 8.79 mW), an estimate on the SRAMs' abstract views | 48.8 mW (standard cells 8.92 mW), an estimate on the SRAMs' abstract views |
-| standard-cell power | 7.54 mW (`power_recovery`) | 8.873 mW, not met | 8.785 mW, not met | 8.917 mW, not met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL on the record (power 48.633 against 74.637 mW), 28 passed; not signed off | SIGNOFF PASS, 29 passed |
+| setup at SS, core clock 1.0 GHz | slack >= 0 (+5 ps asked of 1.3) | +7.2 ps | +21.7 ps | +10.19 ps |
+| hold, every corner | slack >= 0 (+5 ps asked of 1.3) | +6.9 ps at FF | +9.7 ps at FF | +10.07 ps at FF |
+| block power, workload at TT | 50.0 mW | 74.6 mW | 48.6 mW (SRAM Liberty 2.35 mW, standard cells 8.79 mW), an estimate on the SRAMs' abstract views | 48.8 mW (standard cells 8.93 mW), an estimate on the SRAMs' abstract views |
+| standard-cell power | 7.54 mW (`power_recovery`) | 8.873 mW, not met | 8.785 mW, not met | 8.927 mW, not met |
 | cycles per sample | at most 19,500 | 18,604 | 18,604 | 18,604 |
-| IR drop, static | at most 3% | 0.81% | 0.47% | 0.50% |
-| clocks | port skew 50 ps, clock slew 60 ps | 45.5 ps, 50.3 ps at TT | 29.9 ps, 54.0 ps at TT | 30.2 ps; 66.4 ps at TT on two pins, not met |
+| IR drop, static | at most 3% | 0.81% | 0.47% | 0.49% |
+| clocks | port skew 50 ps, clock slew 60 ps | 45.5 ps, 50.3 ps at TT | 29.9 ps, 54.0 ps at TT | 30.0 ps, 51.9 ps at TT |
 | SLVT share | at most 35% of cells | 1.4% | 0.6% at the stitched placement | 3.3% of the final cells |
 | register-file region | at most 12% of the core | 4.6% | 4.6% (same fence) | 4.6% (same fence) |
 | outline | 324.00 x 203.04 um box, 65,784 to 65,785 um2 | 324.00 x 203.04 um | 324.00 x 203.04 um (held by `flow/outline.tcl` from release 1.4 on) | 324.00 x 203.04 um, held by the flow |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass | 99.3% and 97.5%; 27 of 30, 18 of 20, the five survivors proved equivalent (`make mutant-proofs`) | 99.3% and 97.5%; 27 of 30, 18 of 20 |
-| timing models | within +2 / -25 ps of the netlist | +1.0 / -0.2 ps at the SDC's drivers and loads | 443 of 444 checks within the bar at SS, TT and FF, and all 444 at the range's far corner; `m_axis_tready` hold +4.6 ps at SS, not met | all 444 checks within the bar at SS, TT and FF (`m_axis_tready` within +0.3 ps; own check `views-readback`) |
+| timing models | within +2 / -25 ps of the netlist | +1.0 / -0.2 ps at the SDC's drivers and loads | 443 of 444 checks within the bar at SS, TT and FF, and all 444 at the range's far corner; `m_axis_tready` hold +4.6 ps at SS, not met | all 444 checks within the bar at SS, TT and FF and at the range's far corner (`m_axis_tready` within +0.3 ps; own checks `views-readback` and `views-range`) |
 
 ## Open
 
-- Release 1.4 misses the clock slew limit at TT on two registers of
-  `u_image_acc` (66.4 ps against 60 ps, run signoff-q): the tree's
-  far-leaf split left them on a 30 fF net that also feeds its far
-  buffers. They need a leaf buffer of their own, in the tree stage or as
-  an ECO stage on the routed block (`runs/release_1_4.rst`, section 2.3).
+- The clock slew of release 1.4 is met by two stages after routing
+  (`clock_eco.tcl`, `clock_eco_rounds.tcl`). The cause lies in the tree
+  stage, which times clock wires as M5, and is not mended there: leaf
+  sinks 20 to 30 um from their buffer sit behind up to 3.4 kOhm of wire
+  (probe cslew-b). The clock stages cost about 2 h 20 min of routing,
+  and the tree's upper buffer inputs read up to 133 ps at TT, where no
+  limit applies (`runs/release_1_4.rst`, sections 2.4 and 3).
 - The first detailed route reads about 75 ps of setup worse than its
   global-route estimate, on single long nets (probe loss-a); the ECO
-  round's threshold step now absorbs it with 111 SLVT cells, whose
-  leakage counts against the standard-cell power target.
+  round's threshold step now absorbs it with 111 SLVT cells. Their
+  leakage counts against the standard-cell power target, though the
+  standard cells leak only 0.109 mW in all (run signoff-r).
 - The bench cannot observe `s_axis_tready` at the second edge of a reset,
   since its handshake checks start at the third, and no run holds an
   AXI4-Lite valid through the first edges of `s_axil_aresetn`, so the
   readies' reset term in `axil_regs` is exercised by no run
   (`doc/verification.rst`, section 1).
 - The timing model of release 1.3 reads the hold check of `m_axis_tready`
-  up to 4.6 ps better than the netlist (`views_hold_tready`), because the
-  SDF reader dropped an OA211x2's conditional delays. Commit 5e05739 mends
-  the model writer; release 1.4's views (run signoff-q) read all 444
-  checks within the bar, `m_axis_tready` within 0.3 ps, but release 1.4 is
-  not signed off. A chip top using release 1.3's views should keep 5 ps
-  of hold margin at that pin.
+  up to 4.6 ps better than the netlist, because the SDF reader dropped an
+  OA211x2's conditional delays. Commit 5e05739 mends the model writer, and
+  release 1.4's views (run signoff-r) read all 444 checks within the bar,
+  with `m_axis_tready` within 0.3 ps. A chip top that still uses release
+  1.3's views should keep 5 ps of hold margin at that pin.
 - The standard-cell power target (7.54 mW) is not met: release 1.4 draws
-  8.917 mW (run signoff-q) and release 1.3 8.785 mW, with the clock tree at 2.68 mW and the two lanes at 4.52 mW
+  8.927 mW (run signoff-r) and release 1.3 8.785 mW, with the clock tree at 2.68 mW and the two lanes at 4.52 mW
   (`runs/power_recovery.rst`, `power_recovery` in `signoff/pending`).
   Clock gates for the free-running flip-flops that have an enable in the
   RTL, and operand isolation in the lanes, were not tried.
 - The ECO rounds estimate the nets that they rebuild without their
   routing. In signoff-o the extractions read 28 to 61 ps worse than the
-  estimates; in signoff-q, whose round rebuilt only slew and hold nets
-  and changed the failing paths by threshold flavour, 0.55 ps.
+  estimates; in signoff-q and signoff-r, whose rounds rebuilt only slew
+  and hold nets and changed the failing paths by threshold flavour, 0.55
+  and 0.27 ps.
 - The table SRAM's gate stands 37.4 um from the macro's clock pin, since
   the channel beside the table has no row.
 - At SS the block misses its own input budgets with 320 ps on every input
@@ -140,12 +148,19 @@ in `build/flow/views/`, runs the full `signoff run` and then the own checks
 routing stage, so nothing else large should run beside it. Detailed
 routing (`make route-first`, `10_routed_first.odb`) and the ECO rounds
 with the fill (`10_routed.odb`) are separate stages; in run signoff-q, on
-a slower machine, they took 172 and 91 min (peaks 38.6 and 42.6 GB). A
-stage is rerun only when the content of its inputs changes. `make mutant-proofs` (25 min
+a slower machine, they took 172 and 91 min (peaks 38.6 and 42.6 GB). Two
+clock stages follow: `make clock-eco` (`10_routed_clock.odb`) gives each
+register clock pin over 50 ps of slew at TT a leaf buffer of its own, and
+`make clock-rounds` (`10_routed_clock_rounds.odb`) runs the ECO rounds
+again on that result and stops the flow if a register clock pin is still
+over 60 ps at TT. A stage is rerun only when the content of its inputs
+changes. `make mutant-proofs` (25 min
 at 4 jobs beside a layout run) and `make gate-proofs` (2 min) run the
 formal proofs. Release 1.4 is a new implementation from synthesis, so no
-ECO script or patch belongs to it.
-Other targets are the stage names (`synth` to `views`), `checks`, `bench`,
+ECO script or patch on a frozen database belongs to it; its clock stages
+are stages of the flow, which `make` reruns from committed files.
+Other targets are the stage names (`synth` to `views`, with `route-first`,
+`clock-eco` and `clock-rounds`), `checks`, `bench`,
 `function`, `early`, `picture`, `power-split` and `views-range`.
 
 ## Layout of the repository
