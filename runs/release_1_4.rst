@@ -21,7 +21,11 @@ outline, with the flow scripts of release 1.3. What it changes:
   bench, since the bench takes twelve runs.
 - flow, after the first layout attempt (section 2.2): detailed routing and
   the ECO rounds are separate stages, and each ECO round repairs setup
-  first by threshold flavour alone, which keeps every wire.
+  first by threshold flavour alone, which keeps every wire;
+- flow, after the second (section 2.3): two clock stages after the ECO
+  rounds give every register clock pin over 50 ps at TT a leaf buffer and
+  run the ECO rounds again on the result (section 2.4, run signoff-r,
+  SIGNOFF PASS).
 
 1. Function
 ===========
