@@ -33,7 +33,13 @@ timing that those buffers move. `make signoff` at ce485c4 (run
 signoff-r, `runs/release_1_4.rst`, section 2.4) ended **SIGNOFF PASS,
 29 passed**: setup +10.19 ps at SS, hold +10.07 ps at FF, and the worst
 clock slew 51.9 ps at TT. The own checks that `make signoff` runs after
-the sign-off ended 10 passed, 0 failed.
+the sign-off ended 10 passed, 0 failed. The run was made in a clean clone
+of ce485c4. By their content stamps it reused the stages that runs
+signoff-p and signoff-q had built in the same clone from the same inputs:
+signoff-p built everything up to global routing from an empty build
+folder at 93ebd7f, and signoff-q built the first detailed route and the
+ECO rounds. No run of ce485c4 has started from an empty build folder.
+Such a run takes about 6 h on this machine.
 
 Release 1.3 (commit eafcf9b) is not signed off. Its `make signoff` from a
 clean checkout (run signoff-o, run record "Release 1.3", section 4) ended
