@@ -39,7 +39,8 @@ signoff-p and signoff-q had built in the same clone from the same inputs:
 signoff-p built everything up to global routing from an empty build
 folder at 93ebd7f, and signoff-q built the first detailed route and the
 ECO rounds. No run of ce485c4 has started from an empty build folder.
-Such a run takes about 6 h on this machine.
+The stage times of signoff-p, signoff-q and signoff-r add up to about
+9 h 30 min on this machine.
 
 Release 1.3 (commit eafcf9b) is not signed off. Its `make signoff` from a
 clean checkout (run signoff-o, run record "Release 1.3", section 4) ended
