@@ -2,15 +2,10 @@
 # clock_eco.tcl : clock slew ECO on the routed block
 # ============================================================================
 # One corner, TT (CORNERS=TT), at which sign-off holds every register clock
-# pin to 60 ps of slew. In run signoff-q, two of 6,508 register clock pins
-# broke it after the ECO rounds: u_image_acc.read_q[32] (66.4 ps) and
-# g_lane[1].u_lane.g_mult[1].x_re[11] (60.5 ps). Probe cslew-b read both
-# leaf nets on sign-off's TT extraction: each is driven by a BUFx12f, and
-# its slow sinks lie 20 to 30 um from it behind 3.4 kOhm of wire (the
-# u_image_acc.old_gclk leaf, at 49 to 59 ps), or on the way to a far-sink
-# buffer of the tree stage (the read_gclk leaf, whose far buffer at 94 um
-# reads 91 ps). The tree stage reads its wires as M5 and so does not see
-# this.
+# pin to 60 ps of slew. The tree stage times clock wires with the RC of M5,
+# while a leaf's sinks can lie 20 to 30 um from their buffer behind several
+# kOhm of routed wire, so a few register clock pins can read over the limit
+# only once the block is routed and extracted.
 #
 # Each register clock pin over clock_eco_limit on the extraction of the
 # routed block gets a leaf buffer of its own: the slow sinks of a net are
@@ -21,11 +16,10 @@
 # stage stops if a register clock pin still breaks the limit.
 #
 # The limit lies 10 ps under sign-off's, so that the reroute of a touched
-# net does not bring one of its remaining sinks over. In probe cslew-b
-# (signoff-q's final database, sign-off's TT parasitics) 25 register clock
-# pins on 7 nets read over 50 ps; the moved registers' slack was at least
-# 26.6 ps of setup at SS and 13.5 ps of hold at FF, for a buffer that
-# changes their clock arrival by a few ps.
+# net does not bring one of its remaining sinks over. A leaf buffer delays
+# the clock of its registers by about the buffer's own delay (some 20 to
+# 25 ps), which moves their setup and hold; the next stage,
+# clock_eco_rounds.tcl, repairs the timing that this moves.
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocking.tcl]
 

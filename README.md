@@ -173,7 +173,7 @@ Other targets are the stage names (`synth` to `views`, with `route-first`,
 ## Layout of the repository
 
 | folder | contents |
-|---|---|---|
+|---|---|
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | top-level testbench |
 | `tests/` | case generator and the generated cases; formal proofs (`tests/formal/`) |
