@@ -10,15 +10,15 @@ is one flat block on ASAP7 with a 1.0 GHz core clock and ten SRAM macros,
 and the chip carries 64 instances of it. The outline is an L whose northeast
 quarter is left to the chip (section 7).
 
-Release 1.4 is signed off (SIGNOFF PASS, run signoff-r, section 9). It
-closes ``s_axis_tready`` and the AXI4-Lite readies from the second edge
-of their reset and counts ``IMAGE_COUNT`` when the beat with TLAST is
-taken (interface description, sections 5.2 and 7), and it carries release
-1.3's SRAM clock gates and model range. Its views come from the final
-database of that run, a clone of commit ce485c4 whose stages up to the
-first ECO rounds were built at f5caafe with the same inputs. The
+Release 1.4 is not signed off (section 9). It closes ``s_axis_tready``
+and the AXI4-Lite readies from the second edge of their reset and counts
+``IMAGE_COUNT`` when the beat with TLAST is taken (interface description,
+sections 5.2 and 7), and it carries release 1.3's SRAM clock gates and
+model range. The views and figures of release 1.4 in this chapter come
+from run signoff-r, whose ``make signoff`` ended SIGNOFF PASS on a build
+folder that held the stage databases of earlier runs (section 9). The
 insertion delays (section 3) and the power and IR-drop figures (section
-6) are release 1.4's. Other figures of this chapter are release 1.2's
+6) are of that build. Other figures of this chapter are release 1.2's
 unless a paragraph names a later release. Release 1.2 (signoff-m) stays
 signed off and buildable, and release 1.3 was never signed off.
 
@@ -424,21 +424,33 @@ Note the following points before using the views.
 9. Status and open items
 ========================
 
-Release 1.4 (RTL of 93ebd7f, flow of ce485c4) is signed off. Its ``make
-signoff`` (run signoff-r, run record "Release 1.4", section 2.4) ended
-SIGNOFF PASS with 29 checks passed, and the own checks ended 10 passed, 0 failed.
-It mends the two port faults of section 1 and holds the frozen outline in
-the flow. Its function checks pass (run function-14). Its first sign-off
-(run signoff-q) had failed on clock slew at TT on two register clock pins
-(66.4 and 60.5 ps against 60 ps). Two flow stages after the ECO rounds
-now give every register clock pin over 50 ps a leaf buffer, and then run
-the ECO rounds again on the result. Figures of signoff-r: setup +10.19
-ps at SS, hold +10.07 ps at FF, clock slew 51.9 ps at TT, port skew 30.0
-ps at SS, IR drop 0.49%, 48.8 mW on the workload (standard cells 8.93 mW
+Release 1.4 (RTL of 93ebd7f, flow of 70225ec) is not signed off. A
+release is signed off only when one ``make signoff`` from a clean
+checkout, begun with an empty build folder, ends SIGNOFF PASS and the own
+checks pass. Release 1.4 mends the two port faults of section 1 and holds
+the frozen outline in the flow. Its function checks pass (run
+function-14). Two flow stages after the ECO rounds give every register
+clock pin over 50 ps of slew at TT a leaf buffer, and then run the ECO
+rounds again on the result.
+
+Run signoff-r (``make signoff`` at ce485c4, run record "Release 1.4",
+section 2.4) ended SIGNOFF PASS with 29 checks passed, and the own checks
+ended 10 passed, 0 failed. Its build folder already held the stages of
+earlier runs, which it reused by their content stamps: up to global
+routing from run signoff-p at 93ebd7f, the first detailed route and the
+ECO rounds from run signoff-q at f5caafe, and the two clock stages run by
+hand. It built only the finish, the GDS, the views and the picture, so it
+does not count as the sign-off. Figures of that build: setup +10.19 ps at
+SS, hold +10.07 ps at FF, clock slew 51.9 ps at TT, port skew 30.0 ps at
+SS, IR drop 0.49%, 48.8 mW on the workload (standard cells 8.93 mW
 against the target of 7.54 mW, open as ``power_recovery``), DRC and LVS
-clean. Its views are those of that run's build (section 8) and meet the
-read-back bar at SS, TT and FF (all 444 checks within +2 / -25 ps,
-``m_axis_tready`` within 0.3 ps).
+clean. Its views (section 8) meet the read-back bar at SS, TT and FF (all
+444 checks within +2 / -25 ps, ``m_axis_tready`` within 0.3 ps).
+
+Run signoff-s is ``make signoff`` at 70225ec in a fresh clone with an
+empty build folder (run record "Release 1.4", section 2.5). The flow of
+70225ec differs from that of ce485c4 only in the header comments of the
+two clock stage scripts.
 
 Release 1.3 (commit eafcf9b) is not signed off. A release is signed off
 only when one ``make signoff`` run ends SIGNOFF PASS and the own checks
@@ -457,7 +469,7 @@ group. The failing own check is ``views-readback``: the model reads the
 hold check of ``m_axis_tready`` 4.6 ps better than the netlist at SS
 (3.1 ps at TT, 2.4 ps at FF) against the bar of 2 ps, so a chip using
 release 1.3's views must keep 5 ps of hold margin at that pin (an open
-item until release 1.4 was signed off). The cause, conditional SDF delays that the model
+item while release 1.3's views are in use). The cause, conditional SDF delays that the model
 writer dropped, is mended in commit 5e05739, whose views of the same
 database meet the bar; release 1.4 carries it. The standard cells'
 target of 7.54 mW stays missed and open as ``power_recovery``.
@@ -473,7 +485,8 @@ Points for the chip team that stay:
 - the SRAM views are typical only and their layout is empty (section 8);
 - the Liberty models must not be derated again at the chip (section 8).
 
-The views in ``build/flow/views/`` of run signoff-r were built from its
-final database, and ``make signoff`` at commit ce485c4, or at a later
-commit that changes only documents, rebuilds them from committed files. Release 1.2's own models hold the bar up to 1.1 times the
+The views in ``build/flow/views/`` of run signoff-r were built from the
+final database of its assembled build (above). ``make signoff`` at commit
+70225ec, or at a later commit that changes only documents, rebuilds them
+from committed files. Release 1.2's own models hold the bar up to 1.1 times the
 SDC driver's input slews and 1.75 times the SDC loads.

@@ -761,8 +761,8 @@ cycles. The standard cells drew 8.87 mW: the clock tree 2.78 mW, the lanes
 2.20 and 2.28 mW, the rest 1.6 mW. With each SRAM's clock gated on its chip
 enable (section 7), the workload estimate at the tree stage is 48.4 mW,
 with 2.32 mW of SRAM Liberty power and 8.53 mW of standard cells (probe
-cand-e). Release 1.4, signed off with the gates (run signoff-r), draws
-48.8 mW there: 39.85 mW of SRAM stated and Liberty power and 8.93 mW of
+cand-e). Release 1.4 with the gates (run signoff-r, on a build that
+reused earlier runs' stages; not signed off) draws 48.8 mW there: 39.85 mW of SRAM stated and Liberty power and 8.93 mW of
 standard cells. A channel in operation keeps the grids enabled in at least 9.2%
 of its cycles and the layer sum in 7.9%, so the gates there save about
 25 mW of the 26.9 mW clock-pin power, at least 23 mW. These SRAM figures

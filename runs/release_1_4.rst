@@ -24,8 +24,11 @@ outline, with the flow scripts of release 1.3. What it changes:
   first by threshold flavour alone, which keeps every wire;
 - flow, after the second (section 2.3): two clock stages after the ECO
   rounds give every register clock pin over 50 ps at TT a leaf buffer and
-  run the ECO rounds again on the result (section 2.4, run signoff-r,
-  SIGNOFF PASS).
+  run the ECO rounds again on the result (section 2.4).
+
+Run signoff-r ended SIGNOFF PASS, but on a build folder that held earlier
+runs' stages (section 2.4). Section 2.5 gives the run from an empty build
+folder.
 
 1. Function
 ===========
@@ -326,11 +329,10 @@ paths named below). Setup fell from +9.96 to +1.55 ps at SS
 (``u_image_acc.old_q[2]`` into ``total_q[24]``). Hold fell from +9.41 to
 -9.73 ps at FF, on ``u_image_acc.cross_q[39]``, ``low_q[46]`` and
 ``low_q[47]``, whose own slews, 54.0 to 54.8 ps, had been under the
-sign-off limit (TNS -25.66 ps). The header of ``clock_eco.tcl`` expected
-a shift of a few ps, and that of ``clock_eco_rounds.tcl`` gives 20 to
-24 ps. The first was wrong and the second is loose. Both comments stay in
-the scripts until the scripts next change, since any change to a script
-reruns its stage. The rounds stage then read::
+sign-off limit (TNS -25.66 ps). The header of ``clock_eco.tcl`` at
+ce485c4 expected a shift of a few ps, and that of ``clock_eco_rounds.tcl``
+gave 20 to 24 ps; commit 70225ec rewrote both headers to state the shift
+as about a buffer's delay. The rounds stage then read::
 
     ECO round 1: setup 10.45 ps after the threshold step
     [INFO RSZ-0046] Found 20 endpoints with hold violations.
@@ -372,9 +374,37 @@ enable +86.9 ps). Then come the notch cut of the views, the views'
 read-back (all 444 checks within +2 / -25 ps at SS, TT and FF,
 ``m_axis_tready`` within 0.3 ps), their range check (all 444 within the
 bar at 320 ps on every data input and every output at its limit), and
-the power split (standard cells 8.927 mW) with its self-test. Release 1.4
-is therefore signed off, and the views in that run's
-``build/flow/views/`` are its hand-off views.
+the power split (standard cells 8.927 mW) with its self-test.
+
+signoff-r does not count as release 1.4's sign-off. Its build folder held
+the stage databases of runs signoff-p (up to global routing, built at
+93ebd7f, whose checkout moved to ae32656 during detailed routing) and
+signoff-q (first detailed route and ECO rounds, built at f5caafe), and
+the two clock stages run by hand, and it built only the finish, the GDS,
+the views and the picture. A content stamp covers the files that its
+stage lists; it does not cover the tools, the platform, files that a
+stage script reads beyond its list, or whether the router and the ECO
+rounds give the same database again.
+
+2.5 Run signoff-s from an empty build folder
+--------------------------------------------
+
+Run signoff-s is ``make signoff`` at 70225ec in a fresh clone of the
+repository under /var/cache, with ``build/`` linked to an empty folder,
+at the default ``THREADS`` (8) and ``ROUTE_THREADS`` (14). It started on
+2026-12-28 at 08:35 UTC. The flow of 70225ec differs from that of ce485c4
+only in the header comments of ``clock_eco.tcl`` and
+``clock_eco_rounds.tcl``. Each stage database is compared byte for byte
+with the one of the same name in signoff-r's build folder as it ends
+(``cmp``):
+
+=====================  ===========  ==========================================
+stage                  runtime      result
+=====================  ===========  ==========================================
+synthesis to scan      5 min        ``1_synth.odb``, ``2_floorplan.odb``,
+                                    ``3_pdn.odb`` and ``4_scan.odb`` the same
+                                    as signoff-r's
+=====================  ===========  ==========================================
 
 3. What remains
 ===============
@@ -389,7 +419,5 @@ is therefore signed off, and the views in that run's
   went to SLVT in the first rounds, and 2 more changed flavour in the
   clock stage's round. Their leakage counts against the standard-cell
   power target (``power_recovery``).
-- The comments in ``clock_eco.tcl`` and ``clock_eco_rounds.tcl`` on how far
-  a leaf buffer moves its registers' clock are wrong or loose (section
-  2.4), and the fill step appears in three stage scripts.
+- The fill step appears in three stage scripts.
 - The rest of ``signoff/pending`` stays as it was.

@@ -11,36 +11,42 @@ outline.
 
 ![routed layout](doc/routed.png)
 
-The picture is the routed design of release 1.4 (run signoff-r, `make
+The picture is the routed design of release 1.4 in run signoff-r (`make
 picture`).
 
 ## Status
 
-**Release 1.4 is signed off** (run signoff-r). A release is signed off
-only when one `make signoff` run ends SIGNOFF PASS and the own checks
-pass.
+**Release 1.4 is not signed off.** A release is signed off only when one
+`make signoff` from a clean checkout, begun with an empty build folder,
+ends SIGNOFF PASS and the own checks pass.
 
-Release 1.4 (RTL of 93ebd7f, flow of ce485c4) closes `s_axis_tready` and
+Release 1.4 (RTL of 93ebd7f, flow of 70225ec) closes `s_axis_tready` and
 the AXI4-Lite readies from the second edge of their reset, counts
 `IMAGE_COUNT` when the beat with TLAST is taken, and holds the outline at
 its frozen 324.00 x 203.04 um (`flow/outline.tcl`). Its function checks
-pass (run function-14, bench run `port_edges` for the two mends). Its
-first `make signoff` (run signoff-q) ended SIGNOFF FAIL on clock slew at
-TT. Two register clock pins read 66.4 and 60.5 ps, against a limit of
-60 ps. Two clock stages now follow the ECO rounds. They give each
-register clock pin over 50 ps its own leaf buffer, and then repair the
-timing that those buffers move. `make signoff` at ce485c4 (run
-signoff-r, `runs/release_1_4.rst`, section 2.4) ended **SIGNOFF PASS,
-29 passed**: setup +10.19 ps at SS, hold +10.07 ps at FF, and the worst
-clock slew 51.9 ps at TT. The own checks that `make signoff` runs after
-the sign-off ended 10 passed, 0 failed. The run was made in a clean clone
-of ce485c4. By their content stamps it reused the stages that runs
-signoff-p and signoff-q had built in the same clone from the same inputs:
-signoff-p built everything up to global routing from an empty build
-folder at 93ebd7f, and signoff-q built the first detailed route and the
-ECO rounds. No run of ce485c4 has started from an empty build folder.
-The stage times of signoff-p, signoff-q and signoff-r add up to about
-9 h 30 min on this machine.
+pass (run function-14, bench run `port_edges` for the two mends). Two
+clock stages follow the ECO rounds: they give each register clock pin
+over 50 ps of slew at TT its own leaf buffer, and then repair the timing
+that those buffers move.
+
+Run signoff-r (`make signoff` at ce485c4, `runs/release_1_4.rst`,
+section 2.4) ended SIGNOFF PASS, 29 passed (setup +10.19 ps at SS, hold
++10.07 ps at FF, worst clock slew 51.9 ps at TT), and the own checks
+ended 10 passed, 0 failed. It does not count as the sign-off: its build
+folder already held the stage databases of earlier runs, and it reused
+them by their content stamps. Run signoff-p had built the stages up to
+global routing at 93ebd7f, run signoff-q the first detailed route and
+the ECO rounds at f5caafe, and the two clock stages had been run by hand
+(`make clock-eco`, `make clock-rounds`). signoff-r itself built only the
+finish, the GDS, the views and the picture. The figures in this README
+marked signoff-r are of that build.
+
+Run signoff-s is `make signoff` at 70225ec in a fresh clone with an empty
+build folder, at the default `THREADS` and `ROUTE_THREADS`
+(`runs/release_1_4.rst`, section 2.5). The flow of 70225ec differs from
+that of ce485c4 only in the header comments of the two clock stage
+scripts. The stage times of signoff-p, signoff-q and signoff-r add up to
+about 9 h 30 min on this machine.
 
 Release 1.3 (commit eafcf9b) is not signed off. Its `make signoff` from a
 clean checkout (run signoff-o, run record "Release 1.3", section 4) ended
@@ -63,11 +69,11 @@ and stays buildable from its commit. The records of the releases are
 ## Targets and measured results
 
 Run names refer to `runs/runs.csv`. The release 1.4 column is run
-signoff-r.
+signoff-r, on a build that reused earlier runs' stages (section Status).
 
 | target | limit | release 1.2 (signoff-m) | release 1.3 (signoff-o) | release 1.4 (signoff-r) |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL on the record (power 48.633 against 74.637 mW), 28 passed; not signed off | SIGNOFF PASS, 29 passed |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL on the record (power 48.633 against 74.637 mW), 28 passed; not signed off | SIGNOFF PASS, 29 passed, on reused stages; not signed off |
 | setup at SS, core clock 1.0 GHz | slack >= 0 (+5 ps asked of 1.3) | +7.2 ps | +21.7 ps | +10.19 ps |
 | hold, every corner | slack >= 0 (+5 ps asked of 1.3) | +6.9 ps at FF | +9.7 ps at FF | +10.07 ps at FF |
 | block power, workload at TT | 50.0 mW | 74.6 mW | 48.6 mW (SRAM Liberty 2.35 mW, standard cells 8.79 mW), an estimate on the SRAMs' abstract views | 48.8 mW (standard cells 8.93 mW), an estimate on the SRAMs' abstract views |
