@@ -401,9 +401,17 @@ with the one of the same name in signoff-r's build folder as it ends
 =====================  ===========  ==========================================
 stage                  runtime      result
 =====================  ===========  ==========================================
-synthesis to scan      5 min        ``1_synth.odb``, ``2_floorplan.odb``,
+synthesis to scan      4 min        ``1_synth.odb``, ``2_floorplan.odb``,
                                     ``3_pdn.odb`` and ``4_scan.odb`` the same
-                                    as signoff-r's
+                                    as signoff-r's; ``synth.v`` differs
+                                    only in the clone's path in its source
+                                    attributes
+global placement       791 s        the same
+detailed placement     246 s        ``6_placed.odb`` and ``7_stitched.odb``
+                                    the same
+clock tree and repair  2,063 s      ``8_cts_tree.odb`` and ``8_cts.odb`` the
+                                    same
+global route           828 s        the same; +0.94 / +10.03 ps, no overflow
 =====================  ===========  ==========================================
 
 3. What remains
