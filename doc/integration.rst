@@ -450,7 +450,9 @@ clean. Its views (section 8) meet the read-back bar at SS, TT and FF (all
 Run signoff-s is ``make signoff`` at 70225ec in a fresh clone with an
 empty build folder (run record "Release 1.4", section 2.5). The flow of
 70225ec differs from that of ce485c4 only in the header comments of the
-two clock stage scripts.
+two clock stage scripts. It rebuilt every stage up to the ECO rounds
+byte for byte the same as signoff-r's build, and was ended during the
+clock ECO stage, so it gives no sign-off verdict and no views.
 
 Release 1.3 (commit eafcf9b) is not signed off. A release is signed off
 only when one ``make signoff`` run ends SIGNOFF PASS and the own checks

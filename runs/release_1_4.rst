@@ -412,7 +412,35 @@ detailed placement     246 s        ``6_placed.odb`` and ``7_stitched.odb``
 clock tree and repair  2,063 s      ``8_cts_tree.odb`` and ``8_cts.odb`` the
                                     same
 global route           828 s        the same; +0.94 / +10.03 ps, no overflow
+detailed route         11,231 s     0 violations (33,306 after the first
+                       (187 min)    iteration, 7,992 after the second, as
+                                    in signoff-p); ``10_routed_first.odb``
+                                    the same; peak 39.9 GB
+ECO rounds and fill    6,289 s      one round, 81 new or changed cells and
+                       (105 min)    165 nets rerouted, then met at +9.96 /
+                                    +9.41 ps; ``10_routed_eco1.odb`` and
+                                    ``10_routed.odb`` the same, and
+                                    ``10_routed.spef`` the same but for its
+                                    date line; peak 43.5 GB
+clock ECO              stopped      started at 14:36 UTC; see below
 =====================  ===========  ==========================================
+
+Every database that signoff-s built, from ``1_synth.odb`` to
+``10_routed.odb``, is byte for byte the one that signoff-r's build folder
+holds under the same name, so on this machine the stages that signoff-r
+reused from signoff-p and signoff-q rebuild the same from an empty build
+folder at the release commit. That is not a sign-off: the clock stages,
+the finish, the GDS, the views, the sign-off run and the own checks of
+signoff-s have not ended. The run was ended during the clock ECO stage,
+about 6 h 40 min after it began, by the end of the working session on
+this machine: its stage times add up to more than one session, about
+9 h 30 min on the figures of signoff-q and signoff-r. The same ``make
+signoff`` in the same clone would resume at the clock ECO stage from the
+databases above, all built at the release commit in that clone, but a
+resumed run again reuses stages by their content stamps.
+Until one ``make signoff`` has built release 1.4 from an empty build
+folder to the end of the own checks, with SIGNOFF PASS, release 1.4 is
+not signed off.
 
 3. What remains
 ===============
@@ -428,4 +456,9 @@ global route           828 s        the same; +0.94 / +10.03 ps, no overflow
   clock stage's round. Their leakage counts against the standard-cell
   power target (``power_recovery``).
 - The fill step appears in three stage scripts.
+- No ``make signoff`` has built release 1.4 from an empty build folder to
+  the end (section 2.5). The flow's stage times, about 9 h 30 min on this
+  machine, exceed one working session; detailed routing (187 min), the
+  ECO rounds (105 min) and the two clock stages (about 2 h 20 min in
+  signoff-r) take most of it.
 - The rest of ``signoff/pending`` stays as it was.

@@ -45,8 +45,13 @@ Run signoff-s is `make signoff` at 70225ec in a fresh clone with an empty
 build folder, at the default `THREADS` and `ROUTE_THREADS`
 (`runs/release_1_4.rst`, section 2.5). The flow of 70225ec differs from
 that of ce485c4 only in the header comments of the two clock stage
-scripts. The stage times of signoff-p, signoff-q and signoff-r add up to
-about 9 h 30 min on this machine.
+scripts. It built every stage from synthesis to the ECO rounds
+(`10_routed.odb`) in 6 h 1 min, and each of those databases is byte for
+byte the one of the same name in signoff-r's build folder. It was ended
+during the clock ECO stage by the end of the working session, so its
+clock stages, finish, views, sign-off run and own checks have not run.
+The flow's stage times add up to about 9 h 30 min on this machine, more
+than one working session.
 
 Release 1.3 (commit eafcf9b) is not signed off. Its `make signoff` from a
 clean checkout (run signoff-o, run record "Release 1.3", section 4) ended
@@ -89,6 +94,12 @@ signoff-r, on a build that reused earlier runs' stages (section Status).
 
 ## Open
 
+- Release 1.4 is not signed off. No `make signoff` has built it from an
+  empty build folder to the end: run signoff-s rebuilt the stages up to
+  the ECO rounds the same as signoff-r's build and was ended during the
+  clock ECO stage by the end of the working session. The flow's stage
+  times, about 9 h 30 min on this machine, exceed one session
+  (`runs/release_1_4.rst`, section 2.5).
 - The clock slew of release 1.4 is met by two stages after routing
   (`clock_eco.tcl`, `clock_eco_rounds.tcl`). The cause lies in the tree
   stage, which times clock wires as M5, and is not mended there: leaf
