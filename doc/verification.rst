@@ -37,11 +37,13 @@ run                         contents                                            
 ``both_reset +seed=1``      both resets at their minimum lengths from a random state    1.1 s
 ``reset_sweep``             a reset in every cycle of a table and a screen transfer     0.4 s
 ``integration``             lengths 0, 1 and 2, ``INT_LEN`` written mid-integration     1.0 s
-``port_edges``              ``rst_n`` first seen low at the edge where the beat         2.0 s
+``port_edges``              ``rst_n`` first seen low at the edge where the beat         2.1 s
                             register empties, and at the four edges around it, with
-                            beat 0 of the next sample kept offered; ``IMAGE_COUNT``
-                            read while the sink holds 16, a random number and 1 beats
-                            of the last column
+                            beat 0 of the next sample kept offered; a second ``rst_n``
+                            first seen low 256 to 259 cycles after a first one, around
+                            the rise of ``s_axis_tready``; ``IMAGE_COUNT`` read while
+                            the sink holds 16, a random number and 1 beats of the last
+                            column
 ==========================  ==========================================================  ======
 
 The bench takes at most twelve runs, so ``both_reset +seed=2``, a second
@@ -56,7 +58,24 @@ sample is dropped (``DROP_COUNT`` reads 1 where 0 is expected, then the
 output stream stops). With ``IMAGE_COUNT`` counted at the end of the last
 column pass, each of the three reads with the sink held returns the new
 count. These runs used a Verilator build of the bench outside the sign-off
-(run port-edges in the run records). The bench cannot observe
+(run port-edges in the run records).
+
+The bench's own ready check allows ``s_axis_tready`` from 256 cycles after
+a core reset, two cycles before its rise at 258 cycles (interface
+description, section 7), so the exact cycle of the rise is checked through
+the second resets of ``port_edges``. Beat 0 of a sample is offered
+throughout, and the second reset is first seen low 256, 257, 258 or 259
+cycles after the first one ends. Only at 258 and 259 is the beat taken, and
+it is lost with the reset, so only those two samples are dropped. A clear
+that ends one cycle early or late changes that outcome. Two copies of the
+sequencer changed for this purpose each fail ``port_edges`` and pass the
+other eleven runs of the sign-off bench. One sets the core ready when the
+clear count reads 254, a cycle early, and ``DROP_COUNT`` reads 1 where 0
+is expected after the reset at 257 (run ready-early). The other sets it in
+the first cycle of the grid phase, a cycle late, and ``DROP_COUNT`` reads 0
+where 1 is expected after the reset at 258 (run ready-late). The rise of
+``STATUS[0]`` one cycle before the ready is seen only by polling, not at
+its cycle. The bench cannot observe
 ``s_axis_tready`` at the second edge of a reset, since its handshake checks
 start at the third, and no run holds an AXI4-Lite valid high through the
 first edges of ``s_axil_aresetn``, so the AXI4-Lite readies' reset term is
@@ -94,8 +113,9 @@ the datasheet requires every accumulator to saturate.
 3. Mutants
 ==========
 
-The sign-off mutant run on the RTL of release 1.4 (run function-14)
-catches 27 of 30 mutants over all modules and 18 of 20 in control logic
+The sign-off mutant run on the RTL of release 1.4 (run function-14, and
+run function-ready with the resets around the rise of ``s_axis_tready``
+added to ``port_edges``) catches 27 of 30 mutants over all modules and 18 of 20 in control logic
 (bars 26 and 14), with 99.3% of lines and 97.5% of branches covered. The
 survivors are those of release 1.3's draw, with the register file's reset
 copy numbered 104 in place of 103. The five survivors

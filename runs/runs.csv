@@ -139,3 +139,6 @@ cslew-b,f07ae3a (final.odb of signoff-q and sign-off's TT extraction),slew and a
 cslew-fail,ce485c4 (10_routed.odb of signoff-q and the clock stage's first extraction),clock_slews.tcl at TT on the database before the clock ECO,2,,,,,,,,,stops with an error on 2 of 6508 register clock pins over 60 ps (66.4 and 60.5 ps): the check fails on a database that breaks the limit
 signoff-r,ce485c4 (RTL of 93ebd7f),make clock-eco and make clock-rounds then make signoff in signoff-q's clone with stages 1 to 10 reused by their content stamps (release 1.4),2,103831,12535,+10.19,0,+10.07,0,0 router violations,,SIGNOFF PASS with 29 passed; own checks 10 passed 0 failed; clock ECO 65 min: 8 leaf buffers on 7 nets for 22 register clock pins over 50 ps at TT and 15 nets rerouted (397 239 240 0 violations) after which setup read +1.55 and hold -9.73 ps; ECO rounds stage 75 min: 2 flavour changes and 30 hold buffers and 78 nets rerouted (263 164 161 2 0 violations) then met at +10.18 / +10.07 ps with the estimate 0.27 ps off; clock slew 51.9 ps at TT (0 of 6508 over 60); port skew 30.0 ps; IR 0.49%; power 48.77 mW with standard cells 8.93 mW (leakage 0.11; all instances 1.40); record passed; 3.3% SLVT
 signoff-s,70225ec (RTL of 93ebd7f),make signoff in a fresh clone with an empty build folder at THREADS 8 and ROUTE_THREADS 14 (release 1.4); ended during the clock ECO stage by the end of the working session,2,,,+9.96,0,+9.41,0,0 router violations,,"started 08:35 UTC; synthesis to global route 69 min; detailed route 11231 s (peak 39.9 GB); ECO rounds 6289 s (one round then met at +9.96 / +9.41 ps; peak 43.5 GB); every database from 1_synth.odb to 10_routed.odb byte for byte the same as signoff-r's build (cmp); no clock stages, finish, views, sign-off verdict or own checks"
+function-ready,c07f2d6 with port_edges extended by the resets around the rise of s_axis_tready,signoff run --only lock design bench coverage mutants,2,,,,,,,,,SIGNOFF PARTIAL with 5 passed and none failed: bench 16 of 16 with 12 runs; 18604 cycles a sample; lines 99.3% and branches 97.5%; mutants 27 of 30 and 18 of 20 caught; survivors 0 1 8 92 104 as in function-14; 397 s at 8 jobs
+ready-early,"c07f2d6 with the new port_edges case and sequencer.sv line 381 comparing the clear count with 8'hFE, in a scratch clone",signoff run --only lock design bench,2,,,,,,,,,"bench 15 of 16: port_edges fails (ERROR cycle 172484: read 0x0014: expected 00000000 got 00000001, after the second reset first seen low at 257 cycles; then the output stream stops) and the other eleven runs pass"
+ready-late,"c07f2d6 with the new port_edges case and sequencer.sv line 381 setting the core ready in the first grid cycle, in a scratch clone",signoff run --only lock design bench,2,,,,,,,,,"bench 15 of 16: port_edges fails (ERROR cycle 191698: read 0x0014: expected 00000001 got 00000000, after the second reset first seen low at 258 cycles) and the other eleven runs pass"

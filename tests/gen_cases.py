@@ -822,9 +822,25 @@ def integration():
 
 
 # -----------------------------------------------------------------------------
-# Port edges: a core reset at the edge that empties the beat register, and
-# IMAGE_COUNT with the last column held
+# Port edges: core resets at the edges that empty the beat register and
+# raise s_axis_tready, and IMAGE_COUNT with the last column held
 # -----------------------------------------------------------------------------
+def resume_after_reset(case, kept):
+    for tdata, tlast in kept:
+        case.outputs += sum(case.model.beat(tdata, tlast), [])
+    case.op(OP_WAIT_IN, arg=len(case.inputs))
+    case.clk(40)
+    case.read(DROP_COUNT)
+    case.wait_out()
+    case.check_counters()
+
+    # Recovery after a drop
+    if case.model.drop_count:
+        case.sample()
+        case.wait_out()
+        case.check_counters()
+
+
 def reset_at_empty(case):
     # Sample N ends at edge T, and the gridder takes antenna 255 at T + 7,
     # the edge that loads s_axis_tready for beat 0 of sample N + 1. Shift 0
@@ -847,19 +863,31 @@ def reset_at_empty(case):
         case.op(OP_RST_CORE, F_NOWAIT, arg=4)
         case.model.core_reset()
 
-        for tdata, tlast in beats[1:] if shift > 0 else beats:
-            case.outputs += sum(case.model.beat(tdata, tlast), [])
-        case.op(OP_WAIT_IN, arg=len(case.inputs))
-        case.clk(40)
-        case.read(DROP_COUNT)
-        case.wait_out()
-        case.check_counters()
+        resume_after_reset(case, beats[1:] if shift > 0 else beats)
 
-        # Recovery after a drop
-        if case.model.drop_count:
-            case.sample()
-            case.wait_out()
-            case.check_counters()
+
+def reset_at_ready(case):
+    # A core reset ends at E0, the first edge at which rst_n is seen high,
+    # and s_axis_tready is first high at E258. Beat 0 of the next sample is
+    # offered from E1, and a second reset is first seen low at edge E. Up to
+    # E257 the beat is not taken and waits for the clear after the second
+    # reset. At E258 it is taken at the first low edge and lost, and at E259
+    # it is in the register when the reset acts. Both drop the sample for
+    # its early TLAST.
+    for number, edge in enumerate((256, 257, 258, 259)):
+        case.step(10 + number)
+        case.op(OP_RST_CORE, arg=4)
+        case.model.core_reset()
+        beats = sample_beats(case.voltages())
+        case.inputs += beats
+
+        # The send returns at E0, and rst_n is seen low one edge after the count
+        case.op(OP_SEND, arg=len(case.inputs))
+        case.clk(edge - 1)
+        case.op(OP_RST_CORE, arg=4)
+        case.model.core_reset()
+
+        resume_after_reset(case, beats[1:] if edge >= 258 else beats)
 
 
 def count_with_sink_held(case):
@@ -886,6 +914,7 @@ def port_edges():
     case = Case("port_edges")
     case.preamble()
     reset_at_empty(case)
+    reset_at_ready(case)
     count_with_sink_held(case)
     return case
 

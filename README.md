@@ -117,6 +117,10 @@ signoff-r, on a build that reused earlier runs' stages (section Status).
   AXI4-Lite valid through the first edges of `s_axil_aresetn`, so the
   readies' reset term in `axil_regs` is exercised by no run
   (`doc/verification.rst`, section 1).
+- The bench's ready check allows `s_axis_tready` two cycles before the
+  end of the clear after `rst_n`. The exact cycle of its rise is checked
+  only through the outcome of the resets that `port_edges` places around
+  it (run function-ready), and the rise of `STATUS[0]` only by polling.
 - The timing model of release 1.3 reads the hold check of `m_axis_tready`
   up to 4.6 ps better than the netlist, because the SDF reader dropped an
   OA211x2's conditional delays. Commit 5e05739 mends the model writer, and
